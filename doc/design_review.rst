@@ -1,0 +1,109 @@
+Design review
+=============
+
+The plan was read against the requirements by readers who had no part in it, each working concrete cases through it step by step. A second reading followed once the first fixes were in. Every finding below has the test or run that covers it. Rows DR-1 to DR-14 come from the first reading, R2-1 to R2-5 from the second, and L-1 onwards from our own work since.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 9 30 19
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With the bank chosen by the parity of the point index read as even or odd, the SF7 load writes points 0 and 64 in one cycle into one bank, and stage 2 reads the pair (0, 2) from one bank.
+     - Serious
+     - The bank within a pair is the XOR of all bits of the point index, and the address is the index divided by two. The two points of a butterfly, and the two points loaded in one cycle, differ in exactly one bit.
+     - FFT unit bench at 128, 256, 512 and 1,024 points against the model, with an assertion that no cycle reads or writes one bank twice.
+   * - DR-2
+     - Sixteen packets of 255 bytes need 1,056 words of reserved space in a 512-word buffer. The eighth reservation fails even when the host keeps up.
+     - Serious
+     - The peak-load guarantee holds for records of up to 32 words (payloads up to 120 bytes). Longer packets are kept as space allows, and a failed reservation is counted.
+     - Workload run with 120-byte payloads and no loss. Overload run with 255-byte payloads that checks the drop counter and every kept record.
+   * - DR-3
+     - In a backlog, symbol k+1 of an SF7 context loads up to 72 cycles before the last butterfly of symbol k, and the correction lands 24 cycles after it. A context freed and taken again in that window receives the old job's result.
+     - Serious
+     - A job-in-flight bit per context, set at issue and cleared by the fine-sync write. No job is issued for a context with the bit set, and it is not freed or taken until the bit clears.
+     - RTL assertion on every demodulation job (fine-sync write within 24 cycles of the last butterfly, before the next read for that context). Workload run, which builds a backlog after a burst of detections.
+   * - DR-4
+     - Channel, SF, length, CRC status, signal level and a 32-bit timestamp need at least 53 bits, more than one header word.
+     - Minor
+     - Two header words.
+     - Record format in the interface specification, checked by the testbench on every record.
+   * - DR-5
+     - An SF10 load after an SF7 job has only a 72-cycle last stage to hide in and exposes 440 cycles, so the 61% figure is low.
+     - Minor
+     - We quote about 65% and measure it.
+     - FIGURE fft_busy_pct in the workload run.
+   * - DR-6
+     - The soft-reset bits and reset synchronizers are scanned. Shifting a pattern loads a one into the core soft-reset bit and clears the chains.
+     - Serious
+     - In test mode a multiplexer after each synchronizer and soft reset drives every domain reset from the reset pin, which is held high during shift.
+     - Scan shift simulation through every chain on the final netlist, with patterns that load ones into every soft-reset bit and zeros into every synchronizer.
+   * - DR-7
+     - An eight-chirp preamble shows the same peak in seven or eight windows of one detection stream, so one packet takes several contexts and appears twice in the buffer.
+     - Serious
+     - A detection that matches a context still in preamble or sync state (same channel and SF, bin within one, timing within one symbol) updates that context instead of taking a new one.
+     - Workload run, in which every packet takes exactly one context (high-water mark) and appears once in the buffer.
+   * - DR-8
+     - The macro wants its enables low for a cycle around each edge of the BIST enable. A start at peak load finds the banks busy, and after BIST the rings and buffer hold the march pattern while pointers still point into them.
+     - Serious
+     - A start is accepted only under both soft resets, the BIST controller is reset by the pin alone, both enables are held low around each edge, and contents are undefined afterwards.
+     - Assertion on the enable rule at every macro, bench run with BIST refused in mid-traffic and passing under soft reset, BIST simulation on the final netlist that must also fail on a memory with a stuck bit.
+   * - DR-9
+     - A context that times out after its header keeps its reserved record, and the buffer fills.
+     - Moderate
+     - A record whose context times out or is aborted is closed with that status.
+     - Bench run that stops the sample stream in mid-packet and checks the closed record and the freed space.
+   * - DR-10
+     - The macros' supply pins run on Metal4 along their height. Turned by 90 degrees they run parallel to every Metal5 stripe and get no via.
+     - Serious
+     - Every macro stays unrotated (R0 or MX).
+     - Grid and macro checks of the early sign-off run, the flow's unconnected-supply check and the floorplan check in CI.
+   * - DR-11
+     - An 80 um gap between the FFT rows admits about 35,000 um2, and the butterfly datapath needs about 58,000 um2.
+     - Moderate
+     - The gap is sized from synthesis, about 200 um at half density.
+     - Placed run's density and global-route congestion map over the FFT group.
+   * - DR-12
+     - A turned 2x2 group of sample rings took 1,647 of 1,711 um of the core's width together with the FFT group and the buffer.
+     - Moderate
+     - Rings in rows along the north and south edges, unrotated, pins facing the core.
+     - Floorplan check in CI and the placed run's picture.
+   * - DR-13
+     - The output pad allows 2.1 pF at the slow corner, and at the 10 pF board load its transition exceeds its limit on every output.
+     - Moderate
+     - The pad pins of the output pads are listed as macro pins with the board load as the reason. 10 pF lies inside their delay tables.
+     - Electrical check of the timing sign-off.
+   * - DR-14
+     - Macro hold times reach 1.38 ns at the slow corner against 0.64 ns at the fast one.
+     - Minor
+     - Hold is repaired at both corners.
+     - Hold slack at both corners in the timing sign-off.
+   * - R2-1
+     - After a downchirp multiply, a packet 10 samples late and a packet 10 bins low give the same peak in every preamble window, so timing and frequency offset cannot be told apart.
+     - Serious
+     - The two SFD downchirps are dechirped with an upchirp reference. Timing and frequency follow from the difference and the sum of the upchirp and downchirp peak positions.
+     - Model test and bench run with a packet that is both late and shifted in frequency, and one with each offset alone.
+   * - R2-2
+     - The sample soft reset, a ring-clock flop, cleared core-clock FIFO flops asynchronously while the core runs, so a 32-bit sample count could take a partial update.
+     - Serious
+     - Each soft reset is synchronized into the clock of every domain it acts on, and the FIFO sides are cleared synchronously. Only the reset pin asserts asynchronously.
+     - Bench run with the sample soft reset alone in mid-traffic, checking the timestamps of later packets.
+   * - R2-3
+     - First-fit allocation fragments the buffer. After a 4-byte record is read, 32 free words lie in two pieces and a 120-byte packet is dropped with only 15 in flight.
+     - Serious
+     - The buffer is 16 blocks of 32 words with a free list, released in any order. Longer records chain blocks, and the read port follows the chain.
+     - Packet buffer unit bench with the fragmentation sequence, and the overload run.
+   * - R2-4
+     - A matching detection rewrites a context's timing while that context's job is in flight, so the job's correction is applied twice or lost.
+     - Moderate
+     - A matching detection is discarded while the context's job-in-flight bit is set. The job's own fine-sync result supplies the correction.
+     - Receiver unit bench with a detection arriving during a demodulation job.
+   * - R2-5
+     - The soft resets were checked only when BIST started. Released during the march, the core writes to macros that it no longer controls.
+     - Serious
+     - The core and sample domains are held in reset while BIST is busy, and for the guard cycle after the BIST enable falls, whatever the soft-reset bits say.
+     - Bench run that clears the soft resets during BIST and checks that the core stays in reset until BIST ends.

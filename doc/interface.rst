@@ -1,0 +1,494 @@
+Lapwing-DEMOD interface specification
+=====================================
+
+Lapwing-DEMOD takes channelized 8-bit I/Q samples of four channels from a radio front end, finds chirp spread-spectrum packets at spreading factors 7 to 10 on every channel at once, and hands the decoded packets to a host through a daisy-chained register ring. This note gives everything that is seen at the chip's ports and registers. A testbench written from it alone can check the chip.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Pad edge
+     - Timed on
+     - Function
+   * - ``smp_clk``
+     - in
+     - west
+     - \-
+     - Sample bus clock, 16 MHz, forwarded by the front end with the bus
+   * - ``smp_data[7:0]``
+     - in
+     - west
+     - ``smp_clk``
+     - Sample byte, I then Q, two's complement
+   * - ``smp_valid``
+     - in
+     - west
+     - ``smp_clk``
+     - A byte is present
+   * - ``smp_chan[1:0]``
+     - in
+     - west
+     - ``smp_clk``
+     - Channel of the byte
+   * - ``smp_first``
+     - in
+     - west
+     - ``smp_clk``
+     - The byte is the I byte of a sample
+   * - ``ring_clk``
+     - in
+     - east
+     - \-
+     - Register ring clock, 10 MHz
+   * - ``ring_in[3:0]``, ``ring_in_frame``
+     - in
+     - east
+     - ``ring_clk``
+     - Ring nibble and frame marker from the previous node
+   * - ``ring_out[3:0]``, ``ring_out_frame``
+     - out
+     - east
+     - ``ring_clk``
+     - Ring nibble and frame marker to the next node
+   * - ``irq``
+     - out
+     - east
+     - ``ring_clk``
+     - Interrupt, active high
+   * - ``rst_n``
+     - in
+     - east
+     - asynchronous
+     - Chip reset, active low
+   * - ``clk``
+     - in
+     - south
+     - \-
+     - Core clock, 118 MHz, and the shift clock in scan (20 MHz)
+   * - ``scan_en``, ``test_mode``
+     - in
+     - south
+     - ``clk`` in shift
+     - Scan controls, held low in operation
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - south
+     - ``clk`` in shift
+     - Four scan chains
+
+The three clocks are asynchronous to each other. The sample bus has an input delay of up to 28 ns on ``smp_clk``. Ring inputs have up to 40 ns on ``ring_clk``, and ring outputs and ``irq`` are valid 50 ns after the ``ring_clk`` edge into a 10 pF load. All budgets are counted from the clock's edge at its pad.
+
+Sample bus
+----------
+
+On each rising edge of ``smp_clk`` with ``smp_valid`` high the chip takes one byte. A byte with ``smp_first`` high is the I byte of a sample of channel ``smp_chan``. The next byte with ``smp_first`` low on the same channel is that sample's Q byte. Bytes may arrive in every cycle or with any gap, and the channels may interleave.
+
+- A Q byte with no pending I byte of its channel is dropped.
+- A second I byte replaces a pending one of the same channel.
+- Samples of a channel disabled in CHANNEL_ENABLE are dropped.
+- While the core or the sample domain is in reset, samples are dropped.
+
+Each channel is sampled at one sample per chip, so a 500 kHz channel carries 500,000 samples per second. Four channels at 500 kHz use a quarter of the bus.
+
+Every sample that the core accepts gets the next value of its channel's 32-bit sample index. The index starts at zero when the core leaves reset and wraps. Packet timestamps are sample indices.
+
+Packet format on air
+--------------------
+
+With N = 2^SF chips per symbol, the base chirp phase in cycles is phi(n) = n^2 / (2N) - n/2 for n = 0 to N-1. An upchirp of value s is exp(j 2 pi (phi(n) + s n / N)), and a downchirp is exp(-j 2 pi phi(n)).
+
+A packet is sent as:
+
+#. eight upchirps of value 0 (preamble),
+#. two upchirps of values 8 x (S >> 4) and 8 x (S & 15), where S is the sync word,
+#. two downchirps (start of frame),
+#. eight header symbols,
+#. the payload symbols.
+
+The header block carries SF-2 bits per symbol at coding rate 4/8. A header symbol of data value d is sent as s = 4 x G(d), where G is the inverse Gray mapping. Payload blocks carry SF bits per symbol at the packet's coding rate 4/(4+CR), with CR from 1 to 4, in blocks of 4+CR symbols, each sent as s = G(d).
+
+The receiver takes a peak bin p and forms g = p for a payload symbol or g = ((p + 2) >> 2) mod 2^(SF-2) for a header symbol. The data value is d = g XOR (g >> 1).
+
+Interleaving
+~~~~~~~~~~~~
+
+A block of L symbols with R bits each (data values d_0 to d_(L-1)) holds R codewords c_0 to c_(R-1) of L bits. Bit j of codeword c_i is bit ((i + j) mod R) of d_j. Codeword i gives nibble i of the block.
+
+Hamming code
+~~~~~~~~~~~~
+
+Bits 3 to 0 of a codeword are the data nibble (d0 in bit 0). The parity bits are p0 = d0^d1^d2, p1 = d1^d2^d3, p2 = d0^d1^d3 and p3 = d0^d2^d3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CR
+     - Rate
+     - Upper bits
+     - Decoding
+   * - 1
+     - 4/5
+     - bit 4 = d0^d1^d2^d3
+     - error detected, not corrected
+   * - 2
+     - 4/6
+     - bits 5:4 = p1, p0
+     - error detected, not corrected
+   * - 3
+     - 4/7
+     - bits 6:4 = p2, p1, p0
+     - single error corrected
+   * - 4
+     - 4/8
+     - bits 7:4 = p3, p2, p1, p0
+     - single error corrected, other errors flagged
+
+Header
+~~~~~~
+
+The nibble stream starts with five header nibbles, followed by the payload nibbles. The header block holds SF-2 nibbles, so its last SF-7 nibbles already belong to the payload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nibble
+     - Content
+   * - n0
+     - payload length, bits 7:4
+   * - n1
+     - payload length, bits 3:0
+   * - n2
+     - CR (bits 3:1), CRC present (bit 0)
+   * - n3
+     - bit 0 is checksum bit 4, bits 3:1 are zero
+   * - n4
+     - checksum bits 3:0
+
+The checksum is (n0 + n1 + n2) mod 32. A header is valid when the checksum matches, n3 bits 3:1 are zero, CR lies from 1 to 4 and no codeword of the header block was flagged. A packet with an invalid header is counted in HEADER_ERRORS and leaves no record.
+
+Payload
+~~~~~~~
+
+Bytes are formed from nibble pairs, low nibble first. The payload holds the data bytes, whitened, followed by the two CRC bytes (low byte first, not whitened) when the CRC is present. The last block is filled with zero nibbles.
+
+- Whitening: an 8-bit register starts at 0xFF. Byte k is sent as data XOR w, where w is the register's value, and the register then shifts once to {w[6:0], w[7]^w[5]^w[4]^w[3]}.
+- CRC-16: polynomial 0x1021, initial value 0, most significant bit first, over the unwhitened data bytes, no final inversion.
+
+The number of payload nibbles after the header block is 2 x (length + 2 x CRC present) - (SF - 7), or zero when that is negative.
+
+Receiver behaviour
+------------------
+
+The chip looks for preambles on every channel at every SF in windows of N samples that start at sample indices divisible by N. A preamble is detected when four windows in a row show a peak above the threshold in the same bin, within one bin. A detection takes a free demodulator context. A detection that matches a context still in its preamble or sync word (same channel and SF, bin within one, timing within one symbol) updates that context instead, unless that context has a job in flight, in which case the detection is dropped silently. A detection that finds no free context is counted in DETECTIONS_DROPPED.
+
+A packet whose sync word does not match SYNC_WORD (each sync symbol within two bins of its value) is abandoned without a record or a count. The receiver's tracking, and the offsets within which it decodes a packet, are given in the receiver notes.
+
+A context that receives no new symbol for 2^21 core cycles (17.8 ms) is freed. If it had a record, the record is closed with status timeout.
+
+The number of contexts is NUM_CONTEXTS, read from CAPABILITY. The chip decodes NUM_CONTEXTS packets at once. At peak load, four channels at 500 kHz with detection on all four SFs, no sample is lost.
+
+Packet records
+--------------
+
+The packet buffer holds 512 words as 16 blocks of 32 words. A record of W words takes ceil(W / 32) blocks, which are reserved when the packet's header is decoded. When they are not free, the packet is dropped and counted in RECORDS_DROPPED. Sixteen records of up to 120 payload bytes always fit together.
+
+A record becomes visible to the host when it is closed, and records are read in the order in which they were closed. The host reads a record word by word through RECORD_DATA. The chip follows the record's blocks itself, so the host sees a plain sequence of 2 + ceil(length / 4) words. When the last word has been read, the record's blocks are free. Reading RECORD_DATA with no record waiting returns 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 31:24
+     - payload length in bytes
+   * - 0
+     - 23:22
+     - channel
+   * - 0
+     - 21:20
+     - SF - 7
+   * - 0
+     - 19:18
+     - status: 0 good, 1 CRC error, 2 timeout, 3 aborted
+   * - 0
+     - 17:16
+     - CR - 1
+   * - 0
+     - 15
+     - CRC present
+   * - 0
+     - 14:8
+     - zero
+   * - 0
+     - 7:0
+     - signal level (receiver notes)
+   * - 1
+     - 31:0
+     - timestamp: sample index of the first sample of the first header symbol
+   * - 2 + m
+     - 8b+7:8b
+     - payload byte 4m + b, unwhitened
+
+A record with status timeout or aborted holds the payload bytes that were decoded. The rest of its words are undefined. A packet without a CRC is closed with status good.
+
+Register ring
+-------------
+
+The ring links the host and one or more chips. Every node takes ``ring_in`` and ``ring_in_frame`` on the rising edge of ``ring_clk`` and drives ``ring_out`` and ``ring_out_frame`` from its own ``ring_clk`` flops.
+
+A frame is 12 nibbles with the frame marker high on each, nibble 0 first, and at least one idle cycle between frames.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nibble
+     - Request
+     - Response
+   * - 0
+     - hop count
+     - 0
+   * - 1
+     - command: 1 read, 2 write
+     - 8 + status
+   * - 2, 3
+     - register address, bits 7:4 then 3:0
+     - address of the request
+   * - 4 to 11
+     - write data, bits 31:28 first
+     - read data, or the written data
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+   * - 0
+     - done
+   * - 1
+     - core in reset, nothing was accessed
+   * - 2
+     - no register at this address
+   * - 3
+     - unknown command
+
+Forwarding and answers:
+
+- A request whose hop count is not zero is forwarded with the hop count less one, nibble for nibble, exactly two ``ring_clk`` cycles later. A hop count of 15 leaves as 14.
+- A response (command nibble 8 or more) is forwarded unchanged, also two cycles later.
+- A request with hop count zero is for this chip. It is not forwarded. If all 12 nibbles arrived, the chip sends a response frame, which starts within 64 ``ring_clk`` cycles after the request's last nibble.
+- A frame whose marker falls before its twelfth nibble is cut. A cut frame is forwarded as far as it came, and a cut request for this chip gets no answer and has no effect.
+
+The host keeps at most one request in flight, so a response never meets a forwarded frame.
+
+Registers
+---------
+
+Registers are 32 bits wide. Ring registers live in the ring clock domain and answer at any time. Core registers live in the core clock domain. While the core domain is in reset they answer with status 1 and nothing is read or written. Unlisted bits read as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Domain
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - CAPABILITY
+     - ring
+     - read
+     - \-
+     - 31:16 0x4C57, 15:8 channels (4), 7:0 NUM_CONTEXTS
+   * - 0x01
+     - CONTROL
+     - ring
+     - read, write
+     - 0
+     - 0 core soft reset, 1 sample soft reset
+   * - 0x02
+     - RESET_STATUS
+     - ring
+     - read
+     - \-
+     - 0 core domain in reset, 1 sample domain in reset, 2 BIST busy
+   * - 0x03
+     - BIST_CONTROL
+     - ring
+     - write
+     - \-
+     - writing bit 0 as 1 requests a BIST start
+   * - 0x04
+     - BIST_STATUS
+     - ring
+     - read
+     - 0
+     - 0 busy, 1 done, 2 fail, 3 last start refused, 12:4 failing macros
+   * - 0x10
+     - CHANNEL_ENABLE
+     - core
+     - read, write
+     - 0xF0F
+     - 3:0 channels, 11:8 detection at SF7 to SF10
+   * - 0x11
+     - SYNC_WORD
+     - core
+     - read, write
+     - 0x12
+     - 7:0 sync word
+   * - 0x12
+     - IRQ_MASK
+     - core
+     - read, write
+     - 0
+     - as IRQ_STATUS
+   * - 0x13
+     - IRQ_STATUS
+     - core
+     - read, write one to clear
+     - 0
+     - 0 record waiting, 1 sample overrun, 2 detection dropped, 3 record dropped, 4 CRC error, 5 header error
+   * - 0x14
+     - RECORD_COUNT
+     - core
+     - read
+     - 0
+     - closed records waiting
+   * - 0x15
+     - RECORD_DATA
+     - core
+     - read (takes the word)
+     - \-
+     - next word of the oldest closed record
+   * - 0x16
+     - BUFFER_FREE
+     - core
+     - read
+     - 16
+     - free blocks
+   * - 0x18
+     - SAMPLE_OVERRUNS
+     - core
+     - read, write clears
+     - 0
+     - jobs dropped because the ring writer overtook their samples
+   * - 0x19
+     - DETECTIONS_DROPPED
+     - core
+     - read, write clears
+     - 0
+     - detections that found no free context
+   * - 0x1A
+     - RECORDS_DROPPED
+     - core
+     - read, write clears
+     - 0
+     - packets whose record found no space
+   * - 0x1B
+     - CRC_ERRORS
+     - core
+     - read, write clears
+     - 0
+     - records closed with a CRC error
+   * - 0x1C
+     - HEADER_ERRORS
+     - core
+     - read, write clears
+     - 0
+     - invalid headers
+   * - 0x1D
+     - CONTEXTS
+     - core
+     - read, write clears the mark
+     - 0
+     - 7:0 contexts in use, 15:8 most in use since cleared
+   * - 0x1E
+     - FFT_BUSY_CYCLES
+     - core
+     - read, write clears this and CYCLE_COUNT
+     - 0
+     - core cycles with an FFT load or butterfly in progress
+   * - 0x1F
+     - CYCLE_COUNT
+     - core
+     - read
+     - 0
+     - core cycles since FFT_BUSY_CYCLES was cleared
+   * - 0x20
+     - FFT_CYCLES_1024
+     - core
+     - read
+     - 0
+     - cycles of the last 1,024-point transform, first read to last output
+   * - 0x21
+     - PACKETS_OK
+     - core
+     - read, write clears
+     - 0
+     - records closed with status good
+
+Counters wrap at 2^32. The IRQ_STATUS bits are set by their events: bit 0 whenever a record is closed, the others with the counters. ``irq`` is high while any bit of IRQ_STATUS AND IRQ_MASK is set, a few ``ring_clk`` cycles after the core sets it.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Acts on
+     - Minimum length
+   * - ``rst_n`` low
+     - every domain, the BIST controller and the ring registers
+     - 1 us
+   * - CONTROL bit 0
+     - the core domain and the core side of the sample FIFO
+     - 8 ``ring_clk`` cycles
+   * - CONTROL bit 1
+     - the sample domain and both sides of the sample FIFO
+     - 8 ``ring_clk`` cycles, with ``smp_clk`` running
+
+``rst_n`` asserts at once in all three domains and is released through a synchronizer in each. The soft resets are synchronized into every clock they act on, in assertion and in release. The sample FIFO starts to pass samples only when both of its sides are out of reset. While BIST runs, the core and sample domains stay in reset whatever CONTROL holds, until one cycle after BIST releases the macros.
+
+A core reset clears every context, job, record, counter and core register. The sample indices restart at zero. A sample reset drops the samples in flight and leaves the core running, so the indices continue with the next sample accepted.
+
+The minimum lengths cover the two-flop synchronizers and the FIFO handshake of the slowest clock involved, so that every flop of the domain sees the reset. ``smp_clk`` must run for the sample domain to leave reset.
+
+Requests that can meet
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A ring write and a dechirp read of one sample memory in one cycle
+     - The write goes first and the read waits one cycle. No sample is lost.
+   * - The fine-sync write of a context and any other update of it
+     - The fine-sync write has a port of its own. A matching detection is dropped while the context's job is in flight. The scheduler issues no job, and the context is not freed or taken, until that write clears the job-in-flight bit.
+   * - A host read of a record and the decoder writing another record
+     - The decoder's write goes first and the read waits. A record being written is not visible to the host.
+   * - A host read of a core register and the core entering reset
+     - The access either completes before the reset or answers with status 1. It is never carried out after the reset.
+   * - BIST and functional access
+     - A BIST start is refused unless both soft resets are set. During BIST the core and sample domains are held in reset.
+   * - Two requests on the ring
+     - Not allowed. The host waits for each response.
+   * - A sample that arrives while the core is in reset
+     - It is dropped.
+
+Test mode
+---------
+
+In operation ``test_mode`` and ``scan_en`` are held low and ``scan_in`` is ignored. With ``test_mode`` high, ``clk`` clocks every flop, every domain reset follows ``rst_n`` directly, and ``scan_en`` high shifts the four chains from ``scan_in`` to ``scan_out`` at up to 20 MHz.
+
+BIST
+----
+
+With both CONTROL bits set, a write of 1 to BIST_CONTROL starts a march test of all nine memories. BIST_STATUS shows busy, then done, with the fail bit and a mask of failing macros (bits 4 to 7 the sample rings of channels 0 to 3, bits 8 to 11 the FFT banks, bit 12 the packet buffer). A start at any other time is refused and sets bit 3. Memory contents are undefined after BIST, and the core soft reset that follows clears every pointer into them.

@@ -1,0 +1,185 @@
+Lapwing-DEMOD plan
+==================
+
+Lapwing-DEMOD is a four-channel chirp spread-spectrum demodulator for LPWAN gateways, built as a full chip on IHP SG13G2 with a 64-pad ring. A radio front end streams channelized 8-bit I/Q samples of four channels of 125, 250 or 500 kHz into it, and a host reads decoded packets over a daisy-chained register ring. Two chips serve an eight-channel gateway. The core runs at 118 MHz. What is seen at the ports and registers is given in the interface specification (``doc/interface.rst``), and the receiver's arithmetic in the receiver notes (``doc/receiver.rst``). Together with this plan they form the specification.
+
+Level and names
+---------------
+
+The chip is implemented flat as one level, ``lapwing``, which holds the pad ring and ``lapwing_core``. At about 32,000 cells and nine SRAMs a flat run is short, and a hardened core below the pad ring would add abstract views, boundary antenna work and a split IR budget with no gain in run time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Level, top module, sign-off configuration
+     - ``lapwing``, ``signoff/lapwing.toml``, which includes the specification's limits in ``signoff/lapwing.limits.toml``
+   * - Core module
+     - ``lapwing_core``
+   * - Clocks (SDC name and port)
+     - ``clk`` 118 MHz core, ``smp_clk`` 16 MHz sample bus, ``ring_clk`` 10 MHz register ring
+   * - Modes
+     - ``func``, and ``shift`` (scan shift at 20 MHz on ``clk``)
+   * - Corners
+     - ``slow_1p08V_125C`` (setup), ``fast_1p32V_m40C`` (hold), ``typ_1p20V_25C`` (power and IR drop)
+   * - Sizing parameter
+     - ``NUM_CONTEXTS`` of ``lapwing_core``, 12 to 24 allowed
+
+Data flow
+---------
+
+A sample travels from west to east through the die.
+
+``sample_capture`` (``smp_clk``)
+   Pairs the I and Q bytes of one channel and writes one word (channel, I, Q) into ``sample_fifo``, an 8-entry asynchronous FIFO with Gray pointers into ``clk``.
+
+``sample_ring``
+   One 512x64 SRAM per channel with four samples per word, so 2,048 samples or two SF10 symbols. It keeps a 32-bit sample index per channel that dates every packet. A ring write, one in four samples, has priority over the read port, and the reader stalls for that cycle.
+
+``job_scheduler``
+   Builds FFT jobs. A detection job runs on every channel at every SF from 7 to 10 for each new window of one symbol length, which makes 16 streams. A demodulation job runs for each active context once its next symbol is in the ring. Demodulation jobs go first. Each context has a job-in-flight bit, set when its job is issued and cleared by its fine-sync write, and no job is issued for a context whose bit is set. A job whose samples the writer is about to overwrite is dropped and counted as a sample overrun.
+
+``dechirp``
+   Reads the ring through the fractional-delay interpolator (four taps, two outputs per cycle), derotates with the NCO and multiplies by the reference chirp. It writes 2^SF points into two FFT banks in bit-reversed order. The interpolator's 24-bit phase accumulator carries into the ring read address in one cycle. The context select is registered a cycle earlier, so that cycle holds only the add, the carry and the SRAM address setup.
+
+``fft_engine``
+   Radix-2 decimation in time from 128 to 1,024 points, one butterfly per cycle through a pipelined complex multiplier (16-bit I and Q, twiddles from ``twiddle_rom``, scaling by one half per stage). It works in four 512x32 banks, and each stage reads one pair and writes the other. The last stage is not written back. Its outputs stream in natural order to the peak search, and the next job loads into the free pair meanwhile.
+
+``peak_search`` and ``fine_sync``
+   The magnitude of each bin, the peak with its two neighbours, the preamble detector for the 16 detection streams, and the fractional estimate of the timing and frequency offset. The fine-sync result reaches its context within 24 cycles of the last butterfly, through a write port of the context table that nothing else uses.
+
+``context_table``
+   ``NUM_CONTEXTS`` demodulator contexts in flip-flops, each with channel, SF, coding rate, state, symbol count, timing (integer and 24-bit fraction), frequency offset, drift and the symbol block being collected. A detection that matches a context still in preamble or sync state updates it instead of taking a new context.
+
+``symbol_decoder``
+   Gray mapping, diagonal deinterleaving, Hamming decoding at rates 4/5 to 4/8, dewhitening and CRC-16, shared by all contexts one block at a time.
+
+``packet_buffer``
+   One 512x32 SRAM in 16 blocks of 32 words with a free list. Records are reserved when their header is decoded and read by the host in the order in which they were closed.
+
+``ring_interface`` (``ring_clk``) and ``register_file`` (``clk``)
+   The ring carries fixed-length frames with a hop count. Core registers are reached through a request and acknowledge handshake. ``irq`` is driven from the ring domain.
+
+``mbist``
+   A march controller on the BIST ports of all nine macros, started and read through the ring and reset by ``rst_n`` alone.
+
+``reset_control``
+   Reset synchronizers for the three domains, the soft resets, and the hold of the core and sample domains while BIST runs.
+
+FFT timing and load
+-------------------
+
+A stage of an N-point transform takes N/2 butterfly cycles plus the drain of the butterfly pipeline, planned at 8 cycles. A transform takes (N/2 + 8) x SF cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SF
+     - Points
+     - Cycles
+   * - 7
+     - 128
+     - 504
+   * - 8
+     - 256
+     - 1,088
+   * - 9
+     - 512
+     - 2,376
+   * - 10
+     - 1,024
+     - 5,200
+
+Peak load is four channels at 500 kHz, 16 detection streams and 16 packets, one at each SF on each channel. A stream at SF s on a 500 kHz channel needs 500,000 / 2^s jobs per second of (2^(s-1) + 8) x s cycles each. Over the four SFs that is 8.95 M cycles per second per channel, so 35.8 M for detection and 35.8 M for demodulation, 61% of 118 MHz. A job's load takes N/2 cycles and is hidden only where it fits into the previous job's last stage. An SF10 load after an SF7 job exposes 440 cycles, so the engine is busy about 65% of cycles at peak. The workload run measures the figure, and power is taken from that run.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Instances
+   * - Sample rings
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 4
+     - ``u_sample_ram_0`` to ``u_sample_ram_3``
+   * - FFT banks
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 4
+     - ``u_fft_bank_0`` to ``u_fft_bank_3``
+   * - Packet buffer
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 1
+     - ``u_packet_ram``
+
+The macros sit behind the ``sram_512x64`` and ``sram_512x32`` wrappers in ``lapwing_core``, so that the BIST controller reaches all of them. ``A_DLY`` is tied to 1 and the bit masks are tied on. The macro area is 4 x 784.48 x 191.34 plus 5 x 416.64 x 191.34, that is 999,012 um2.
+
+SRAM read budget. The clock-to-output time at the slow corner is 6.38 to 6.56 ns over the load and slew table. With the 5% derate that becomes 6.89 ns, which leaves 8.474 - 6.89 - 0.25 = 1.33 ns for the flop setup and the clock skew. Every read therefore lands in a flop placed at the macro's pins, with no logic in between. The clock tree feeds the macro clock pins about 0.5 ns ahead of the register leaves, which the address and write paths can afford, since they start at flops and have about 5 ns to spare.
+
+Clocks, resets and test
+-----------------------
+
+- ``clk`` enters from the south pad. In ``test_mode``, clock multiplexers (``clock_mux``) replace ``smp_clk`` and ``ring_clk`` by ``clk``, so that all four chains shift on one clock.
+- Clock gates use ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with ``scan_en`` on the test enable.
+- ``rst_n`` resets all three domains at once, and each domain leaves reset through its own synchronizer.
+- The core and sample soft resets are ring-clock flops. Each is synchronized into every clock it acts on, for assertion as well as release, and the sample FIFO's sides are cleared synchronously. A soft reset that asserted asynchronously could leave a multi-bit register of a running domain half updated, because no timing check covers an asynchronous assertion.
+- While BIST runs, and for one guard cycle after it releases the macros, the core and sample domains are held in reset.
+- In ``test_mode`` a multiplexer after each synchronizer drives every domain reset straight from ``rst_n``, which is held high during shift. Otherwise a scanned soft-reset bit or synchronizer stage would fire a reset in mid-shift.
+- Full scan in four chains balanced within 2%, ordered by location after the first global placement. No chain ends on a synchronizer's first stage. The scan ports are in the RTL.
+- Spare-cell groups of tied gates and scan flops lie on a grid of about 350 um, with at least 2% of the cell area and no point of the core more than 250 um from a group.
+
+Ports and pads
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Signal pads
+     - Supply pads
+     - Total
+   * - West
+     - ``smp_clk``, ``smp_data[7:0]``, ``smp_valid``, ``smp_chan[1:0]``, ``smp_first`` (13)
+     - VDD, VSS, IOVDD, IOVSS
+     - 17
+   * - East
+     - ``ring_clk``, ``ring_in[3:0]``, ``ring_in_frame``, ``rst_n``, ``ring_out[3:0]``, ``ring_out_frame``, ``irq`` (13)
+     - VDD, VSS, IOVDD, IOVSS
+     - 17
+   * - South
+     - ``clk``, ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]`` (11)
+     - VDD, VSS, IOVDD, IOVSS
+     - 15
+   * - North
+     - none
+     - 2 VDD, 2 VSS, 6 IOVDD, 5 IOVSS
+     - 15
+
+There are 37 signal pads, 5 core VDD and 5 core VSS pads with at least one of each on every edge, and 17 I/O supply pads, 64 in all. Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. The output pad's own capacitance limit at the slow corner (2.1 pF) is below the 10 pF board load, while its delay tables reach 15 pF, so its pad pin is listed as a macro pin with the board load as the reason. It drives 10 pF in about 4.3 ns.
+
+Port budgets are pin timing, counted from the clock's edge at its pad. The minimum input and output delays are 0 ns. In ``func`` the test ports are static. ``scan_en`` and ``test_mode`` are held at 0 by case analysis, and ``scan_in`` and ``scan_out`` are gated by ``test_mode``, so they carry no timed path.
+
+Floorplan
+---------
+
+Utilization is standard-cell area plus macro area over core area, 56% at RTL freeze. The core is square with side sqrt((cell area + 999,012 um2) / 0.56). With 32,000 cells at about 20 um2 that gives a core of about 1,710 um and a die of about 2,250 um with the pad ring and the seal ring. The figure is set from synthesis and frozen with the RTL.
+
+Every macro stays unrotated (R0 or MX), so its Metal4 supply pins run north to south and the Metal5 stripes of the macro grid cross them.
+
+- The sample rings form rows along the north edge (rings 0 and 1, pins facing south) and the south edge (rings 2 and 3, flipped, pins facing north), flush with the core edge. ``sample_capture`` sits at the middle of the west edge by the sample pads, and ``dechirp`` and ``job_scheduler`` west of the centre between the ring rows.
+- The four FFT banks form two facing rows at the centre, banks 0 and 1 with their pins facing down and banks 2 and 3 flipped with their pins facing up. The butterfly datapath and the read registers sit in the gap between them, about 200 um wide, sized for four 16x16 multipliers and 128 read registers at half density.
+- ``peak_search``, ``fine_sync``, ``context_table`` and ``symbol_decoder`` sit east of the FFT group. The packet buffer sits near the east edge, and ``ring_interface`` by the east pads.
+- Macro pin edges get a 40 um channel with a partial placement blockage, and other edges a 20 um halo.
+
+Power grid
+----------
+
+Metal1 rails feed the rows. Metal5 stripes cross the macros' Metal4 supply pins, and TopMetal1 and TopMetal2 straps cover the core. A core ring on the top metals is fed from the ten core supply pads. Signals route on Metal1 to Metal5 only.
+
+The IR drop limit is 2% of the supply at 1.25 times the peak-load power. Static drop is linear in current, so the limit at the peak-load power itself is 2% / 1.25 = 1.6%, which is the figure that sign-off judges.
+
+Hold is repaired at the slow and the fast corner, because the macros' hold times are largest at the slow one (1.38 ns against 0.64 ns). The kit's fast SRAM view is characterized at -55 C.

@@ -1,0 +1,16 @@
+// Reset multiplexer that passes the pin reset in test mode.
+module reset_mux (
+  input  logic functional_rst_n,
+  input  logic test_rst_n,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  sg13g2_mux2_2 u_cell (
+    .A0 (functional_rst_n),
+    .A1 (test_rst_n),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
+
+endmodule
