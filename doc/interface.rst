@@ -284,7 +284,9 @@ Forwarding and answers:
 - A request with hop count zero is for this chip. It is not forwarded. If all 12 nibbles arrived, the chip sends a response frame, which starts within 64 ``ring_clk`` cycles after the request's last nibble.
 - A frame whose marker falls before its twelfth nibble is cut. A cut frame is forwarded as far as it came, and a cut request for this chip gets no answer and has no effect.
 
-The host keeps at most one request in flight, so a response never meets a forwarded frame.
+The host keeps at most one request in flight, so a response never meets a forwarded frame. A frame that arrives while this chip is sending its own response is dropped whole, and a second request to this chip before its response is swallowed without an answer.
+
+The response carries the read data for a read that completed. In every other case it echoes the request's data field. When several faults apply, the status is the first of unknown command, no register, core in reset. The chip answers a request for itself 5 to 12 ``ring_clk`` cycles after its last nibble. After ``rst_n`` is released, the host waits 5 ``ring_clk`` cycles before its first frame.
 
 Registers
 ---------
@@ -433,7 +435,7 @@ Registers are 32 bits wide. Ring registers live in the ring clock domain and ans
      - 0
      - records closed with status good
 
-Counters wrap at 2^32. The IRQ_STATUS bits are set by their events: bit 0 whenever a record is closed, the others with the counters. ``irq`` is high while any bit of IRQ_STATUS AND IRQ_MASK is set, a few ``ring_clk`` cycles after the core sets it.
+Writes to read-only registers are ignored and answered as done. Counters wrap at 2^32. An event in the same cycle as the write that clears its counter still counts one, and an event in the same cycle as a write to IRQ_STATUS keeps its bit set. CYCLE_COUNT and FFT_BUSY_CYCLES are read in two accesses, not as one snapshot. The IRQ_STATUS bits are set by their events: bit 0 whenever a record is closed, the others with the counters. ``irq`` is high while any bit of IRQ_STATUS AND IRQ_MASK is set, a few ``ring_clk`` cycles after the core sets it.
 
 Resets
 ------
@@ -458,7 +460,12 @@ Resets
 
 A core reset clears every context, job, record, counter and core register. The sample indices restart at zero. A sample reset drops the samples in flight and leaves the core running, so the indices continue with the next sample accepted.
 
-The minimum lengths cover the two-flop synchronizers and the FIFO handshake of the slowest clock involved, so that every flop of the domain sees the reset. ``smp_clk`` must run for the sample domain to leave reset.
+The minimum lengths cover the two-flop synchronizers and the FIFO handshake of the slowest clock involved, so that every flop of the domain sees the reset.
+
+- ``rst_n`` clears every flop asynchronously. After its release the core leaves reset within 3 ``clk`` cycles, the sample domain within 3 ``smp_clk`` cycles and the ring within 3 ``ring_clk`` cycles.
+- The core soft reset reaches the core within 4 ``clk`` cycles and the write side of the sample FIFO within about 4 ``smp_clk`` cycles. It shows in RESET_STATUS after 3 ``ring_clk`` cycles. The 8 cycles give a margin of more than two.
+- The sample soft reset needs 3 running ``smp_clk`` cycles, and 8 ``ring_clk`` cycles are 12.8 of them. The sample domain is reset on ``smp_clk`` edges only, so with ``smp_clk`` stopped the host keeps CONTROL bit 1 set until RESET_STATUS bit 1 reads 1.
+- BIST holds the core and sample domains for 10,253 ``clk`` cycles (87 us).
 
 Requests that can meet
 ----------------------
@@ -491,4 +498,4 @@ In operation ``test_mode`` and ``scan_en`` are held low and ``scan_in`` is ignor
 BIST
 ----
 
-With both CONTROL bits set, a write of 1 to BIST_CONTROL starts a march test of all nine memories. BIST_STATUS shows busy, then done, with the fail bit and a mask of failing macros (bits 4 to 7 the sample rings of channels 0 to 3, bits 8 to 11 the FFT banks, bit 12 the packet buffer). A start at any other time is refused and sets bit 3. Memory contents are undefined after BIST, and the core soft reset that follows clears every pointer into them.
+With both CONTROL bits set, a write of 1 to BIST_CONTROL starts a march test of all nine memories. BIST_STATUS shows busy, then done, with the fail bit and a mask of failing macros (bits 4 to 7 the sample rings of channels 0 to 3, bits 8 to 11 the FFT banks, bit 12 the packet buffer). A start at any other time, or during a run, is refused and sets bit 3, which the next accepted start clears. Done stays set until the next accepted start, and fail is the OR of the mask. The march is March C- with a solid and then a checkerboard background. Memory contents are undefined after BIST, and the core soft reset that follows clears every pointer into them. BIST is not for use in test mode, where the core is not held in reset.

@@ -70,7 +70,7 @@ A sample travels from west to east through the die.
 FFT timing and load
 -------------------
 
-A stage of an N-point transform takes N/2 butterfly cycles plus the drain of the butterfly pipeline, planned at 8 cycles. A transform takes (N/2 + 8) x SF cycles.
+A stage of an N-point transform takes N/2 butterfly cycles plus the drain of the butterfly pipeline. The plan allowed 8 cycles for the drain. The engine's read-to-write latency is 6 cycles, so a transform takes about (N/2 + 6) x SF cycles. The figures below are from the FFT unit bench, counted from the first read of stage 0 to the last output.
 
 .. list-table::
    :header-rows: 1
@@ -80,18 +80,18 @@ A stage of an N-point transform takes N/2 butterfly cycles plus the drain of the
      - Cycles
    * - 7
      - 128
-     - 504
+     - 497
    * - 8
      - 256
-     - 1,088
+     - 1,072
    * - 9
      - 512
-     - 2,376
+     - 2,358
    * - 10
      - 1,024
-     - 5,200
+     - 5,180
 
-Peak load is four channels at 500 kHz, 16 detection streams and 16 packets, one at each SF on each channel. A stream at SF s on a 500 kHz channel needs 500,000 / 2^s jobs per second of (2^(s-1) + 8) x s cycles each. Over the four SFs that is 8.95 M cycles per second per channel, so 35.8 M for detection and 35.8 M for demodulation, 61% of 118 MHz. A job's load takes N/2 cycles and is hidden only where it fits into the previous job's last stage. An SF10 load after an SF7 job exposes 440 cycles, so the engine is busy about 65% of cycles at peak. The workload run measures the figure, and power is taken from that run.
+Peak load is four channels at 500 kHz, 16 detection streams and 16 packets, one at each SF on each channel. A stream at SF s on a 500 kHz channel needs 500,000 / 2^s jobs per second of about (2^(s-1) + 6) x s cycles each. Over the four SFs that is 8.84 M cycles per second per channel, so 35.4 M for detection and 35.4 M for demodulation, 60% of 118 MHz. A job's load takes N/2 cycles and is hidden only where it fits into the previous job's last stage. An SF10 load after an SF7 job exposes about 440 cycles, so the engine is busy about 65% of cycles at peak. The workload run measures the figure, and power is taken from that run.
 
 Memories
 --------
