@@ -1,0 +1,113 @@
+TOP := lapwing
+BUILD_DIR := build/lapwing
+FLOW_DIR := flow
+THREADS := 4
+LOG_DIR := $(BUILD_DIR)/logs
+REPORT_DIR := $(BUILD_DIR)/reports
+SIGNOFF_CONFIG := signoff/lapwing.toml
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+
+STAGE_SCRIPTS := floorplan place cts route final
+FLOW_SHARED = $(filter-out $(addprefix $(FLOW_DIR)/,$(addsuffix .tcl,$(STAGE_SCRIPTS))),$(sort $(shell find $(FLOW_DIR) -type f 2>/dev/null)))
+
+include tools/tools.mk
+include tools/checks.mk
+
+.PHONY: check-targets all synth units floorplan place cts route final equivalence early bench placed ci signoff clean FORCE
+.DELETE_ON_ERROR:
+
+all: final equivalence units
+
+synth: $(BUILD_DIR)/1_synth.v
+units: $(REPORT_DIR)/units.txt
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+place: $(BUILD_DIR)/3_place.odb
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/5_route.odb
+final: $(BUILD_DIR)/6_final.odb
+
+# STAMPS
+# A stamp holds the hashes of a step's inputs and settings, and is rewritten only when they change,
+# so that a step is redone when the content of its inputs changes, whatever their dates.
+define write_stamp
+	@mkdir -p $(dir $@)
+	@{ printf '%s\n' "$(strip $(2))"; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+$(BUILD_DIR)/1_synth.stamp: FORCE
+	$(call write_stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.stamp
+	$(call run_synthesis,$(BUILD_DIR),1_synth.v)
+
+# A second build with every module kept, only to count cells and area by unit.
+$(REPORT_DIR)/units.txt: $(BUILD_DIR)/1_synth.stamp
+	$(call run_synthesis,$(BUILD_DIR)/units,units.v,KEEP_UNITS=1)
+	mkdir -p $(REPORT_DIR)
+	python3 scripts/unit_cells.py $(BUILD_DIR)/units/units.v $@ $(SLOW_LIBS)
+	cat $@
+
+# LAYOUT
+# Stage 2_floorplan runs flow/floorplan.tcl on the synthesized netlist, 3_place runs flow/place.tcl
+# on 2_floorplan.odb, and so on. Files in flow/ that are no stage's script count for every stage.
+define layout_stage
+$(BUILD_DIR)/$(1).stamp: $(BUILD_DIR)/$(3) FORCE
+	$$(call write_stamp,$(BUILD_DIR)/$(3) $(FLOW_DIR)/$(2).tcl $$(FLOW_SHARED) $$(SDC_FILES),$$(LAYOUT_SETTINGS))
+
+$(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).stamp
+	rm -f $(BUILD_DIR)/$(1).odb $(BUILD_DIR)/$(1).def
+	$$(call run_layout,$(1),$(FLOW_DIR)/$(2).tcl)
+endef
+
+$(eval $(call layout_stage,2_floorplan,floorplan,1_synth.v))
+$(eval $(call layout_stage,3_place,place,2_floorplan.odb))
+$(eval $(call layout_stage,4_cts,cts,3_place.odb))
+$(eval $(call layout_stage,5_route,route,4_cts.odb))
+$(eval $(call layout_stage,6_final,final,5_route.odb))
+
+$(BUILD_DIR)/3_place.v: $(BUILD_DIR)/3_place.odb
+	$(call write_layout_netlist,$<,$@)
+
+# EQUIVALENCE
+# The synthesized netlist by default; CI checks the placed one.
+$(BUILD_DIR)/equivalence.stamp: $(EQUIV_NETLIST) FORCE
+	$(call write_stamp,$(EQUIV_NETLIST) $(RTL_FILES) $(BUILD_DIR)/1_synth.v $(EQUIV_INPUTS),$(EQUIV_SETTINGS))
+
+$(BUILD_DIR)/equivalence.passed: $(BUILD_DIR)/equivalence.stamp
+	$(run_equivalence)
+	touch $@
+
+equivalence: $(BUILD_DIR)/equivalence.passed
+
+# SIGN-OFF
+early: $(BUILD_DIR)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/signoff_early
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
+
+# Checks of the placed netlist that need no routing.
+placed: $(BUILD_DIR)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) -D stage=3_place --only size,structure,crossings --out build/signoff_placed
+
+# Targets that the sign-off command does not measure.
+check-targets: $(BUILD_DIR)/6_final.odb
+	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/6_final.def
+	python3 scripts/check_targets.py --def $(BUILD_DIR)/6_final.def
+
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff
+	$(MAKE) checks check-targets
+
+ci: place
+	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD_DIR)/3_place.v
+	$(MAKE) early
+	$(MAKE) placed
+	$(MAKE) bench
+
+clean:
+	rm -rf $(BUILD_DIR) build/signoff build/signoff_early build/signoff_bench build/signoff_placed
