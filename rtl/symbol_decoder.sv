@@ -166,9 +166,13 @@ module symbol_decoder #(
   logic [3:0] decoded_nibble;
   logic       decoded_uncorrectable;
 
+  // The select never passes bit 9, and the padding keeps the mux free of unknown values.
+  logic [15:0] symbol_padded [8];
+
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      codeword[j] = symbol[j][bit_select[j]];
+      symbol_padded[j] = {6'd0, symbol[j]};
+      codeword[j] = symbol_padded[j][bit_select[j]];
     end
   end
 
