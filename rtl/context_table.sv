@@ -585,12 +585,14 @@ module context_table
 
   // CHECKS
   always_ff @(posedge clk) begin
-    assert (!write_valid || in_flight[write_context[INDEX_BITS-1:0]])
-      else $error("fine-sync write to context %0d without a job in flight", write_context);
-    assert (!header_valid || state[header_context[INDEX_BITS-1:0]] == CONTEXT_WAIT_HEADER)
-      else $error("header result for context %0d that waits for none", header_context);
-    assert (!detection_valid || scan_state == SCAN_IDLE)
-      else $error("detection while the previous one is still being placed");
+    if (rst_n) begin
+      assert (!write_valid || in_flight[write_context[INDEX_BITS-1:0]])
+        else $error("fine-sync write to context %0d without a job in flight", write_context);
+      assert (!header_valid || state[header_context[INDEX_BITS-1:0]] == CONTEXT_WAIT_HEADER)
+        else $error("header result for context %0d that waits for none", header_context);
+      assert (!detection_valid || scan_state == SCAN_IDLE)
+        else $error("detection while the previous one is still being placed");
+    end
   end
 
 endmodule

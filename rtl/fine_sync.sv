@@ -430,8 +430,10 @@ module fine_sync
   end
 
   always_ff @(posedge clk) begin
-    assert (!measuring || clocks_since_last < 6'(LATENCY_LIMIT - 1))
-      else $error("fine-sync write later than %0d clocks after the last butterfly", LATENCY_LIMIT);
+    if (rst_n) begin
+      assert (!measuring || clocks_since_last < 6'(LATENCY_LIMIT - 1))
+        else $error("fine-sync write later than %0d clocks after the last butterfly", LATENCY_LIMIT);
+    end
   end
 
 endmodule
