@@ -212,11 +212,16 @@ module job_scheduler
   logic [31:0] pick_end;
   logic [10:0] pick_points;
 
+  // The shortest windows go first, because an SF7 window must leave before the next one
+  // completes 128 samples later, while an SF10 window may wait for eight of them. Windows of
+  // every stream complete together at multiples of 1,024 samples.
   always_comb begin
     lowest = '0;
-    for (int s = STREAMS - 1; s >= 0; s--) begin
-      if (pending[s]) begin
-        lowest = 4'(s);
+    for (int s = 3; s >= 0; s--) begin
+      for (int c = 3; c >= 0; c--) begin
+        if (pending[4*c + s]) begin
+          lowest = 4'(4*c + s);
+        end
       end
     end
   end
