@@ -213,29 +213,33 @@ module mbist (
   // READ PIPELINE
   // The macro samples a read one edge after the port registers, its data is
   // captured at the next edge with no logic before the flops, and compared
-  // one edge later.
-  logic sampled_read;
-  logic sampled_value;
-  logic sampled_pass;
-  logic compare_read;
-  logic compare_value;
-  logic compare_pass;
+  // one edge later. Each macro has its own copy of the compare controls, so
+  // that the compare sits beside the macro's capture flops and only the
+  // registered mismatch crosses the die.
+  localparam int MACROS = 9;
+
+  logic              sampled_read;
+  logic              sampled_value;
+  logic              sampled_pass;
+  logic [MACROS-1:0] compare_read;   // one per macro
+  logic [MACROS-1:0] compare_value;  // one per macro
+  logic [MACROS-1:0] compare_pass;   // one per macro
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sampled_read <= 1'b0;
       sampled_value <= 1'b0;
       sampled_pass <= 1'b0;
-      compare_read <= 1'b0;
-      compare_value <= 1'b0;
-      compare_pass <= 1'b0;
+      compare_read <= '0;
+      compare_value <= '0;
+      compare_pass <= '0;
     end else begin
       sampled_read <= issue_read;
       sampled_value <= issue_value;
       sampled_pass <= issue_pass;
-      compare_read <= sampled_read;
-      compare_value <= sampled_value;
-      compare_pass <= sampled_pass;
+      compare_read <= {MACROS{sampled_read}};
+      compare_value <= {MACROS{sampled_value}};
+      compare_pass <= {MACROS{sampled_pass}};
     end
   end
 
@@ -250,19 +254,29 @@ module mbist (
   end
 
   // COMPARE
-  logic [63:0] expected;
-  logic [8:0]  mismatch;
-
-  assign expected = {32{1'b0, compare_pass}} ^ {64{compare_value}};
+  logic [MACROS-1:0][63:0] expected;
+  logic [MACROS-1:0]       mismatch;
+  logic [MACROS-1:0]       mismatch_held;
 
   always_comb begin
+    for (int macro = 0; macro < MACROS; macro++) begin
+      expected[macro] = {32{1'b0, compare_pass[macro]}} ^ {64{compare_value[macro]}};
+    end
     for (int ring = 0; ring < 4; ring++) begin
-      mismatch[ring] = |(sample_ram_capture[ring] ^ expected);
+      mismatch[ring] = compare_read[ring] && |(sample_ram_capture[ring] ^ expected[ring]);
     end
     for (int bank = 0; bank < 4; bank++) begin
-      mismatch[4 + bank] = |(fft_bank_capture[bank] ^ expected[31:0]);
+      mismatch[4 + bank] = compare_read[4 + bank] && |(fft_bank_capture[bank] ^ expected[4 + bank][31:0]);
     end
-    mismatch[8] = |(packet_ram_capture ^ expected[31:0]);
+    mismatch[8] = compare_read[8] && |(packet_ram_capture ^ expected[8][31:0]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mismatch_held <= '0;
+    end else begin
+      mismatch_held <= mismatch;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -270,8 +284,8 @@ module mbist (
       fail_mask <= '0;
     end else if ((state == STATE_IDLE) && request_sync) begin
       fail_mask <= '0;
-    end else if (compare_read) begin
-      fail_mask <= fail_mask | mismatch;
+    end else begin
+      fail_mask <= fail_mask | mismatch_held;
     end
   end
 
