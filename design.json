@@ -62,7 +62,35 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
+  "bench": {
+    "top": "lapwing_tb",
+    "files": [
+      "tb/scoreboard.sv",
+      "tb/record_checker.sv",
+      "tb/sample_driver.sv",
+      "tb/ring_host.sv",
+      "tb/ring_node.sv",
+      "tb/ring_monitor.sv",
+      "tb/lapwing_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=overload",
+      "+test=formats",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=core_reset",
+      "+test=bist",
+      "+test=pin_reset",
+      "+test=ring",
+      "+test=sample_reset"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/lapwing/receiver.py",
   "macros": [
