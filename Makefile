@@ -15,7 +15,7 @@ FLOW_SHARED = $(filter-out $(addprefix $(FLOW_DIR)/,$(addsuffix .tcl,$(STAGE_SCR
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: check-targets all synth units floorplan place cts route final equivalence early bench placed ci signoff clean FORCE
+.PHONY: cases function check-targets all synth units floorplan place cts route final equivalence early bench placed ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: final equivalence units
@@ -87,8 +87,24 @@ equivalence: $(BUILD_DIR)/equivalence.passed
 early: $(BUILD_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/signoff_early
 
-bench:
+# Bench stimulus and expected records, made by the reference model from tests/cases.
+CASE_FILES := $(sort $(wildcard tests/cases/*.json))
+
+build/cases/inputs.stamp: FORCE
+	$(call write_stamp,$(CASE_FILES) tests/gen_cases.py $(sort $(wildcard model/lapwing/*.py)),cases)
+
+build/cases/done: build/cases/inputs.stamp
+	python3 tests/gen_cases.py
+	touch $@
+
+cases: build/cases/done
+
+bench: cases
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
+
+# What CI judges of the function: the bench with mutants.
+function: cases
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_function
 
 # Checks of the placed netlist that need no routing.
 placed: $(BUILD_DIR)/3_place.odb

@@ -185,9 +185,9 @@ Receiver behaviour
 
 The chip looks for preambles on every channel at every SF in windows of N samples that start at sample indices divisible by N. A preamble is detected when four windows in a row show a peak above the threshold in the same bin, within one bin. A detection takes a free demodulator context. A detection that matches a context still in its preamble or sync word (same channel and SF, bin within one, timing within one symbol) updates that context instead, unless that context has a job in flight, in which case the detection is dropped silently. A detection that finds no free context is counted in DETECTIONS_DROPPED.
 
-A packet whose sync word does not match SYNC_WORD (each sync symbol within two bins of its value) is abandoned without a record or a count. The receiver's tracking, and the offsets within which it decodes a packet, are given in the receiver notes.
+A packet whose sync word does not match SYNC_WORD (each sync symbol within two bins of its value) is abandoned without a record or a count. The sync word's upper nibble must not be zero, since its first symbol would then look like a preamble chirp. The receiver's tracking, and the offsets within which it decodes a packet, are given in the receiver notes.
 
-A context that receives no new symbol for 2^21 core cycles (17.8 ms) is freed. If it had a record, the record is closed with status timeout.
+A context that waits for its next symbol through 15 to 16 periods of 2^17 core cycles (16.7 to 17.8 ms) is freed. If it had a record, the record is closed with status timeout.
 
 The number of contexts is NUM_CONTEXTS, read from CAPABILITY. The chip decodes NUM_CONTEXTS packets at once. At peak load, four channels at 500 kHz with detection on all four SFs, no sample is lost.
 
