@@ -79,3 +79,12 @@ define run_equivalence
 	cd "$$(realpath $(EQUIV_DIR))" && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep -h 'Verdict' eqcheck.out; exit $$status
 endef
+
+# A layout script that writes views rather than a stage's database; $(1) names its log and
+# $(2) adds settings to the environment.
+define run_layout_views
+	mkdir -p $(LOG_DIR)
+	env BUILD_DIR=$(BUILD_DIR) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) FLOW_SDC=$(LAYOUT_SDC) $(2) \
+	    laypnr -exit -no_splash -threads $(THREADS) $(FLOW_DIR)/handoff.tcl > $(LOG_DIR)/$(1).log 2>&1 \
+	  || { tail -n 40 $(LOG_DIR)/$(1).log; exit 1; }
+endef
