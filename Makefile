@@ -9,13 +9,13 @@ SIGNOFF_CONFIG := signoff/lapwing.toml
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 
-STAGE_SCRIPTS := floorplan place cts route final
+STAGE_SCRIPTS := floorplan place cts route final handoff
 FLOW_SHARED = $(filter-out $(addprefix $(FLOW_DIR)/,$(addsuffix .tcl,$(STAGE_SCRIPTS))),$(sort $(shell find $(FLOW_DIR) -type f 2>/dev/null)))
 
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: cases function check-targets all synth units floorplan place cts route final equivalence early bench placed ci signoff clean FORCE
+.PHONY: handoff cases function check-targets all synth units floorplan place cts route final equivalence early bench placed ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: final equivalence units
@@ -82,6 +82,29 @@ $(BUILD_DIR)/equivalence.passed: $(BUILD_DIR)/equivalence.stamp
 	touch $@
 
 equivalence: $(BUILD_DIR)/equivalence.passed
+
+# HAND-OFF VIEWS
+# Netlist, abstract LEF, constraints and one Liberty view a corner, each corner in a session of its
+# own, then the parasitics and the pinout beside them.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_CORNERS := slow typ fast
+
+$(HANDOFF_DIR)/lapwing_%.lib: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/handoff.tcl
+	$(call run_layout_views,handoff_$*,HANDOFF_CORNER=$*)
+	test -s $@
+
+$(HANDOFF_DIR)/lapwing.lef: $(HANDOFF_DIR)/lapwing_slow.lib
+	test -s $@
+
+$(HANDOFF_DIR)/pinout.csv: $(BUILD_DIR)/6_final.odb scripts/write_pinout.py
+	mkdir -p $(HANDOFF_DIR)
+	python3 scripts/write_pinout.py --def $(BUILD_DIR)/6_final.def --out $@
+
+handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lapwing_$(corner).lib) $(HANDOFF_DIR)/lapwing.lef \
+         $(HANDOFF_DIR)/pinout.csv $(BUILD_DIR)/6_final.gds
+	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/lapwing.gds
+	cp $(BUILD_DIR)/6_final.spef $(HANDOFF_DIR)/lapwing.spef
+	ls -l $(HANDOFF_DIR)
 
 # SIGN-OFF
 early: $(BUILD_DIR)/3_place.odb

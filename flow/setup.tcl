@@ -1,0 +1,179 @@
+set flow_dir $::env(FLOW_DIR)
+set build_dir $::env(BUILD_DIR)
+set project_dir [file normalize $flow_dir/..]
+source $flow_dir/lapwing.cfg.tcl
+
+# Runs must repeat exactly, so the thread count is always given.
+if {![info exists ::env(THREADS)]} {
+  set ::env(THREADS) $design_threads
+}
+set_thread_count $::env(THREADS)
+
+proc flow_fail {message} {
+  puts "FLOW-ERROR $message"
+  exit 1
+}
+
+proc flow_read_views {} {
+  global kit_tech_lef kit_cell_lef kit_io_lef kit_bondpad_lef kit_dir kit_srams
+  read_lef $kit_tech_lef
+  read_lef $kit_cell_lef
+  read_lef $kit_io_lef
+  read_lef $kit_bondpad_lef
+  foreach sram $kit_srams {
+    read_lef $kit_dir/sg13g2_sram/lef/$sram.lef
+  }
+}
+
+proc flow_libraries {corner} {
+  global kit_liberty kit_sram_suffix kit_srams kit_dir
+  set libraries $kit_liberty($corner)
+  foreach sram $kit_srams {
+    lappend libraries $kit_dir/sg13g2_sram/lib/${sram}_$kit_sram_suffix($corner).lib
+  }
+  return $libraries
+}
+
+proc flow_read_timing {} {
+  global kit_corners
+  foreach corner $kit_corners {
+    foreach library [flow_libraries $corner] {
+      read_liberty $library
+    }
+  }
+}
+
+# Each mode gets a scene at each corner. Any warning while reading the
+# constraints (an object or list that matches nothing) and any unconstrained
+# endpoint stops the flow. A mode read before is read again, as behind the
+# clock tree, where the constraints may time ports on the built tree.
+set flow_modes {}
+proc flow_read_constraints {modes} {
+  global design_sdc project_dir kit_dont_use kit_corners flow_modes
+  if {[info exists ::env(FLOW_SDC)]} {
+    set design_sdc(func) $::env(FLOW_SDC)
+  }
+  foreach mode $modes {
+    set file $design_sdc($mode)
+    if {[file pathtype $file] ne "absolute"} {
+      set file $project_dir/$file
+    }
+    if {![file exists $file]} {
+      flow_fail "constraints $file missing"
+    }
+    tee -variable messages [list read_sdc -mode $mode $file]
+    # The warning that names no scene for a command comes only from the second reading.
+    regsub -all {[^\n]*STA-1556[^\n]*} $messages {} messages
+    if {[regexp {WARNING|ERROR|Warning|Error} $messages]} {
+      flow_fail "constraints $file do not read cleanly"
+    }
+  }
+  foreach mode $modes {
+    if {$mode in $flow_modes} {
+      continue
+    }
+    foreach corner $kit_corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [flow_libraries $corner]
+    }
+    lappend flow_modes $mode
+  }
+  foreach mode $flow_modes {
+    set_mode $mode
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_propagated_clock [all_clocks]
+    }
+    tee -variable messages [list check_setup -unconstrained_endpoints -verbose]
+    if {[regexp {There (are|is) (\d+) unconstrained endpoint} $messages -> verb count]} {
+      flow_fail "$count unconstrained endpoints in mode $mode"
+    }
+  }
+  set_mode [lindex $flow_modes 0]
+
+  set_dont_use $kit_dont_use
+  set_wire_rc -signal -layer Metal3
+  set_wire_rc -clock -layer Metal5
+}
+
+# Worst setup and hold slack and their sums over every scene, for the run table
+proc flow_report {stage} {
+  set figures {}
+  foreach {command check} {report_worst_slack max report_tns max report_worst_slack min report_tns min} {
+    tee -quiet -variable text [list $command -$check -digits 3]
+    lappend figures [lindex $text end]
+  }
+  lassign $figures setup setup_total hold hold_total
+  puts "$stage: worst setup slack $setup ns, setup TNS $setup_total ns, worst hold slack $hold ns, hold TNS $hold_total ns"
+  report_design_area
+}
+
+# A stage behind the clock tree times propagated clocks.
+proc flow_load {stage modes {tree_built 0}} {
+  global build_dir
+  set ::clock_tree_built $tree_built
+  flow_read_timing
+  read_db $build_dir/$stage.odb
+  flow_read_constraints $modes
+}
+
+proc flow_save {stage} {
+  global build_dir
+  write_db $build_dir/$stage.odb
+  write_def $build_dir/$stage.def
+}
+
+# Every supply pin must sit on a net, pads, fillers and bond pads included.
+proc flow_check_supplies {} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [$iterm getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        if {$open < 10} {
+          puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    flow_fail "$open supply pins unconnected"
+  }
+}
+
+# Macros stay inside the core, unrotated, on the manufacturing grid and apart.
+proc flow_check_macros {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid [$tech getManufacturingGrid]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+      flow_fail "macro $name is [$inst getPlacementStatus], not fixed"
+    }
+    if {[$inst getOrient] ni {R0 MX}} {
+      flow_fail "macro $name is turned [$inst getOrient]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      flow_fail "macro $name lies outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      flow_fail "macro $name is off the manufacturing grid"
+    }
+    foreach other $boxes {
+      lassign $other other_name x1 y1 x2 y2
+      if {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]} {
+        flow_fail "macros $name and $other_name overlap"
+      }
+    }
+    lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}

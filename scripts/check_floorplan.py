@@ -1,0 +1,365 @@
+"""Holds the placed chip and the flow's settings to the floorplan and scan targets of the plan."""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+# PADS BY SIDE
+# Signal ports by side as the interface specification gives them; the north side carries supplies only.
+PORT_SIDES = [
+    (r"smp_", "west"),
+    (r"ring_|irq$|rst_n$", "east"),
+    (r"clk$|scan_|test_mode$", "south"),
+]
+SIDE_PADS = {"west": 17, "east": 17, "south": 15, "north": 15}
+SUPPLY_PADS = {"sg13g2_IOPadVdd": "vdd", "sg13g2_IOPadVss": "vss", "sg13g2_IOPadIOVdd": "iovdd", "sg13g2_IOPadIOVss": "iovss"}
+ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+UTILIZATION_TOLERANCE = 0.01
+PLACED_UTILIZATION_LIMIT = 0.70
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, passed, text):
+        print(("PASS " if passed else "FAIL ") + text)
+        if not passed:
+            self.failures += 1
+
+
+def read_settings(path):
+    env = dict(os.environ)
+    env.setdefault("PDK_ROOT", "/opt/pdk")
+    env.setdefault("FLOW_HOME", "/opt/orfs/flow")
+    script = (
+        f"source {{{path}}}\n"
+        "foreach name [info vars] {\n"
+        "  if {[array exists $name]} {\n"
+        "    foreach key [array names $name] { puts \"${name}(${key})\\t[string map {\\n { }} [set ${name}($key)]]\" }\n"
+        "  } elseif {[info exists $name]} { puts \"${name}\\t[string map {\\n { }} [set $name]]\" }\n"
+        "}\n"
+        "puts settings_end\n"
+    )
+    output = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, env=env, check=True).stdout
+    if not output.rstrip().endswith("settings_end"):
+        raise SystemExit(f"FAIL {path} does not read: {output[-300:]}")
+    return dict(line.split("\t", 1) for line in output.splitlines() if "\t" in line)
+
+
+def read_lef_masters(paths):
+    masters = {}
+    for path in paths:
+        name = None
+        for line in open(path, errors="replace"):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+                masters[name] = {"class": "", "width": 0.0, "height": 0.0, "pins": set()}
+            elif name and len(words) >= 2 and words[0] == "CLASS":
+                masters[name]["class"] = words[1]
+                masters[name]["spacer"] = "SPACER" in words
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                masters[name]["width"] = float(words[1])
+                masters[name]["height"] = float(words[3])
+            elif name and len(words) >= 2 and words[0] == "PIN":
+                masters[name]["pins"].add(words[1])
+            elif name and len(words) >= 2 and words[0] == "END" and words[1] == name:
+                name = None
+    return masters
+
+
+def read_def(path):
+    text = open(path, errors="replace").read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
+    die = [int(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    rows = []
+    for found in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count_x, count_y, step_x, step_y = (int(value) for value in found.groups())
+        rows.append((x / units, y / units, (x + max(count_x - 1, 0) * step_x) / units, y / units))
+    components = {}
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)[1]
+    for entry in section.split(";"):
+        found = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
+        if found:
+            name, master, status, x, y, orient = found.groups()
+            components[name] = {"master": master, "status": status, "x": int(x) / units, "y": int(y) / units, "orient": orient}
+        elif re.search(r"-\s+\S+\s+\S+", entry):
+            name, master = re.search(r"-\s+(\S+)\s+(\S+)", entry).groups()
+            components[name] = {"master": master, "status": "UNPLACED", "x": 0.0, "y": 0.0, "orient": "N"}
+    nets = {}
+    layers = set()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    for entry in (section[1].split(";\n") if section else []):
+        found = re.search(r"-\s+(\S+)", entry)
+        if not found:
+            continue
+        nets[found[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
+        layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", entry))
+    blockages = re.findall(r"- PLACEMENT(?: \+ PARTIAL ([\d.]+))? RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    return units, die, rows, components, nets, layers, blockages
+
+
+def read_netlist_masters(path):
+    text = open(path, errors="replace").read()
+    return re.findall(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(?:\\\S+|\w+)\s*\(", text, re.M)
+
+
+def box_of(component, masters):
+    master = masters[component["master"]]
+    width, height = master["width"], master["height"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def overlap(a, b):
+    return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", default="build/lapwing/3_place.def")
+    parser.add_argument("--netlist", default="build/lapwing/1_synth.v")
+    parser.add_argument("--settings", default="flow/lapwing.cfg.tcl")
+    arguments = parser.parse_args()
+    for path in (arguments.def_file, arguments.netlist, arguments.settings):
+        if not os.path.exists(path):
+            print(f"FAIL {path} missing")
+            return 1
+
+    settings = read_settings(arguments.settings)
+    lefs = [settings["kit_cell_lef"], settings["kit_io_lef"], settings["kit_bondpad_lef"]]
+    lefs += [f"{settings['kit_dir']}/sg13g2_sram/lef/{sram}.lef" for sram in settings["kit_srams"].split()]
+    masters = read_lef_masters(lefs)
+    units, die, rows, components, nets, layers, blockages = read_def(arguments.def_file)
+    report = Report()
+
+    # OUTLINE
+    core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
+    row_height = float(settings["kit_row_height"])
+    site_width = float(settings["floorplan_track_pitch_x"])
+    core = (core[0], core[1], core[2] + site_width, core[3] + row_height)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    report.check(abs((die[2] - die[0]) - (die[3] - die[1])) < 0.001,
+                 f"die is square: {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um")
+
+    # UTILIZATION
+    def area(master_name):
+        master = masters.get(master_name)
+        return master["width"] * master["height"] if master else 0.0
+
+    synthesized = read_netlist_masters(arguments.netlist)
+    macro_area = sum(area(m) for m in synthesized if masters.get(m, {}).get("class") == "BLOCK")
+    cell_area = sum(area(m) for m in synthesized if masters.get(m, {}).get("class") == "CORE")
+    target = float(settings["floorplan_utilization"])
+    utilization = (cell_area + macro_area) / core_area
+    report.check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                 f"utilization of the synthesized netlist {100 * utilization:.1f}% "
+                 f"(target {100 * target:.0f}%, core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um)")
+    placed_cells = [c for c in components.values() if masters.get(c["master"], {}).get("class") == "CORE"
+                    and not masters[c["master"]].get("spacer")]
+    placed_area = sum(area(c["master"]) for c in placed_cells) + macro_area
+    report.check(placed_area / core_area <= PLACED_UTILIZATION_LIMIT,
+                 f"utilization as placed {100 * placed_area / core_area:.1f}% (limit {100 * PLACED_UTILIZATION_LIMIT:.0f}%)")
+    unplaced = [name for name, c in components.items() if c["status"] == "UNPLACED"]
+    report.check(not unplaced, f"every instance placed ({len(unplaced)} not)")
+
+    # MACROS
+    macros = {name: c for name, c in components.items() if masters.get(c["master"], {}).get("class") == "BLOCK"}
+    report.check(len(macros) == 9, f"nine macros ({len(macros)})")
+    turned = sorted(name for name, c in macros.items() if c["orient"] not in ("N", "FS"))
+    report.check(not turned, f"macros in R0 or MX only ({', '.join(turned) or 'all'})")
+    boxes = {name: box_of(c, masters) for name, c in macros.items()}
+    outside = [n for n, b in boxes.items() if b[0] < core[0] - 1e-3 or b[1] < core[1] - 1e-3 or b[2] > core[2] + 1e-3 or b[3] > core[3] + 1e-3]
+    report.check(not outside, f"macros inside the core ({', '.join(outside) or 'all'})")
+    names = sorted(boxes)
+    overlapping = [(a, b) for i, a in enumerate(names) for b in names[i + 1:] if overlap(boxes[a], boxes[b]) > 0]
+    report.check(not overlapping, f"macros apart ({len(overlapping)} overlaps)")
+
+    def role(pattern):
+        found = {}
+        for name in macros:
+            match = re.search(settings[pattern], name)
+            if match:
+                found[int(match[1]) if match.groups() else 0] = name
+        return found
+
+    rings, banks, packet = role("macro_sample_ring"), role("macro_fft_bank"), role("macro_packet_buffer")
+    for index, name in sorted(rings.items()):
+        north = index < 2
+        flush = abs(boxes[name][3] - core[3]) < 0.01 if north else abs(boxes[name][1] - core[1]) < 0.01
+        orient = "N" if north else "FS"
+        report.check(flush and macros[name]["orient"] == orient,
+                     f"sample ring {index} on the {'north' if north else 'south'} edge, pins facing the core")
+    if len(banks) == 4:
+        facing = all(macros[banks[i]]["orient"] == "N" for i in (0, 1)) and all(macros[banks[i]]["orient"] == "FS" for i in (2, 3))
+        facing = facing and min(boxes[banks[0]][1], boxes[banks[1]][1]) > max(boxes[banks[2]][3], boxes[banks[3]][3])
+        gap = min(boxes[banks[0]][1], boxes[banks[1]][1]) - max(boxes[banks[2]][3], boxes[banks[3]][3])
+        report.check(facing, f"FFT banks in two facing rows, {gap:.1f} um apart")
+    else:
+        report.check(False, "four FFT banks")
+    if packet:
+        east = core[2] - boxes[packet[0]][2] <= float(settings["macro_halo"])
+        report.check(east, "packet buffer by the east edge")
+
+    # KEEP-OUTS
+    halo = float(settings["macro_halo"])
+    channel = float(settings["macro_channel"])
+    channel_density = float(settings["macro_channel_density"]) / 100
+    cell_boxes = [box_of(c, masters) for c in placed_cells]
+    in_halo = 0
+    worst_channel = 0.0
+    for name, (x1, y1, x2, y2) in boxes.items():
+        pins_south = macros[name]["orient"] == "N"
+        keep_outs = [(x1 - halo, y1, x1, y2), (x2, y1, x2 + halo, y2)]
+        if pins_south:
+            keep_outs.append((x1 - halo, y2, x2 + halo, y2 + halo))
+            pin_channel = (x1, y1 - channel, x2, y1)
+        else:
+            keep_outs.append((x1 - halo, y1 - halo, x2 + halo, y1))
+            pin_channel = (x1, y2, x2, y2 + channel)
+        keep_outs = [(max(a, core[0]), max(b, core[1]), min(c, core[2]), min(d, core[3])) for a, b, c, d in keep_outs]
+        in_halo += sum(1 for cell in cell_boxes if any(overlap(cell, keep_out) > 1e-6 for keep_out in keep_outs))
+        channel_cells = sum(overlap(cell, pin_channel) for cell in cell_boxes)
+        worst_channel = max(worst_channel, channel_cells / ((pin_channel[2] - pin_channel[0]) * (pin_channel[3] - pin_channel[1])))
+    report.check(in_halo == 0, f"no cell in a macro halo of {halo:.0f} um ({in_halo} found)")
+    report.check(worst_channel <= channel_density,
+                 f"pin channels of {channel:.0f} um at most {100 * channel_density:.0f}% full (worst {100 * worst_channel:.1f}%)")
+
+    # PADS
+    pads = {name: c for name, c in components.items() if masters.get(c["master"], {}).get("class") == "PAD"
+            and c["master"].startswith("sg13g2_IOPad")}
+    report.check(len(pads) == 64, f"64 pads ({len(pads)})")
+
+    def side_of(component):
+        box = box_of(component, masters)
+        if box[2] <= core[0]:
+            return "west"
+        if box[0] >= core[2]:
+            return "east"
+        if box[3] <= core[1]:
+            return "south"
+        return "north"
+
+    sides = {name: side_of(c) for name, c in pads.items()}
+    for side, count in SIDE_PADS.items():
+        on_side = [n for n, s in sides.items() if s == side]
+        kinds = [SUPPLY_PADS.get(pads[n]["master"]) for n in on_side]
+        report.check(len(on_side) == count, f"{count} pads on the {side} side ({len(on_side)})")
+        report.check(kinds.count("vdd") >= 1 and kinds.count("vss") >= 1,
+                     f"core supply pads on the {side} side: {kinds.count('vdd')} VDD, {kinds.count('vss')} VSS")
+        report.check(kinds.count("iovdd") >= 1 and kinds.count("iovss") >= 1,
+                     f"I/O supply pads on the {side} side: {kinds.count('iovdd')} IOVDD, {kinds.count('iovss')} IOVSS")
+        spans = sorted((box_of(pads[n], masters)[1], box_of(pads[n], masters)[3]) if side in ("west", "east")
+                       else (box_of(pads[n], masters)[0], box_of(pads[n], masters)[2]) for n in on_side)
+        gaps = [b[0] - a[1] for a, b in zip(spans, spans[1:])]
+        report.check(all(gap >= 1.0 for gap in gaps), f"no pads abut on the {side} side (least gap {min(gaps, default=0):.1f} um)")
+    kinds = [SUPPLY_PADS.get(c["master"]) for c in pads.values()]
+    report.check(kinds.count("vdd") == 5 and kinds.count("vss") == 5, "five core VDD and five VSS pads")
+    misplaced = []
+    for name, pad in pads.items():
+        port = name[len("u_pad_"):]
+        if pad["master"] in SUPPLY_PADS:
+            if f"_{sides[name]}_" not in name:
+                misplaced.append(name)
+            continue
+        expected = next((side for pattern, side in PORT_SIDES if re.match(pattern, port)), None)
+        if expected != sides[name]:
+            misplaced.append(name)
+    report.check(not misplaced, f"pads on the sides of the interface specification ({', '.join(sorted(misplaced)) or 'all'})")
+
+    # SCAN CHAINS
+    pins = {}
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            pins[(instance, pin)] = net
+    # Spare flops stand apart from the chains until an ECO uses them.
+    scan_flops = {name for name, c in components.items()
+                  if "SCD" in masters.get(c["master"], {}).get("pins", ()) and "spare" not in name}
+    plain = sorted(name for name, c in components.items() if re.match(r"sg13g2_df", c["master"]))
+    report.check(not plain, f"every flop a scan flop ({len(plain)} plain)")
+    sync_pattern = settings["scan_sync_first_stage"]
+    chains = int(settings["scan_chains"])
+    lengths = []
+    visited = set()
+    outputs = {"Q", "Q_N", "X", "Y", "p2c"}
+    drivers = {}
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            if pin in outputs:
+                drivers[net] = (instance, pin)
+
+    def scan_source(net):
+        """The flop or pad that drives a scan net, through buffers, inverters and test-mode gates."""
+        inverted = False
+        while net in drivers:
+            instance, pin = drivers[net]
+            master = components.get(instance, {}).get("master", "")
+            if instance in scan_flops and pin == "Q":
+                return instance, inverted
+            if pin == "p2c":
+                return instance, inverted
+            if re.match(r"sg13g2_(buf_|dlygate|inv_)", master) or (re.match(r"sg13g2_and2_", master) and instance.startswith("scan_")):
+                inverted ^= "_inv_" in master
+                net = pins.get((instance, "A"))
+                continue
+            return None, inverted
+        return None, inverted
+
+    following = {}
+    for flop in scan_flops:
+        source, inverted = scan_source(pins.get((flop, "SCD")))
+        following.setdefault(source, []).append((flop, inverted))
+
+    visited = set()
+    for chain in range(chains):
+        in_pad, out_pad = f"u_pad_scan_in_{chain}", f"u_pad_scan_out_{chain}"
+        last, inversions = scan_source(pins.get((out_pad, "c2p")))
+        stage, length, inverted_links, forks = in_pad, 0, 0, 0
+        while stage in following and stage != last:
+            if len(following[stage]) != 1:
+                forks += 1
+                break
+            stage, inverted = following[stage][0]
+            if stage in visited:
+                break
+            visited.add(stage)
+            inverted_links += inverted
+            length += 1
+        lengths.append(length)
+        report.check(stage == last and last in scan_flops and forks == 0 and inverted_links + inversions == 0,
+                     f"chain {chain} runs from {in_pad} to {out_pad} through {length} flops")
+        last_names = [last or "", pins.get((last, "Q"), "")]
+        report.check(last is not None and not any(re.search(sync_pattern, n) for n in last_names),
+                     f"chain {chain} ends on {last}, no synchronizer first stage")
+    report.check(len(visited) == len(scan_flops), f"every scan flop on a chain ({len(visited)} of {len(scan_flops)})")
+    if lengths and max(lengths) > 0:
+        spread = (max(lengths) - min(lengths)) / max(lengths)
+        balance = float(settings["scan_balance"])
+        report.check(spread <= balance, f"chains balanced within {100 * balance:.0f}% ({lengths})")
+
+    # ROUTING LAYERS
+    signal_layers = settings["route_signal_layers"].split()
+    report.check(all(layer in ROUTING_LAYERS for layer in signal_layers),
+                 f"signal routing layers {'-'.join(signal_layers)} within Metal1 to Metal5")
+    metal = {layer for layer in layers if not layer.startswith("Via") and layer in masters_layers(settings)}
+    report.check(metal <= set(ROUTING_LAYERS), f"signal wires on {', '.join(sorted(metal)) or 'no layer yet'}")
+
+    print(f"{report.failures} failed")
+    return 1 if report.failures else 0
+
+
+def masters_layers(settings):
+    layers = set()
+    for line in open(settings["kit_tech_lef"], errors="replace"):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "LAYER":
+            layers.add(words[1])
+    return layers
+
+
+if __name__ == "__main__":
+    sys.exit(main())
