@@ -15,7 +15,7 @@ FLOW_SHARED = $(filter-out $(addprefix $(FLOW_DIR)/,$(addsuffix .tcl,$(STAGE_SCR
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: handoff cases function check-targets all synth units floorplan place cts route final equivalence early bench placed ci signoff clean FORCE
+.PHONY: gds handoff cases function check-targets all synth units floorplan place cts route final equivalence early bench placed ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: final equivalence units
@@ -83,6 +83,24 @@ $(BUILD_DIR)/equivalence.passed: $(BUILD_DIR)/equivalence.stamp
 
 equivalence: $(BUILD_DIR)/equivalence.passed
 
+# GDS
+# The final DEF is streamed with the cells' own layouts, the seal ring and an Activ and GatPoly
+# fill that avoids the cells; the kit's fill script then adds the metal fill.
+KLAYOUT_ENV := KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2
+KIT_FILLER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py
+
+$(BUILD_DIR)/6_final_nofill.gds: $(BUILD_DIR)/6_final.odb scripts/make_gds.py
+	env $(KLAYOUT_ENV) klayout -n sg13g2 -zz -r scripts/make_gds.py \
+	    -rd def_file=$(BUILD_DIR)/6_final.def -rd gds_file=$@ > $(LOG_DIR)/6_final_gds.log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/6_final_gds.log; exit 1; }
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final_nofill.gds
+	env $(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_FILLER) -rd output_file=$@ -rd no_activ $< \
+	    > $(LOG_DIR)/6_final_fill.log 2>&1 || { tail -n 20 $(LOG_DIR)/6_final_fill.log; exit 1; }
+	test -s $@
+
+gds: $(BUILD_DIR)/6_final.gds
+
 # HAND-OFF VIEWS
 # Netlist, abstract LEF, constraints and one Liberty view a corner, each corner in a session of its
 # own, then the parasitics and the pinout beside them.
@@ -138,7 +156,7 @@ check-targets: $(BUILD_DIR)/6_final.odb
 	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/6_final.def
 	python3 scripts/check_targets.py --def $(BUILD_DIR)/6_final.def
 
-signoff: final
+signoff: gds
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff
 	$(MAKE) checks check-targets
 

@@ -107,3 +107,18 @@ The plan was read against the requirements by readers who had no part in it, eac
      - Serious
      - The core and sample domains are held in reset while BIST is busy, and for the guard cycle after the BIST enable falls, whatever the soft-reset bits say.
      - Bench run that clears the soft resets during BIST and checks that the core stays in reset until BIST ends.
+   * - L-1
+     - At peak load the windows of all 16 detection streams complete together at every multiple of 1,024 samples. Taken in stream order, the SF7 windows of channels 2 and 3 waited past the completion of their next window, and the workload counted 394 overruns.
+     - Serious
+     - The scheduler takes pending detection windows shortest first, which is the order of their deadlines.
+     - Workload run (0 overruns), recorded in runs/02_workload_overruns.rst.
+   * - L-2
+     - With ``smp_clk`` stopped, a sample soft reset cannot reach the FIFO's write side, which is reset on its own clock edges.
+     - Minor
+     - The FIFO's read pointer follows the write pointer while the read side is in reset, so no stale word is replayed. The interface asks the host to hold the reset until RESET_STATUS shows it.
+     - Sample-path unit bench with a stopped sample clock.
+   * - L-3
+     - The BIST compare ran from one flop through 416 XORs at all nine macros into the fail mask, and missed setup by 0.29 ns in the routed layout.
+     - Moderate
+     - Each macro has its own copy of the compare controls beside its capture flops, and the mismatch is registered there.
+     - Sign-off timing of the routed layout, and the BIST runs of the unit bench and on the netlist.

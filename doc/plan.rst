@@ -163,15 +163,57 @@ There are 37 signal pads, 5 core VDD and 5 core VSS pads with at least one of ea
 
 Port budgets are pin timing, counted from the clock's edge at its pad. The minimum input and output delays are 0 ns. In ``func`` the test ports are static. ``scan_en`` and ``test_mode`` are held at 0 by case analysis, and ``scan_in`` and ``scan_out`` are gated by ``test_mode``, so they carry no timed path.
 
+Size and the number of contexts
+-------------------------------
+
+The first synthesis of the full RTL with 12 contexts gave 51,341 cells plus 3,083 buffers, with 10,184 registers and about 886,000 um2 of cell area. Each context costs about 550 cells in ``context_table`` and ``symbol_decoder`` together, so 16 contexts would have added about 2,200 cells. Even 12, the smallest number allowed, puts the chip at 1.6 times the 32,000 cells of the early estimate, so we set ``NUM_CONTEXTS`` to 12, the value nearest that figure. The units that outgrew the estimate are ``dechirp`` (13,500 cells for two interpolated points per cycle, which the FFT load needs), ``fft_engine`` (8,900) and ``context_table`` (6,800 with 2,859 registers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cells (pads, macros, fill and diodes aside)
+     - Utilization
+   * - Synthesis
+     - 54,216, of which 10,217 registers
+     - 56.0% by construction
+   * - Placement, with scan flops, ties and repair buffers
+     - 61,306
+     - 62%
+   * - Clock trees, spare cells and hold repair
+     - 66,149
+     - 64%
+   * - Routed
+     - 66,828
+     - 64%
+
+From synthesis to the routed layout the cell count grows by about 23%, most of it hold buffers into the SRAMs, the scan-enable tree (1,477 buffers) and the clock trees. These figures come from the layout of commit 404481f (``make final``, build folder ``build/release``).
+
 Floorplan
 ---------
 
-Utilization is standard-cell area plus macro area over core area, 56% at RTL freeze. The core is square with side sqrt((cell area + 999,012 um2) / 0.56). With 32,000 cells at about 20 um2 that gives a core of about 1,710 um and a die of about 2,250 um with the pad ring and the seal ring. The figure is set from synthesis and frozen with the RTL.
+Utilization is standard-cell area plus macro area over core area, 56% at RTL freeze, taken from the synthesized netlist. The core is square with side sqrt((cell area + 999,012 um2) / 0.56). The early estimate of 32,000 cells at about 20 um2 gave a core of about 1,710 um. The synthesized netlist holds 912,518 um2 of cells, which gives a core of 1,848.0 um. Each side then needs 362 um more for the 40 um space to the pads, the 180 um pads, the 70 um bond pads and 70 um for the seal ring, so the die is 2,570 um square.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 2,570.0 x 2,570.0 um, 6,604,900 um2
+   * - Core box
+     - (360.96, 359.10) to (2,208.96, 2,207.52) um, 1,848.00 x 1,848.42 um, 3,415,880 um2
+   * - Cell area at synthesis
+     - 912,518 um2
+   * - Macro area
+     - 999,009 um2
+   * - Utilization at RTL freeze
+     - 56.0%
 
 Every macro stays unrotated (R0 or MX), so its Metal4 supply pins run north to south and the Metal5 stripes of the macro grid cross them.
 
 - The sample rings form rows along the north edge (rings 0 and 1, pins facing south) and the south edge (rings 2 and 3, flipped, pins facing north), flush with the core edge. ``sample_capture`` sits at the middle of the west edge by the sample pads, and ``dechirp`` and ``job_scheduler`` west of the centre between the ring rows.
-- The four FFT banks form two facing rows at the centre, banks 0 and 1 with their pins facing down and banks 2 and 3 flipped with their pins facing up. The butterfly datapath and the read registers sit in the gap between them, about 200 um wide, sized for four 16x16 multipliers and 128 read registers at half density.
+- The four FFT banks form two facing rows at the centre, banks 0 and 1 with their pins facing down and banks 2 and 3 flipped with their pins facing up. The butterfly datapath and the read registers sit in the gap between them. The floorplan sizes the gap from the FFT engine's synthesized area (127,807 um2) at half density over the rows' length, which gives 295 um.
 - ``peak_search``, ``fine_sync``, ``context_table`` and ``symbol_decoder`` sit east of the FFT group. The packet buffer sits near the east edge, and ``ring_interface`` by the east pads.
 - Macro pin edges get a 40 um channel with a partial placement blockage, and other edges a 20 um halo.
 

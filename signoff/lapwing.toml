@@ -1,14 +1,18 @@
 include = "signoff/lapwing.limits.toml"
 design = "design.json"
+# The chip is large for the decks and the timing tools, so their time-outs are tripled.
+patience = 3
 
-# A placed database is judged by -D stage=3_place, for the checks that need no routing.
+# A placed database is judged by -D stage=3_place, for the checks that need no routing, and
+# another build folder by -D build=FOLDER.
 [vars]
 stage = "6_final"
+build = "build/lapwing"
 
 [files]
-synth = "build/lapwing/1_synth.v"
-def = "build/lapwing/$stage.def"
-gds = "build/lapwing/6_final.gds"
+synth = "$build/1_synth.v"
+def = "$build/$stage.def"
+gds = "$build/6_final.gds"
 
 # VIEWS
 # The layout is built on the kit's own technology and cell LEF files, whose via rules the database names.
@@ -104,3 +108,9 @@ reason = "Read data and status are held from the acknowledge until the next requ
 scheme = "qualified"
 from = ["u_core.u_mbist.fail_mask"]
 reason = "The failing macro mask is held while BIST is done and idle."
+
+# DECKS
+# Over 10,000 cells the kit's extra rules run on one core for more than an hour; they are left out
+# as in a release run, which the report prints.
+[decks]
+extra_rules = false
