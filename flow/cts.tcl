@@ -90,8 +90,10 @@ foreach entry $macro_pins {
   if {$best eq ""} {
     flow_fail "no clock tap with a load to spare for [$inst getName]"
   }
+  # The buffer and its net take different names: a parasitics file names a net's inner
+  # nodes NET:NUMBER, which a reader takes for a pin where an instance has that name.
   set tap_net [lindex $best 1]
-  set buffer [odb::dbInst_create $block $buffer_master macro_clock_$index]
+  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
   set net [odb::dbNet_create $block macro_clock_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $tap_net
