@@ -143,9 +143,9 @@ cases: build/cases/done
 bench: cases
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
 
-# What CI judges of the function: the bench with mutants.
+# What CI judges of the function: the bench, its coverage and the mutants.
 function: cases
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 # Checks of the placed netlist that need no routing.
 placed: $(BUILD_DIR)/3_place.odb
