@@ -173,16 +173,24 @@ def is_scan_flop(netlist, instance):
 
 
 def high_in_test_mode(netlist):
-    nets = {netlist.net(netlist.pad("test_mode"), "p2c")}
-    frontier = list(nets)
+    """Nets that carry test_mode, through buffers and through inverter pairs that repair inserts."""
+    root = netlist.net(netlist.pad("test_mode"), "p2c")
+    seen = {(root, 0)}
+    frontier = [(root, 0)]
     while frontier:
-        for instance, pin in netlist.loads.get(frontier.pop(), []):
-            if re.match(r"sg13g2_(buf|dlygate)", netlist.cells[instance]) or netlist.cells[instance] == "assign":
-                output = netlist.net(instance, "X")
-                if output and output not in nets:
-                    nets.add(output)
-                    frontier.append(output)
-    return nets
+        net, inverted = frontier.pop()
+        for instance, pin in netlist.loads.get(net, []):
+            cell = netlist.cells[instance]
+            if re.match(r"sg13g2_(buf|dlygate)", cell) or cell == "assign":
+                output = (netlist.net(instance, "X"), inverted)
+            elif re.match(r"sg13g2_inv_", cell) and pin == "A":
+                output = (netlist.net(instance, "Y"), 1 - inverted)
+            else:
+                continue
+            if output[0] and output not in seen:
+                seen.add(output)
+                frontier.append(output)
+    return {net for net, inverted in seen if not inverted}
 
 
 def passes(netlist, instance, pin, test_high):

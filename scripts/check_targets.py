@@ -102,7 +102,16 @@ def check_spares(report, pattern, components, masters, connections, core):
     for name in spares:
         x1, y1, x2, y2 = box(cells[name], masters[cells[name][0]])
         centers.append(((x1 + x2) / 2, (y1 + y2) / 2))
-    groups = spare_groups(centers)
+    # The layout names each spare cell spare_GROUP_..., and the name decides its group, since
+    # legalization can push cells of one group more than the linking distance apart.
+    numbered = [re.search(r"spare_(\d+)_", name, re.I) for name in spares]
+    if all(numbered):
+        by_name = {}
+        for index, found in enumerate(numbered):
+            by_name.setdefault(found[1], []).append(index)
+        groups = list(by_name.values())
+    else:
+        groups = spare_groups(centers)
     def kind(master):
         if "SCD" in master.directions:
             return "flop"
@@ -115,7 +124,9 @@ def check_spares(report, pattern, components, masters, connections, core):
 
     tie_nets = {net for (name, pin), net in connections.items()
                 if name in cells and pin in masters[cells[name][0]].outputs() & {"L_HI", "L_LO"}}
-    inputs = [(name, pin) for name in spares for pin in sorted(masters[cells[name][0]].inputs())]
+    # A spare flop keeps its clock pin on the tree, so that an ECO needs no new clock wiring.
+    inputs = [(name, pin) for name in spares for pin in sorted(masters[cells[name][0]].inputs())
+              if not (kind(masters[cells[name][0]]) == "flop" and pin == "CLK")]
     loose = [f"{name}/{pin}" for name, pin in inputs if connections.get((name, pin)) not in tie_nets]
     report.line(inputs and not loose, "every spare input tied off",
                 f"{len(inputs) - len(loose)} of {len(inputs)} inputs on tie cells"
