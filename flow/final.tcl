@@ -1,5 +1,126 @@
 source $::env(FLOW_DIR)/setup.tcl
 flow_load 5_route {func shift} 1
+set block [ord::get_db_block]
+set_routing_layers -signal [join $route_signal_layers -]
+
+# Cells and nets as they stand, so that a round can tell what its repairs changed
+proc final_snapshot {} {
+  global block
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  }
+  return [list $cells $nets]
+}
+
+# Counts of slew and capacitance violators over every scene, only
+# on cell pins; ports and the pads' own pins keep the board's load and slew.
+proc final_limit_violations {} {
+  tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
+  set count 0
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+/\S+)\s.*\(VIOLATED\)} $line -> pin] && ![string match u_pad_* $pin]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# ECO ROUND
+# Repairs run on the routed database with the wires extracted at each corner.
+# Only cells that a repair added, resized or moved are placed again, and only
+# the nets whose pins changed lose their wires and are routed again.
+proc final_eco_round {round} {
+  global block build_dir route_signal_layers route_fillers route_diode final_eco_margin
+  lassign [final_snapshot] cells_before nets_before
+
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin [dict get $final_eco_margin slew] -cap_margin [dict get $final_eco_margin cap]
+  repair_timing -setup -skip_pin_swap -setup_margin [dict get $final_eco_margin setup]
+  repair_timing -hold -hold_margin [dict get $final_eco_margin hold]
+
+  # Unchanged cells are locked while the new and resized ones are legalized.
+  set locked {}
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      incr added
+    } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+      incr resized
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        if {![dict exists $cells_before [$inst getName]] || [dict get $cells_before [$inst getName]] ne $now} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+  puts "eco round $round: $added cells added, $resized resized, $touched nets to route again"
+  global_route -end_incremental
+
+  # Decap and fill go back before detailed routing, as in the routing stage.
+  filler_placement $route_fillers
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $build_dir/6_final_drc.rpt \
+    -bottom_routing_layer Metal1 -top_routing_layer [lindex $route_signal_layers end]
+  set antennas [check_antennas -report_file $build_dir/6_final_antenna.rpt]
+  if {$antennas > 0} {
+    repair_antennas $route_diode
+    check_placement -verbose
+    detailed_route -output_drc $build_dir/6_final_drc.rpt \
+      -bottom_routing_layer Metal1 -top_routing_layer [lindex $route_signal_layers end]
+  }
+}
+
+# PARASITICS AND ECO
+flow_read_parasitics 6_final_routed
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+flow_report 6_final_routed
+for {set round 1} {$round <= $final_eco_rounds} {incr round} {
+  set violations [final_limit_violations]
+  tee -quiet -variable text {report_worst_slack -max -digits 3}
+  set setup [lindex $text end]
+  puts "eco round $round: $violations limit violations, worst setup slack $setup ns"
+  if {$violations == 0 && $setup >= [dict get $final_eco_margin setup]} {
+    break
+  }
+  final_eco_round $round
+  flow_read_parasitics 6_final_eco
+  flow_report 6_final_eco_$round
+}
 
 # FILL
 # Gaps left behind detailed routing take plain fill only; decap there would
@@ -20,9 +141,9 @@ if {$antennas > 0} {
 flow_save 6_final
 
 # TIMING
-extract_parasitics -ext_model_file $route_extraction_rules
-write_spef $build_dir/6_final.spef
-read_spef $build_dir/6_final.spef
+flow_read_parasitics 6_final
 report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 flow_report 6_final
+puts "6_final: [final_limit_violations] slew and capacitance violations on cell pins"
+file delete {*}[glob -nocomplain $build_dir/6_final_routed*.spef $build_dir/6_final_eco*.spef]

@@ -13,7 +13,7 @@ set kit_sram_suffix(typ) typ_1p20V_25C
 set corner $::env(HANDOFF_CORNER)
 set kit_corners [list $corner]
 flow_load 6_final func 1
-read_spef $build_dir/6_final.spef
+read_spef $build_dir/6_final_$corner.spef
 
 set out $build_dir/handoff
 file mkdir $out

@@ -150,9 +150,17 @@ set route_layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_diode sg13g2_antennanp
 # The kit ships no rules for this extractor; those beside its flow platform are read in place.
 set route_extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+# Capacitance of the extracted wires at each corner over nominal.
+set route_capacitance_scale(slow) 1.12
+set route_capacitance_scale(typ) 1.0
+set route_capacitance_scale(fast) 0.88
 # Decap goes in before detailed routing, where it keeps Metal1 clean, and
 # plain fill takes the gaps too narrow for it.
 set route_fillers {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # FINAL
 set final_fillers {sg13g2_fill_2 sg13g2_fill_1}
+# Rounds of repair on the extracted wires, and what they keep in hand: slew
+# and capacitance in percent of the limits, setup and hold in nanoseconds.
+set final_eco_rounds 2
+set final_eco_margin {slew 10 cap 10 setup 0.05 hold 0.03}

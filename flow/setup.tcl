@@ -115,6 +115,36 @@ proc flow_load {stage modes {tree_built 0}} {
   flow_read_constraints $modes
 }
 
+# The routed wires are extracted at nominal once, and a copy for each corner
+# has its capacitance unit scaled to that corner's RC (max at slow, min at
+# fast), as sign-off extracts them; the nominal file alone left slow-corner
+# slew and setup misses unseen. The corners of the session read their copies.
+proc flow_read_parasitics {stage} {
+  global build_dir route_extraction_rules route_capacitance_scale kit_corners flow_modes
+  extract_parasitics -ext_model_file $route_extraction_rules
+  write_spef $build_dir/$stage.spef
+  set file [open $build_dir/$stage.spef]
+  set text [read $file]
+  close $file
+  set unit [string first "*C_UNIT 1 PF" $text]
+  if {$unit < 0} {
+    flow_fail "no capacitance unit of 1 PF in $build_dir/$stage.spef"
+  }
+  foreach corner [lsort [array names route_capacitance_scale]] {
+    set file [open $build_dir/${stage}_$corner.spef w]
+    puts -nonewline $file [string range $text 0 [expr {$unit - 1}]]
+    puts -nonewline $file "*C_UNIT $route_capacitance_scale($corner) PF"
+    puts -nonewline $file [string range $text [expr {$unit + 12}] end]
+    close $file
+    if {$corner ni $kit_corners} {
+      continue
+    }
+    foreach mode $flow_modes {
+      read_spef -corner ${mode}_$corner $build_dir/${stage}_$corner.spef
+    }
+  }
+}
+
 proc flow_save {stage} {
   global build_dir
   write_db $build_dir/$stage.odb

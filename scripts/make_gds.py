@@ -107,9 +107,12 @@ def main():
     # METAL FILL
     # In the routed core the kit's metal fill of 5 x 2 um shapes finds little room, and
     # Metal2 to Metal5 fall short of their density there. Squares of 2 um and then of
-    # 1 um go first, each centred in its step so that neighbours keep 0.42 um apart, and
-    # 0.42 um from the layer's metal (MFil.c), outside pads and outside the macros' own
-    # metals (Metal2 to Metal4). The kit's fill then keeps its distance from them.
+    # 1 um go first, 0.42 um from the layer's metal (MFil.c) and from each other, outside
+    # pads and outside the macros' own metals (Metal2 to Metal4). A square needs only its
+    # own outline free, and each pass goes on with all the room left, shapes that it did
+    # not touch included; squares that needed their whole step free, and passes that saw
+    # only the shapes that the first had touched, left Metal2 under 25% in the windows
+    # over the FFT banks. The kit's fill then keeps its distance from them.
     pads = pya.Region()
     macros = pya.Region()
     for instance in top.each_inst():
@@ -124,16 +127,40 @@ def main():
         region = inside - metal.sized(int(round(space / layout.dbu))) - pads
         if number != 67:
             region -= macros
+        margin = int(round(space / layout.dbu))
         for size in (2.0, 1.0):
-            pitch = size + space
             square = layout.create_cell(f"metal_fill_{number}_{size:.0f}")
-            square.shapes(layout.layer(number, 22)).insert(pya.DBox(space / 2, space / 2, space / 2 + size, space / 2 + size))
-            step = int(round(pitch / layout.dbu))
-            for origin in ((0, 0), (pitch / 2, pitch / 2)):
+            outline = pya.DBox(0, 0, size, size).to_itype(layout.dbu)
+            square.shapes(layout.layer(number, 22)).insert(outline)
+            step = int(round((size + space) / layout.dbu))
+            for origin in ((0, 0), (step // 2, 0), (0, step // 2), (step // 2, step // 2)):
                 rest = pya.Region()
-                top.fill_region(region, square.cell_index(), pya.Box(0, 0, step, step), pya.Vector(step, 0),
-                                pya.Vector(0, step), pya.DPoint(*origin).to_itype(layout.dbu), rest, pya.Vector(0, 0), None)
-                region = rest
+                unfilled = pya.Region()
+                top.fill_region(region, square.cell_index(), outline, pya.Vector(step, 0), pya.Vector(0, step),
+                                pya.Point(*origin), rest, pya.Vector(margin, margin), unfilled)
+                # An untouched shape can lie closer to a new square than the fill's spacing.
+                taken = region - rest - unfilled
+                region = rest + (unfilled - taken.sized(margin))
+
+        # On Metal2 and Metal3, the room that no square fits, mostly channels between
+        # routed wires, takes fill of its own shape: that room opened by half the least
+        # fill width and cut by a 5 um grid of gaps. Pieces that would break the fill's
+        # width or spacing (MFil.a1, MFil.b) are left out. The upper metals need no more
+        # for their windows, and Metal5 stays clear of its global limit of 60%.
+        if number not in (10, 30):
+            continue
+        half = int(round(0.5 / layout.dbu))
+        cut = pya.Region()
+        box = region.bbox()
+        grid = int(round(5.0 / layout.dbu))
+        for x in range(box.left, box.right, grid):
+            cut.insert(pya.Box(x, box.bottom, x + margin, box.top))
+        for y in range(box.bottom, box.top, grid):
+            cut.insert(pya.Box(box.left, y, box.right, y + margin))
+        pieces = (region.sized(-half).sized(half) - cut).sized(-half).sized(half)
+        faults = pieces.width_check(2 * half).polygons(1) + pieces.space_check(margin).polygons(1)
+        pieces = pieces.not_interacting(faults)
+        top.shapes(layout.layer(number, 22)).insert(pieces)
 
     if len(list(layout.top_cells())) != 1:
         print("fill found no room: " + ", ".join(cell.name for cell in layout.top_cells() if cell.name != top.name))
