@@ -493,7 +493,7 @@ Requests that can meet
 Test mode
 ---------
 
-In operation ``test_mode`` and ``scan_en`` are held low and ``scan_in`` is ignored. With ``test_mode`` high, ``clk`` clocks every flop, every domain reset follows ``rst_n`` directly, and ``scan_en`` high shifts the four chains from ``scan_in`` to ``scan_out`` at up to 20 MHz.
+In operation ``test_mode`` and ``scan_en`` are held low and ``scan_in`` is ignored. With ``test_mode`` high, ``clk`` clocks every flop, every domain reset follows ``rst_n`` directly, and ``scan_en`` high shifts the four chains from ``scan_in`` to ``scan_out`` at up to 20 MHz. The register ring then runs on ``clk`` and forwards two ``clk`` cycles later. A pin reset in test mode ends a BIST run. Leaving test mode without a reset leaves every flop as the shift left it, so a pin reset must follow before operation.
 
 BIST
 ----
