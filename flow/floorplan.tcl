@@ -288,10 +288,12 @@ foreach entry $fft_banks {
 flow_check_macros
 
 # HALOS AND CHANNELS
-# Rows are cut under the macros and within a micron of them, so that no rail
-# or cell touches a macro edge. The pin edges keep their rows for the
-# registers that capture read data, under a partial blockage.
-cut_rows -halo_width_x 1.0 -halo_width_y 1.0
+# Rows are cut under the macros and within 5 um of them. Cells and fillers
+# closer than that put their n-well within the kit's 1.8 um of the macro's
+# n-well and 2.2 um of its buried n-layer (rules NW.b1 and NBL.d), which are
+# on other nets. The pin edges keep their rows for the registers that
+# capture read data, under a partial blockage.
+cut_rows -halo_width_x $macro_row_keepout -halo_width_y $macro_row_keepout
 
 proc clip_blockage {x1 y1 x2 y2 density} {
   set core [[ord::get_db_block] getCoreArea]

@@ -64,6 +64,7 @@ set macro_sample_ring {u_sample_ram_([0-3])\W}
 set macro_fft_bank {u_fft_bank_([0-3])\W}
 set macro_packet_buffer {u_packet_ram\W}
 set macro_halo 20.0
+set macro_row_keepout 5.0
 set macro_channel 40.0
 set macro_channel_density 75 ;# percent, for global placement
 set macro_row_gap 20.0
