@@ -1,0 +1,98 @@
+Runs
+====
+
+Each row is one run of the flow or the sign-off command that decided something. Slack is the worst at the slow corner (setup) and over both corners (hold), in ns. Overflow is the global router's, DRC the router's own markers, and area the cell area without fill in um2. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - Trial synthesis and placement
+     - 05e534a
+     - placement
+     - +0.61 (ideal clocks)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 2,116,142 (with macros)
+     - 01_trial_synthesis.rst
+   * - Peak-load workload, first run
+     - 0a204d5
+     - bench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 02_workload_overruns.rst
+   * - First routed layout, flow timing
+     - 7488c0c
+     - routed
+     - +0.246
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 2,192,238 (with macros)
+     - 03_first_routed_layout.rst
+   * - First routed layout, sign-off timing
+     - 7488c0c
+     - sign-off timing subset
+     - -0.290
+     - -0.799
+     - +0.098
+     - \-
+     - \-
+     - \-
+     - 03_first_routed_layout.rst
+   * - Release layout, sign-off timing
+     - 404481f
+     - sign-off timing subset
+     - -0.370
+     - -3.254
+     - \-
+     - \-
+     - 0
+     - 2,193,663 (with macros)
+     - 04_signoff_timing_closure.rst
+   * - First whole sign-off run
+     - 28fc43d
+     - GDS, whole run
+     - -0.370
+     - -3.254
+     - +0.090
+     - 0
+     - 760 deck markers
+     - 1,194,654
+     - 05_first_full_signoff.rst
+   * - Final-stage ECO, sign-off subset
+     - 05a4d04
+     - GDS, subset
+     - +0.381
+     - 0
+     - +0.106
+     - 0
+     - \-
+     - \-
+     - 04_signoff_timing_closure.rst
+   * - Rows kept from the macros, sign-off subset with DRC
+     - 42869fb
+     - GDS, subset
+     - +0.426
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 1,201,270
+     - 05_first_full_signoff.rst
