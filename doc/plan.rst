@@ -225,3 +225,24 @@ Metal1 rails feed the rows. Metal5 stripes cross the macros' Metal4 supply pins,
 The IR drop limit is 2% of the supply at 1.25 times the peak-load power. Static drop is linear in current, so the limit at the peak-load power itself is 2% / 1.25 = 1.6%, which is the figure that sign-off judges.
 
 Hold is repaired at the slow and the fast corner, because the macros' hold times are largest at the slow one (1.38 ns against 0.64 ns). The kit's fast SRAM view is characterized at -55 C.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0f92278, after the first whole sign-off run of the routed GDS in both modes, the project's own netlist checks, the hand-off views and coverage in CI. The outline is fixed with it, and the floorplan now takes the core side as a setting rather than from the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen value
+   * - Die
+     - 2,570.0 x 2,570.0 um (6,604,900 um2)
+   * - Core box
+     - (360.96, 359.10) to (2,208.96, 2,207.52) um
+   * - Core
+     - 1,848.00 x 1,848.42 um (3,415,880 um2)
+   * - Utilization at freeze
+     - 56.0% (912,518 um2 of cells and 999,009 um2 of macros)
+
+The side follows from sqrt((912,518 + 999,009) / 0.56) = 1,847.6 um, rounded up to the 0.48 um track pitch across and the 3.78 um row height up. The die adds 361 um on each side for the 40 um space to the pads, the 180 um pads, the 70 um bond pads and 70 um for the seal ring, rounded up to 2 um. After freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit.

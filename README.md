@@ -8,7 +8,7 @@ The specification is `doc/plan.rst` (units, memories, clocks, floorplan and the 
 
 ## Status
 
-The RTL and the testbench are complete, and the chip is routed to a GDS with fill, seal ring and pad ring. **The design is not signed off.** Each figure below names the commit and the run that made it; the latest layout figures come from commit 42869fb. What is open stands in `signoff/pending` and under Open items.
+The RTL is frozen at commit 0f92278 with a 2,570 um square die (core 1,848.0 x 1,848.4 um, 56.0% utilization at freeze), and the chip is routed to a GDS with fill, seal ring and pad ring. The hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC, pinout) build with `make handoff` and were built for commit 42869fb. **The design is not signed off.** Each figure below names the commit and the run that made it; the latest layout figures come from commit 42869fb. What is open stands in `signoff/pending` and under Open items.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -55,7 +55,7 @@ The RTL and the testbench are complete, and the chip is routed to a GDS with fil
 - **Size.** The design is 54,216 cells after synthesis and 66,828 routed, against the early estimate of 32,000, with the smallest allowed number of contexts (12). The die is 2,570 um instead of about 2,250 um. The locked planned size of 64,000 cells is twice the requirements' figure, so the size check passes where the requirements' 32,000 would not.
 - **Mutants.** Four survivors of the all-modules draw change nothing at the ports; three control survivors remain. The draw is caught at exactly the bar (26 of 30).
 - **Halo after ECO.** Ten buffers that the final-stage ECO added sit inside the 20 um macro halos; the placed design in CI has none.
-- **Not done.** RTL freeze is not declared, because the whole sign-off run of the latest commit is missing. The hand-off views build with `make handoff` but were not built for the latest layout. The strict antenna deck of the kit and the kit's extra DRC rules were not run.
+- **Not done.** The strict antenna deck of the kit and the kit's extra DRC rules were not run. LVS, power, IR drop and gate-level simulation were not rerun after the ECO and the row change.
 
 ## Building
 
