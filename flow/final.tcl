@@ -59,7 +59,13 @@ proc final_eco_round {round} {
       lappend locked $inst
     }
   }
+  # The macro halos return while the new cells are legalized, since the
+  # routing stage took them away for fill.
+  set keepouts [flow_macro_keepouts 0]
   detailed_placement
+  foreach blockage $keepouts {
+    odb::dbBlockage_destroy $blockage
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

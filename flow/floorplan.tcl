@@ -295,43 +295,7 @@ flow_check_macros
 # capture read data, under a partial blockage.
 cut_rows -halo_width_x $macro_row_keepout -halo_width_y $macro_row_keepout
 
-proc clip_blockage {x1 y1 x2 y2 density} {
-  set core [[ord::get_db_block] getCoreArea]
-  set x1 [expr {max($x1, [microns [$core xMin]])}]
-  set y1 [expr {max($y1, [microns [$core yMin]])}]
-  set x2 [expr {min($x2, [microns [$core xMax]])}]
-  set y2 [expr {min($y2, [microns [$core yMax]])}]
-  if {$x2 - $x1 < 0.01 || $y2 - $y1 < 0.01} {
-    return
-  }
-  if {$density > 0} {
-    create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $density
-  } else {
-    create_blockage -region [list $x1 $y1 $x2 $y2]
-  }
-}
-
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x1 [microns [$box xMin]]
-  set y1 [microns [$box yMin]]
-  set x2 [microns [$box xMax]]
-  set y2 [microns [$box yMax]]
-  set h $macro_halo
-  set c $macro_channel
-  clip_blockage [expr {$x1 - $h}] $y1 $x1 $y2 0
-  clip_blockage $x2 $y1 [expr {$x2 + $h}] $y2 0
-  if {[$inst getOrient] eq "R0"} {
-    clip_blockage [expr {$x1 - $h}] $y2 [expr {$x2 + $h}] [expr {$y2 + $h}] 0
-    clip_blockage $x1 [expr {$y1 - $c}] $x2 $y1 $macro_channel_density
-  } else {
-    clip_blockage [expr {$x1 - $h}] [expr {$y1 - $h}] [expr {$x2 + $h}] $y1 0
-    clip_blockage $x1 $y2 $x2 [expr {$y2 + $c}] $macro_channel_density
-  }
-}
+flow_macro_keepouts 1
 
 # SCAN AND POWER
 source $flow_dir/scan_insert.tcl

@@ -207,3 +207,53 @@ proc flow_check_macros {} {
     lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+
+# Keep-outs around each macro: a hard halo on the side edges and the edge away
+# from the pins, and with channels set, a partial blockage over the channel in
+# front of the pins. Returns the blockages made, so that a stage can take them
+# away again before fill.
+proc flow_macro_keepouts {channels} {
+  global macro_halo macro_channel macro_channel_density
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set made {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set h [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+    set c [expr {round($macro_channel * [$block getDbUnitsPerMicron])}]
+    set x1 [$box xMin]
+    set y1 [$box yMin]
+    set x2 [$box xMax]
+    set y2 [$box yMax]
+    set regions [list [list [expr {$x1 - $h}] $y1 $x1 $y2 0] [list $x2 $y1 [expr {$x2 + $h}] $y2 0]]
+    if {[$inst getOrient] eq "R0"} {
+      lappend regions [list [expr {$x1 - $h}] $y2 [expr {$x2 + $h}] [expr {$y2 + $h}] 0]
+      lappend regions [list $x1 [expr {$y1 - $c}] $x2 $y1 $macro_channel_density]
+    } else {
+      lappend regions [list [expr {$x1 - $h}] [expr {$y1 - $h}] [expr {$x2 + $h}] $y1 0]
+      lappend regions [list $x1 $y2 $x2 [expr {$y2 + $c}] $macro_channel_density]
+    }
+    foreach region $regions {
+      lassign $region bx1 by1 bx2 by2 density
+      if {$density > 0 && !$channels} {
+        continue
+      }
+      set bx1 [expr {max($bx1, [$core xMin])}]
+      set by1 [expr {max($by1, [$core yMin])}]
+      set bx2 [expr {min($bx2, [$core xMax])}]
+      set by2 [expr {min($by2, [$core yMax])}]
+      if {$bx2 - $bx1 < 10 || $by2 - $by1 < 10} {
+        continue
+      }
+      set blockage [odb::dbBlockage_create $block $bx1 $by1 $bx2 $by2]
+      if {$density > 0} {
+        $blockage setMaxDensity $density
+      }
+      lappend made $blockage
+    }
+  }
+  return $made
+}
