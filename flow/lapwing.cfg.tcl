@@ -152,6 +152,18 @@ set route_layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_diode sg13g2_antennanp
 # The kit ships no rules for this extractor; those beside its flow platform are read in place.
 set route_extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+# Resistance (ohm/um) and capacitance (fF/um) of each signal layer for the
+# estimates ahead of extraction, fitted by scripts/fit_wire_rc.py to the
+# nominal extraction of the routed database of commit 45bf6bb. The technology
+# LEF gives 0.09 fF/um on every layer, about 40% below the extraction, so
+# repairs before routing left long wires on small drivers.
+set route_layer_rc {
+  Metal1 {0.688 0.133}
+  Metal2 {0.436 0.144}
+  Metal3 {0.440 0.183}
+  Metal4 {0.441 0.118}
+  Metal5 {0.442 0.152}
+}
 # Capacitance of the extracted wires at each corner over nominal.
 set route_capacitance_scale(slow) 1.12
 set route_capacitance_scale(typ) 1.0

@@ -90,8 +90,25 @@ proc flow_read_constraints {modes} {
   set_mode [lindex $flow_modes 0]
 
   set_dont_use $kit_dont_use
-  set_wire_rc -signal -layer Metal3
-  set_wire_rc -clock -layer Metal5
+  flow_wire_estimates
+}
+
+# Each scene estimates its wires with the fitted values of each layer, scaled
+# to its corner as the extraction is.
+proc flow_wire_estimates {} {
+  global flow_modes kit_corners route_layer_rc route_capacitance_scale
+  foreach mode $flow_modes {
+    foreach corner $kit_corners {
+      set scene ${mode}_$corner
+      foreach {layer values} $route_layer_rc {
+        lassign $values resistance capacitance
+        set_layer_rc -layer $layer -corner $scene -resistance [expr {$resistance * 1e-3}] \
+          -capacitance [expr {$capacitance * 1e-3 * $route_capacitance_scale($corner)}]
+      }
+      set_wire_rc -corner $scene -signal -layer Metal3
+      set_wire_rc -corner $scene -clock -layer Metal5
+    }
+  }
 }
 
 # Worst setup and hold slack and their sums over every scene, for the run table
