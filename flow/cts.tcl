@@ -34,9 +34,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # MACRO CLOCK TAPS
-# The tap is the tree net whose arrival, with the new buffer and its wire,
-# lands nearest to the advance ahead of the mean register leaf, at half a
-# nanosecond per millimetre of distance, among nets with a load to spare.
+# Each macro's clock buffer is tried on the tree nets whose arrival, with the
+# buffer and its wire at half a nanosecond per millimetre, comes nearest to the
+# advance ahead of the mean register leaf, among nets with a load to spare.
+# The estimate alone missed by up to 0.25 ns, which the read paths of the
+# late banks paid for, so the few best are timed and the closest is kept.
 set leaves {}
 foreach pin [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] {
   if {![get_property [get_cells -of_objects $pin] is_macro]} {
@@ -75,7 +77,7 @@ foreach entry $macro_pins {
   set box [[lindex $pins 0] getBBox]
   set x [$box xCenter]
   set y [$box yCenter]
-  set best {}
+  set candidates {}
   foreach tap $taps {
     lassign $tap net arrival tap_x tap_y
     if {[llength [$net getITerms]] > $cts_cluster_size} {
@@ -83,28 +85,39 @@ foreach entry $macro_pins {
     }
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu) / 1000}]
     set cost [expr {abs($arrival + 0.15 + 0.5 * $distance - $target) + 0.5 * $distance}]
-    if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $net]
-    }
+    lappend candidates [list $cost $net]
   }
-  if {$best eq ""} {
+  if {[llength $candidates] == 0} {
     flow_fail "no clock tap with a load to spare for [$inst getName]"
   }
+
   # The buffer and its net take different names: a parasitics file names a net's inner
   # nodes NET:NUMBER, which a reader takes for a pin where an instance has that name.
-  set tap_net [lindex $best 1]
+  # The buffer sits just outside the pin edge, where the macro's channel is.
   set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
   set net [odb::dbNet_create $block macro_clock_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $tap_net
   [$buffer findITerm X] connect $net
   foreach iterm $pins {
     $iterm connect $net
   }
-  # The buffer sits just outside the pin edge, where the macro's channel is.
   set offset [expr {[$inst getOrient] eq "R0" ? -10 * $dbu : 10 * $dbu}]
   $buffer setLocation $x [expr {$y + $offset}]
   $buffer setPlacementStatus PLACED
+
+  set clock_pin [get_pins [$inst getName]/[lindex $cts_macro_clock_pins 0]]
+  set best {}
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$cts_macro_tap_trials - 1}]] {
+    set tap_net [lindex $candidate 1]
+    [$buffer findITerm A] connect $tap_net
+    estimate_parasitics -placement
+    set miss [expr {abs([get_property $clock_pin arrival_max_rise] - $target)}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $tap_net]
+    }
+    [$buffer findITerm A] disconnect
+  }
+  [$buffer findITerm A] connect [lindex $best 1]
   incr index
 }
 global_connect

@@ -139,6 +139,7 @@ set cts_root_buffer sg13g2_buf_16
 set cts_macro_clock_pins {A_CLK A_BIST_CLK}
 set cts_macro_advance 0.5
 set cts_macro_buffer sg13g2_buf_8
+set cts_macro_tap_trials 8
 set cts_setup_margin 0.05
 set cts_hold_margin 0.03
 set cts_macro_hold_margin 0.1
