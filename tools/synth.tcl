@@ -32,7 +32,10 @@ if {[info exists ::env(KEEP_UNITS)]} {
 }
 
 # DESIGN
-read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
+# Bits of unpacked arrays are counted over the whole array (timeout[0] to timeout[47] for twelve
+# entries of 4 bits), and a register that drives an output port takes the port's name. The RTL
+# reading of the sign-off register comparison names them so, and pairs registers by name.
+read_rtl -top $::env(TOP) -arrays bits {*}$::env(RTL_FILES)
 link_design
 read_sdc -read_dir $::env(SDC_DIR) $::env(SDC_FILE)
 

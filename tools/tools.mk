@@ -67,7 +67,7 @@ EQUIV_SETTINGS = $(EQUIV_VERSION) $(SYNTH_VERSION) netlist=$(EQUIV_NETLIST) top=
 define run_equivalence
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or lists none"; exit 1; }
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --all-boxes \
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --all-boxes --names slang \
 	    --findings $(EQUIV_DIR)/in/reference.found -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) \
 	    > $(EQUIV_DIR)/reference.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/reference.log; exit 1; }
 	python3 tools/tie_pins.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v --tie "u_pad_scan_out_*/c2p=1'b0"
