@@ -32,9 +32,10 @@ if {[info exists ::env(KEEP_UNITS)]} {
 }
 
 # DESIGN
-# Bits of unpacked arrays are counted over the whole array (timeout[0] to timeout[47] for twelve
-# entries of 4 bits), and a register that drives an output port takes the port's name. The RTL
-# reading of the sign-off register comparison names them so, and pairs registers by name.
+# Bits of unpacked arrays are counted over the whole array, with entry 0 in the highest bits
+# (timeout[0][0] is the cell timeout[44]), and a register that drives an output port takes the
+# port's name. The RTL reading of the sign-off register comparison names them so, and pairs
+# registers by name. registers.txt maps each declared bit to its cell.
 read_rtl -top $::env(TOP) -arrays bits {*}$::env(RTL_FILES)
 link_design
 read_sdc -read_dir $::env(SDC_DIR) $::env(SDC_FILE)
@@ -55,4 +56,5 @@ if {[info exists ::env(KEEP_UNITS)]} {
   report_design_area
   report_cell_usage
   write_netlist $out_dir/$::env(NETLIST)
+  write_register_record -declared $out_dir/registers.txt
 }
