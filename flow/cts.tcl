@@ -28,7 +28,8 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREES
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers -root_buf $cts_root_buffer
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -buf_list $cts_buffers -root_buf $cts_root_buffer
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

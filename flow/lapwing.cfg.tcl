@@ -134,6 +134,10 @@ set spare_tie_pin L_LO
 # The fanout limit of 8 binds the tree too. The SRAMs take their clock this
 # much ahead of the register leaves, for the read path into the registers.
 set cts_cluster_size 8
+# Widest leaf cluster in microns. Unbounded, a leaf buffer took registers on
+# both sides of an FFT bank, and the wire round the macro broke the clock
+# slew limit at the typical corner.
+set cts_cluster_diameter 100.0
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_macro_clock_pins {A_CLK A_BIST_CLK}
