@@ -15,7 +15,7 @@ FLOW_SHARED = $(filter-out $(addprefix $(FLOW_DIR)/,$(addsuffix .tcl,$(STAGE_SCR
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: gds handoff cases function check-targets all synth units floorplan place cts route final equivalence early bench placed ci signoff clean FORCE
+.PHONY: gds handoff cases function check-targets clock-report all synth units floorplan place cts route final equivalence early bench placed ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: final equivalence units
@@ -155,6 +155,11 @@ placed: $(BUILD_DIR)/3_place.odb
 check-targets: $(BUILD_DIR)/6_final.odb
 	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/6_final.def
 	python3 scripts/check_targets.py --def $(BUILD_DIR)/6_final.def
+
+# Insertion delay and skew by clock and corner, from the arrivals at the sinks.
+clock-report: $(BUILD_DIR)/6_final.odb
+	python3 scripts/clock_report.py --def $(BUILD_DIR)/6_final.def --spef-prefix $(BUILD_DIR)/6_final \
+	    --out $(REPORT_DIR)/clock_tree.csv
 
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff
