@@ -1,4 +1,4 @@
-"""Holds the placed chip and the flow's settings to the floorplan and scan targets of the plan."""
+"""Holds a placed or routed layout and the flow's settings to the floorplan and scan targets of the plan."""
 
 import argparse
 import os
@@ -18,6 +18,7 @@ SUPPLY_PADS = {"sg13g2_IOPadVdd": "vdd", "sg13g2_IOPadVss": "vss", "sg13g2_IOPad
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 UTILIZATION_TOLERANCE = 0.01
 PLACED_UTILIZATION_LIMIT = 0.70
+LISTED = 20
 
 
 class Report:
@@ -90,16 +91,117 @@ def read_def(path):
             name, master = re.search(r"-\s+(\S+)\s+(\S+)", entry).groups()
             components[name] = {"master": master, "status": "UNPLACED", "x": 0.0, "y": 0.0, "orient": "N"}
     nets = {}
-    layers = set()
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
     for entry in (section[1].split(";\n") if section else []):
         found = re.search(r"-\s+(\S+)", entry)
         if not found:
             continue
         nets[found[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
-        layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", entry))
-    blockages = re.findall(r"- PLACEMENT(?: \+ PARTIAL ([\d.]+))? RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
-    return units, die, rows, components, nets, layers, blockages
+    blockages = []
+    for partial, *corners in re.findall(r"- PLACEMENT(?: \+ PARTIAL ([\d.]+))? RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text):
+        blockages.append((float(partial) if partial else None, *(int(value) / units for value in corners)))
+    return units, die, rows, components, nets, text, blockages
+
+
+# WIRING
+def read_tech_layers(path):
+    """Layers bottom up, and the layers of each via that the technology defines."""
+    order = []
+    vias = {}
+    via = None
+    for line in open(path, errors="replace"):
+        words = line.split()
+        if not words:
+            continue
+        keyword = words[0].upper()
+        if keyword == "VIA" and len(words) >= 2:
+            via = words[1]
+            vias[via] = set()
+        elif keyword == "END" and len(words) >= 2 and words[1] == via:
+            via = None
+        elif keyword == "LAYER" and len(words) >= 2:
+            if via is not None:
+                vias[via].add(words[1])
+            elif words[-1] != ";":
+                order.append(words[1])
+    return order, vias
+
+
+DEF_ROUTE_WORDS = {"RECT", "NEW", "MASK", "VIRTUAL"}
+
+
+def read_wiring(text, order, vias):
+    """Layers of each net's wires and vias in NETS and SPECIALNETS, and the use of each net."""
+    vias = dict(vias)
+    section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.M | re.S)
+    for entry in (section[1].split(";") if section else []):
+        found = re.search(r"-\s+(\S+)", entry)
+        if found:
+            layers = {layer for group in re.findall(r"\+\s*LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", entry) for layer in group}
+            layers.update(re.findall(r"\+\s*(?:RECT|POLYGON)\s+(\S+)", entry))
+            vias[found[1]] = layers
+    known = set(order)
+    uses = {}
+    layers = {}
+    unparsed = []
+    for name in ("SPECIALNETS", "NETS"):
+        section = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
+        for entry in (section[1].split(";\n") if section else []):
+            found = re.match(r"\s*-\s+(\S+)", entry)
+            if not found:
+                continue
+            net = found[1]
+            use = re.search(r"\+\s*USE\s+(\w+)", entry)
+            if use:
+                uses[net] = use[1] if uses.get(net) not in ("POWER", "GROUND") else uses[net]
+            else:
+                uses.setdefault(net, "SIGNAL")
+            shapes = layers.setdefault(net, set())
+            wiring = entry.split("+", 1)[1] if "+" in entry else ""
+            for layer in re.findall(r"(?:(?:ROUTED|FIXED|COVER|NOSHIELD)|\bNEW)\s+(\S+)", wiring):
+                shapes.add(layer)
+            shapes.update(re.findall(r"\+\s*(?:RECT|POLYGON)\s+([A-Za-z]\S*)", wiring))
+            for via in re.findall(r"\)\s+([A-Za-z_]\S*)", wiring) + re.findall(r"\+\s*VIA\s+(\S+)", wiring):
+                if via in DEF_ROUTE_WORDS:
+                    continue
+                if via not in vias:
+                    unparsed.append(f"{net}: via {via}")
+                    continue
+                shapes.update(vias[via])
+            unparsed.extend(f"{net}: layer {layer}" for layer in shapes - known)
+    return uses, layers, unparsed
+
+
+def orient_box(orient, x1, y1, x2, y2):
+    transform = {
+        "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "E": lambda x, y: (-y, x), "W": lambda x, y: (y, -x),
+        "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FE": lambda x, y: (y, x), "FW": lambda x, y: (-y, -x),
+    }[orient]
+    (a, b), (c, d) = transform(x1, y1), transform(x2, y2)
+    return min(a, c), min(b, d), max(a, c), max(b, d)
+
+
+def read_pin_shapes(text, units):
+    """Each port's shapes by net and layer, in microns."""
+    shapes = []
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    for entry in (section[1].split(";\n") if section else []):
+        found = re.search(r"-\s+\S+\s+\+\s+NET\s+(\S+)", entry)
+        if not found:
+            continue
+        use = re.search(r"\+\s*USE\s+(\w+)", entry)
+        for port in re.split(r"\+\s*PORT\b", entry):
+            place = re.search(r"\+\s*(?:FIXED|PLACED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", port)
+            for layer, *corners in re.findall(r"\+\s*LAYER\s+(\S+)(?:\s+MASK\s+\d+)?(?:\s+SPACING\s+\d+|\s+DESIGNRULEWIDTH\s+\d+)?"
+                                              r"\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", port):
+                if not place:
+                    shapes.append((found[1], use[1] if use else "SIGNAL", layer, None))
+                    continue
+                box = orient_box(place[3], *(int(value) for value in corners))
+                x, y = int(place[1]), int(place[2])
+                shapes.append((found[1], use[1] if use else "SIGNAL", layer,
+                               tuple(value / units for value in (box[0] + x, box[1] + y, box[2] + x, box[3] + y))))
+    return shapes
 
 
 def read_netlist_masters(path):
@@ -119,6 +221,55 @@ def overlap(a, b):
     return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
 
 
+def keep_out_findings(macros, boxes, cells, masters, core, halo, channel, row_keep_out):
+    """Cells in the hard halos and the row keep-outs of the macros, and the fill of each pin channel."""
+    keep_outs = []
+    in_halo = []
+    near = []
+    channels = {}
+    placed = {name: box_of(c, masters) for name, c in cells.items() if c["status"] != "UNPLACED"}
+    logic = {name: box for name, box in placed.items() if not masters[cells[name]["master"]].get("spacer")}
+    for macro, (x1, y1, x2, y2) in boxes.items():
+        if macros[macro]["orient"] == "N":
+            sides = [(x1 - halo, y1, x1, y2), (x2, y1, x2 + halo, y2), (x1 - halo, y2, x2 + halo, y2 + halo)]
+            pin_channel = (x1, y1 - channel, x2, y1)
+        else:
+            sides = [(x1 - halo, y1, x1, y2), (x2, y1, x2 + halo, y2), (x1 - halo, y1 - halo, x2 + halo, y1)]
+            pin_channel = (x1, y2, x2, y2 + channel)
+        sides = [(max(a, core[0]), max(b, core[1]), min(c, core[2]), min(d, core[3])) for a, b, c, d in sides]
+        sides = [side for side in sides if side[2] - side[0] > 0.01 and side[3] - side[1] > 0.01]
+        keep_outs.extend((macro, side) for side in sides)
+        in_halo.extend((name, macro) for name, box in logic.items() if any(overlap(box, side) > 1e-6 for side in sides))
+        grown = (x1 - row_keep_out, y1 - row_keep_out, x2 + row_keep_out, y2 + row_keep_out)
+        near.extend((name, macro) for name, box in placed.items() if overlap(box, grown) > 1e-6)
+        area = (pin_channel[2] - pin_channel[0]) * (pin_channel[3] - pin_channel[1])
+        channels[macro] = sum(overlap(box, pin_channel) for box in logic.values()) / area
+    return {"halo": in_halo, "rows": near, "channels": channels, "keep_outs": keep_outs}
+
+
+def routing_findings(text, units, order, vias, top_layer, pad_boxes):
+    """Signal nets with wires or vias above the top signal layer, and signal port shapes up there off the pads."""
+    uses, layers, unparsed = read_wiring(text, order, vias)
+    limit = order.index(top_layer)
+    signal = [net for net, use in uses.items() if use not in ("POWER", "GROUND")]
+    high = []
+    for net in sorted(signal):
+        above = sorted((layer for layer in layers.get(net, ()) if layer in order and order.index(layer) > limit), key=order.index)
+        if above:
+            high.append((net, above))
+    off_pad = []
+    high_pins = 0
+    for net, use, layer, box in read_pin_shapes(text, units):
+        if use in ("POWER", "GROUND") or layer not in order or order.index(layer) <= limit:
+            continue
+        high_pins += 1
+        if box is None or not any(box[0] >= pad[0] - 1e-3 and box[1] >= pad[1] - 1e-3 and box[2] <= pad[2] + 1e-3
+                                  and box[3] <= pad[3] + 1e-3 for pad in pad_boxes):
+            off_pad.append((net, layer))
+    return {"high": high, "unparsed": unparsed, "off_pad": off_pad, "high_pins": high_pins,
+            "routed": sum(1 for net in signal if layers.get(net))}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", default="build/lapwing/3_place.def")
@@ -134,7 +285,7 @@ def main():
     lefs = [settings["kit_cell_lef"], settings["kit_io_lef"], settings["kit_bondpad_lef"]]
     lefs += [f"{settings['kit_dir']}/sg13g2_sram/lef/{sram}.lef" for sram in settings["kit_srams"].split()]
     masters = read_lef_masters(lefs)
-    units, die, rows, components, nets, layers, blockages = read_def(arguments.def_file)
+    units, die, rows, components, nets, text, blockages = read_def(arguments.def_file)
     report = Report()
 
     # OUTLINE
@@ -209,25 +360,27 @@ def main():
     halo = float(settings["macro_halo"])
     channel = float(settings["macro_channel"])
     channel_density = float(settings["macro_channel_density"]) / 100
-    cell_boxes = [box_of(c, masters) for c in placed_cells]
-    in_halo = 0
-    worst_channel = 0.0
-    for name, (x1, y1, x2, y2) in boxes.items():
-        pins_south = macros[name]["orient"] == "N"
-        keep_outs = [(x1 - halo, y1, x1, y2), (x2, y1, x2 + halo, y2)]
-        if pins_south:
-            keep_outs.append((x1 - halo, y2, x2 + halo, y2 + halo))
-            pin_channel = (x1, y1 - channel, x2, y1)
-        else:
-            keep_outs.append((x1 - halo, y1 - halo, x2 + halo, y1))
-            pin_channel = (x1, y2, x2, y2 + channel)
-        keep_outs = [(max(a, core[0]), max(b, core[1]), min(c, core[2]), min(d, core[3])) for a, b, c, d in keep_outs]
-        in_halo += sum(1 for cell in cell_boxes if any(overlap(cell, keep_out) > 1e-6 for keep_out in keep_outs))
-        channel_cells = sum(overlap(cell, pin_channel) for cell in cell_boxes)
-        worst_channel = max(worst_channel, channel_cells / ((pin_channel[2] - pin_channel[0]) * (pin_channel[3] - pin_channel[1])))
-    report.check(in_halo == 0, f"no cell in a macro halo of {halo:.0f} um ({in_halo} found)")
+    row_keep_out = float(settings["macro_row_keepout"])
+    cells = {name: c for name, c in components.items() if masters.get(c["master"], {}).get("class") == "CORE"}
+    findings = keep_out_findings(macros, boxes, cells, masters, core, halo, channel, row_keep_out)
+    in_halo = sorted({cell for cell, _ in findings["halo"]})
+    report.check(not in_halo, f"no cell but fill and decap in a macro halo of {halo:.0f} um ({len(in_halo)} found)")
+    for cell, macro in sorted(findings["halo"])[:LISTED]:
+        print(f"     {cell} ({components[cell]['master']}) in the halo of {macro}")
+    near = sorted({cell for cell, _ in findings["rows"]})
+    report.check(not near, f"no cell, fill included, within {row_keep_out:.0f} um of a macro ({len(near)} found)")
+    for cell, macro in sorted(findings["rows"])[:LISTED]:
+        print(f"     {cell} ({components[cell]['master']}) by {macro}")
+    worst_channel = max(findings["channels"].values(), default=0.0)
     report.check(worst_channel <= channel_density,
                  f"pin channels of {channel:.0f} um at most {100 * channel_density:.0f}% full (worst {100 * worst_channel:.1f}%)")
+    hard = [b[1:] for b in blockages if b[0] is None]
+    if hard:
+        missing = [(macro, box) for macro, box in findings["keep_outs"]
+                   if not any(all(abs(a - b) < 0.01 for a, b in zip(box, other)) for other in hard)]
+        report.check(not missing, f"every halo of the settings is a hard blockage in the DEF ({len(missing)} missing)")
+    else:
+        print("NOTE the DEF holds no hard placement blockages, so the halos come from the settings alone")
 
     # PADS
     pads = {name: c for name, c in components.items() if masters.get(c["master"], {}).get("class") == "PAD"
@@ -342,23 +495,28 @@ def main():
         report.check(spread <= balance, f"chains balanced within {100 * balance:.0f}% ({lengths})")
 
     # ROUTING LAYERS
+    # Supply nets may use the top metals. Signal port shapes lie on the pads'
+    # own pin edges, and the geometry inside the pads is not in the DEF.
     signal_layers = settings["route_signal_layers"].split()
     report.check(all(layer in ROUTING_LAYERS for layer in signal_layers),
                  f"signal routing layers {'-'.join(signal_layers)} within Metal1 to Metal5")
-    metal = {layer for layer in layers if not layer.startswith("Via") and layer in masters_layers(settings)}
-    report.check(metal <= set(ROUTING_LAYERS), f"signal wires on {', '.join(sorted(metal)) or 'no layer yet'}")
+    order, vias = read_tech_layers(settings["kit_tech_lef"])
+    pad_boxes = [box_of(c, masters) for c in components.values() if masters.get(c["master"], {}).get("class") in ("PAD", "COVER")]
+    routing = routing_findings(text, units, order, vias, ROUTING_LAYERS[-1], pad_boxes)
+    report.check(not routing["unparsed"], f"every wire and via of the DEF on a known layer ({len(routing['unparsed'])} not)")
+    for line in routing["unparsed"][:LISTED]:
+        print(f"     {line}")
+    report.check(not routing["high"], f"no signal wire or via above {ROUTING_LAYERS[-1]} "
+                 f"({len(routing['high'])} nets of {routing['routed']} routed signal nets)")
+    for net, layers in routing["high"][:LISTED]:
+        print(f"     {net} on {', '.join(layers)}")
+    report.check(not routing["off_pad"], f"signal port shapes above {ROUTING_LAYERS[-1]} only on pads "
+                 f"({len(routing['off_pad'])} of {routing['high_pins']} elsewhere)")
+    for net, layer in routing["off_pad"][:LISTED]:
+        print(f"     port {net} on {layer}")
 
     print(f"{report.failures} failed")
     return 1 if report.failures else 0
-
-
-def masters_layers(settings):
-    layers = set()
-    for line in open(settings["kit_tech_lef"], errors="replace"):
-        words = line.split()
-        if len(words) >= 2 and words[0] == "LAYER":
-            layers.add(words[1])
-    return layers
 
 
 if __name__ == "__main__":
