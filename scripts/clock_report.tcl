@@ -73,6 +73,7 @@ proc clocks_of {pin} {
   return $names
 }
 
+# Each sink gets its late rise arrival, derated as the constraints say.
 set output [open $sinks_file w]
 proc write_sink {group clock pin} {
   global output corner
