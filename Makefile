@@ -15,7 +15,7 @@ FLOW_SHARED = $(filter-out $(addprefix $(FLOW_DIR)/,$(addsuffix .tcl,$(STAGE_SCR
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: gds handoff cases function check-targets clock-report all synth units floorplan place cts route final equivalence early bench placed ci signoff clean FORCE
+.PHONY: gds handoff cases function check-targets clock-report picture all synth units floorplan place cts route final equivalence early bench placed ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: final equivalence units
@@ -160,6 +160,12 @@ check-targets: $(BUILD_DIR)/6_final.odb
 clock-report: $(BUILD_DIR)/6_final.odb
 	python3 scripts/clock_report.py --def $(BUILD_DIR)/6_final.def --spef-prefix $(BUILD_DIR)/6_final \
 	    --out $(REPORT_DIR)/clock_tree.csv
+
+# The README's picture of the final layout.
+picture: $(BUILD_DIR)/6_final.odb
+	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD_DIR)/6_final.def IMAGE_FILE=doc/layout.png \
+	    openroad -exit -no_splash scripts/layout_picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/picture.log; exit 1; }
 
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff
