@@ -44,4 +44,13 @@ Fix (commit cb59f56). The eight best taps by the estimate are each timed with th
      - +0.071 ns
      - +0.072 ns
 
-The binding path is now an SRAM read into the register at its pins, the case that the plan's clock budget was written for: 6.4 to 6.7 ns of clock-to-output at the slow corner, with 1.23 ns left. The register tail was not changed; it costs no path more than the skew already counted at sign-off, which passes its clocks check (13 of 13) on both layouts. Figures come from ``make clock-report`` and ``signoff run --only slack,electrical,clocks,parasitics`` on each final database.
+A second fault of structure came with the next netlist (the register naming of commit 3a7396a moved the placement a little). A leaf buffer above FFT bank 1 clocked six registers above the bank and two in the datapath gap below it, and its 1,368 um wire round the macro gave 150.4 ps of clock slew at the typical corner against the 150 ps limit (clocks check 11 of 13). Commit c7e06dc bounds the leaf clusters to 100 um, and the check passes 13 of 13 again. On that layout::
+
+   sinks      pins    min_ns  mean_ns  max_ns  skew_ns     (core clock, slow corner)
+   port          6    4.209    4.231    4.274    0.065
+   macro        18    3.627    3.708    3.788    0.161
+   register  10105    4.138    4.232    4.492    0.355
+
+The SRAMs there lead the registers by 0.38 to 0.53 ns, sign-off setup slack is +0.697 ns on a sample ring 0 read (the ring that leads by 0.38 ns) and hold slack +0.076 ns. The tap trials pick the closest of eight candidates, and for ring 0 none of them came nearer.
+
+On the layout of commit cb59f56 the binding path was an SRAM read into the register at its pins, the case that the plan's clock budget was written for: 6.4 to 6.7 ns of clock-to-output at the slow corner, with 1.23 ns left. The register tail was not changed; it costs no path more than the skew already counted at sign-off, which passes its clocks check (13 of 13) on both layouts. Figures come from ``make clock-report`` and ``signoff run --only slack,electrical,clocks,parasitics`` on each final database.
