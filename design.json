@@ -81,6 +81,7 @@
     "plusargs": [
       "+test=workload",
       "+test=overload",
+      "+test=buffer",
       "+test=formats",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
