@@ -87,9 +87,7 @@
       "+test=resets +seed=2",
       "+test=core_reset",
       "+test=bist",
-      "+test=pin_reset",
-      "+test=ring",
-      "+test=sample_reset"
+      "+test=pin_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -21,7 +21,7 @@ The plan was read against the requirements by readers who had no part in it, eac
      - Sixteen packets of 255 bytes need 1,056 words of reserved space in a 512-word buffer. The eighth reservation fails even when the host keeps up.
      - Serious
      - The peak-load guarantee holds for records of up to 32 words (payloads up to 120 bytes). Longer packets are kept as space allows, and a failed reservation is counted.
-     - Workload run with 120-byte payloads and no loss. Overload run with 255-byte payloads that checks the drop counter and every kept record.
+     - Buffer run, in which eight packets with 120-byte payloads hold one block each at once and none is dropped. Overload run with 255-byte payloads that checks the drop counter and the blocks that the kept records hold. Formats run, which reads a 255-byte record closed by timeout across its three blocks.
    * - DR-3
      - In a backlog, symbol k+1 of an SF7 context loads up to 72 cycles before the last butterfly of symbol k, and the correction lands 24 cycles after it. A context freed and taken again in that window receives the old job's result.
      - Serious
@@ -46,7 +46,7 @@ The plan was read against the requirements by readers who had no part in it, eac
      - An eight-chirp preamble shows the same peak in seven or eight windows of one detection stream, so one packet takes several contexts and appears twice in the buffer.
      - Serious
      - A detection that matches a context still in preamble or sync state (same channel and SF, bin within one, timing within one symbol) updates that context instead of taking a new one.
-     - Workload run, in which every packet takes exactly one context (high-water mark) and appears once in the buffer.
+     - Workload run, in which every packet takes exactly one context (high-water mark, no dropped detection) and every finished packet appears once in the buffer.
    * - DR-8
      - The macro wants its enables low for a cycle around each edge of the BIST enable. A start at peak load finds the banks busy, and after BIST the rings and buffer hold the march pattern while pointers still point into them.
      - Serious
@@ -56,7 +56,7 @@ The plan was read against the requirements by readers who had no part in it, eac
      - A context that times out after its header keeps its reserved record, and the buffer fills.
      - Moderate
      - A record whose context times out or is aborted is closed with that status.
-     - Bench run that stops the sample stream in mid-packet and checks the closed record and the freed space.
+     - Formats run, which stops one stream after a packet's header and checks the record closed by timeout and the freed space.
    * - DR-10
      - The macros' supply pins run on Metal4 along their height. Turned by 90 degrees they run parallel to every Metal5 stripe and get no via.
      - Serious
