@@ -23,7 +23,7 @@ Fix
 
 We kept each check and moved it to the shortest stimulus that still exercises it.
 
-- Workload. Four channels at 500 kHz with detection at SF7 to SF10 carry one SF7, one SF8 and one SF9 packet each. The starts are placed so that SF8 packets take contexts 0 to 2 and 9, SF9 packets contexts 3 to 6, and SF7 packets contexts 7, 8, 10 and 11. All 12 contexts are in use from 6.4 ms. The busy window runs from then to the first SF7 record, and the streams stop after the last SF7 record, at 12.7 ms. A core reset then ends the run at 13.0 ms. The figures are read before that reset.
+- Workload. Four channels at 500 kHz with detection at SF7 to SF10 carry one SF7, one SF8 and one SF9 packet each. The starts are placed so that SF8 packets take contexts 0 to 2 and 9, SF9 packets contexts 3 to 6, and SF7 packets contexts 7, 8, 10 and 11. All 12 contexts are in use from 6.4 ms. The busy window runs from then to the first SF7 record, and the streams stop after the last SF7 record, at 12.7 ms. A core reset then ends the run at 13.0 ms. The figures are read before that reset, and the run also prints the window's bounds (``busy_from_ns``, ``busy_to_ns``), which a power window can name.
 - Buffer run (new). Eight packets with 120-byte payloads, SF7 and SF8 on every channel, stream with the reader off until their headers are decoded. BUFFER_FREE must then read 8 and RECORDS_DROPPED 0, so each 120-byte record holds exactly one block. This takes over the 120-byte guarantee of design review finding DR-2 from the workload. It holds eight records at once rather than twelve, because twelve need SF9 headers, which come 20 ms after the start at 500 kHz.
 - Overload. The 255-byte packets stream at 1 Msps per channel instead of 500 kHz, and the run ends with a core reset once the drops are counted. BUFFER_FREE must read 1, the 15 blocks of the five kept records. The whole 255-byte packet of its second segment is gone.
 - Formats. Its first phase stops a 255-byte SF9 packet after its header. The record closes by timeout at the end of the run and is read across its three blocks, which replaces both the overload run's timeout and its whole 255-byte packet. The other format phases, the ring battery with bus quirks (formerly test=ring) and both sample soft resets (formerly test=sample_reset) play during the 17 ms wait. A new SF7 packet with a -1000 ppm sample clock makes the interpolator follow a large drift within each symbol.
@@ -172,7 +172,7 @@ The sign-off run of commit b319af4 with the bench, coverage and mutant checks pa
 What was not checked
 --------------------
 
-- The gate-level simulation of the new runs, and power on the new 13.0 ms workload, were not run in this work. The power figures in the README still come from the 300 ms run.
+- The gate-level simulation of the new runs, and power on the new 13.0 ms workload, were not run in this work. The power figures in the README still come from the 300 ms run. Taken over the whole new run, the average includes the 6.4 ms before every context is busy.
 - The buffer run holds eight 120-byte reservations at once, not NUM_CONTEXTS.
 - Only context 0 times out, and only contexts 7, 8, 10 and 11 decode a whole packet at peak load, so faults that are tied to one of the other contexts' symbol slots or timeout counts are caught only where the draw happens to place them.
 - Mutant 102 is caught by one packet chosen for it, not by a check that holds for any drift.
