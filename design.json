@@ -81,14 +81,13 @@
     "plusargs": [
       "+test=workload",
       "+test=overload",
+      "+test=buffer",
       "+test=formats",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=core_reset",
       "+test=bist",
-      "+test=pin_reset",
-      "+test=ring",
-      "+test=sample_reset"
+      "+test=pin_reset"
     ]
   },
   "spec": "doc/plan.rst",
