@@ -29,7 +29,7 @@ We kept each check and moved it to the shortest stimulus that still exercises it
 - Formats. Its first phase stops a 255-byte SF9 packet after its header. The record closes by timeout at the end of the run and is read across its three blocks, which replaces both the overload run's timeout and its whole 255-byte packet. The other format phases, the ring battery with bus quirks (formerly test=ring) and both sample soft resets (formerly test=sample_reset) play during the 17 ms wait. A new SF7 packet with a -1000 ppm sample clock makes the interpolator follow a large drift within each symbol.
 - The reset sweep runs dropped their first packet, every last segment plays 300 samples of tail, and the sample driver changes the bus on the falling edge of ``smp_clk``. The timeout check no longer waits a fixed millisecond after the first record.
 
-One check was added. The case generator records how many contexts the model still holds when a segment's last stream ends (less those of packets whose record found no space, which the chip frees at the header). The bench reads CONTEXTS after the last records and fails when the count differs for 2 ms, so a context that is never freed is seen.
+One check was added. The case generator records how many contexts the model still holds when a segment's last stream ends (less those of packets whose record found no space, which the chip frees at the header). The bench reads CONTEXTS after the last records and fails when the count differs for 2 ms, so a context that is never freed is seen. It failed once on the overload run, before the generator allowed for the dropped records, and it fails on mutant 101 below.
 
 Results
 -------
@@ -169,6 +169,8 @@ The sign-off run of commit b319af4 with the bench, coverage and mutant checks pa
      - 10
      - 9
 
+The same checks at commit 864914a, which only adds the two busy-window figures, gave rtl_simulation_s 32.3 s with the same mutant counts and coverage, so the CPU figure varies by about half a second between runs of one bench.
+
 What was not checked
 --------------------
 
@@ -176,3 +178,4 @@ What was not checked
 - The buffer run holds eight 120-byte reservations at once, not NUM_CONTEXTS.
 - Only context 0 times out, and only contexts 7, 8, 10 and 11 decode a whole packet at peak load, so faults that are tied to one of the other contexts' symbol slots or timeout counts are caught only where the draw happens to place them.
 - Mutant 102 is caught by one packet chosen for it, not by a check that holds for any drift.
+- The case variants for 13 to 16 contexts (``workload_c13`` to ``workload_c16``, ``overload_c16``) are generated but were not simulated, since the design has 12 contexts.
