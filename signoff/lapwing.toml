@@ -53,6 +53,14 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# POWER
+# Power, and so the IR drop, is taken at peak load: from the moment every
+# context is busy until the workload's first context finishes.
+[power]
+workload = "test=workload"
+from_ns = "busy_from_ns"
+to_ns = "busy_to_ns"
+
 # BOARD LOAD
 [[timing.macro_pin]]
 name = ["u_pad_ring_out*/pad", "u_pad_irq/pad", "u_pad_scan_out_*/pad"]
