@@ -167,9 +167,13 @@ picture: $(BUILD_DIR)/6_final.odb
 	    openroad -exit -no_splash scripts/layout_picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(LOG_DIR)/picture.log; exit 1; }
 
-signoff: gds
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff
-	$(MAKE) checks check-targets
+# The project's own checks run even where the sign-off command fails, and
+# the target fails if either does.
+signoff: gds cases
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff || status=1; \
+	$(MAKE) checks check-targets clock-report || status=1; \
+	exit $$status
 
 ci: place
 	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD_DIR)/3_place.v
