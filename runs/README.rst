@@ -96,3 +96,63 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - 0
      - 1,201,270
      - 05_first_full_signoff.rst
+   * - Shorter bench, mutants and coverage
+     - b319af4
+     - bench, mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 06_bench_and_mutants.rst
+   * - Register names kept through synthesis, rtl check
+     - 3a7396a
+     - sign-off subset
+     - +0.443
+     - 0
+     - +0.102
+     - \-
+     - \-
+     - \-
+     - 07_register_names.rst
+   * - Fitted wire estimates, sign-off subset
+     - 800a000
+     - GDS, subset
+     - +1.131
+     - 0
+     - +0.071
+     - \-
+     - \-
+     - \-
+     - 08_wire_estimates.rst
+   * - SRAM clock taps, sign-off subset
+     - cb59f56
+     - GDS, subset
+     - +1.231
+     - 0
+     - +0.072
+     - \-
+     - \-
+     - \-
+     - 09_clock_tree.rst
+   * - Leaf clusters of 100 um, sign-off subset
+     - c7e06dc
+     - GDS, subset
+     - +0.697
+     - 0
+     - +0.076
+     - \-
+     - \-
+     - \-
+     - 09_clock_tree.rst
+   * - Whole run from a clean checkout
+     - b31bff6
+     - GDS, whole run
+     - +0.697
+     - 0
+     - +0.076
+     - 2,200 tracks over the adjusted capacity, none over the real one
+     - 0
+     - 1,245,170
+     - 10_whole_run_b31bff6.rst

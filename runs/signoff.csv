@@ -1,7 +1,18 @@
 name,figure,value
-lapwing,cell_area_um2,1.20127e+06
+lapwing,bench_busy_from_ns,6.407e+06
+lapwing,bench_busy_to_ns,1.13842e+07
+lapwing,bench_contexts,12
+lapwing,bench_cycles,1.51922e+06
+lapwing,bench_fft1024_cycles,5180
+lapwing,bench_fft_busy_pct,56
+lapwing,bench_packets_in_flight,12
+lapwing,bench_sample_overruns,0
+lapwing,cell_area_um2,1.24517e+06
 lapwing,core_area_um2,3.41588e+06
 lapwing,die_area_um2,6.6049e+06
-lapwing,hold_slack_ns,0.109322
+lapwing,hold_slack_ns,0.076261
 lapwing,period_ns,8.474
-lapwing,setup_slack_ns,0.426386
+lapwing,power_mw,55.8445
+lapwing,setup_slack_ns,0.697366
+lapwing,synth_cells,53734
+lapwing,wire_length_um,4.92791e+06
