@@ -1,0 +1,89 @@
+import json
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+# The inputs were cut from a whole sign-off run of commit 28fc43d and the own
+# checks of commit 336dc33 by cut_run.py, and pads.def by cut_pads.py.
+PROJECT = Path(__file__).resolve().parents[2]
+CASES = PROJECT / "tests/cases/handoff"
+RUN_COMMIT = "28fc43d"
+
+
+def run(script, *arguments):
+    return subprocess.run([sys.executable, f"scripts/{script}", *map(str, arguments)],
+                          cwd=PROJECT, capture_output=True, text=True)
+
+
+def copy_run(tmp_path):
+    target = tmp_path / "run"
+    shutil.copytree(CASES / "run", target)
+    return target
+
+
+def pinout(tmp_path):
+    path = tmp_path / "pinout.csv"
+    assert run("write_pinout.py", "--def", CASES / "pads.def", "--out", path).returncode == 0
+    return path
+
+
+def checklist(tmp_path, run_folder, checks=CASES / "checks"):
+    return run("checklist.py", "--run", run_folder, "--checks", checks, "--pinout", pinout(tmp_path),
+               "--commit", RUN_COMMIT, "--out", tmp_path / "checklist.csv")
+
+
+# IR REPORT
+def test_ir_report_gives_both_rails(tmp_path):
+    result = run("ir_report.py", "--run", CASES / "run", "--commit", RUN_COMMIT, "--out", tmp_path / "ir.txt")
+    assert result.returncode == 0, result.stdout
+    text = (tmp_path / "ir.txt").read_text()
+    assert "VDD       3.513" in text and "VSS       3.044" in text
+    assert "corner typ_1p20V_25C" in text and "2.0% / 1.25 = 1.6%" in text
+
+
+def test_ir_report_fails_without_a_voltage_map(tmp_path):
+    folder = copy_run(tmp_path)
+    (folder / "ir/VSS.voltage.csv").unlink()
+    result = run("ir_report.py", "--run", folder, "--commit", RUN_COMMIT, "--out", tmp_path / "ir.txt")
+    assert result.returncode == 1
+    assert "FAIL IR voltages" in result.stdout and "VSS.voltage.csv missing" in result.stdout
+
+
+def test_ir_report_fails_without_a_rail(tmp_path):
+    folder = copy_run(tmp_path)
+    report = json.loads((folder / "report.json").read_text())
+    report["checks"]["ir"]["items"] = [entry for entry in report["checks"]["ir"]["items"] if entry["name"] != "drop/VSS"]
+    (folder / "report.json").write_text(json.dumps(report))
+    result = run("ir_report.py", "--run", folder, "--commit", RUN_COMMIT, "--out", tmp_path / "ir.txt")
+    assert result.returncode == 1 and "no item drop/VSS" in result.stdout
+
+
+# CHECKLIST
+def test_checklist_rows(tmp_path):
+    result = checklist(tmp_path, CASES / "run")
+    assert result.returncode == 0, result.stdout
+    rows = {line.split(",")[0]: line for line in (tmp_path / "checklist.csv").read_text().splitlines()}
+    assert rows["Static IR drop"].endswith(",28fc43d (stated),pass")
+    assert rows["Signal routing layers"].endswith(",listed")
+    assert rows["Core clock"].endswith(",miss")
+    assert rows["Scan"].endswith(",pass")
+
+
+def test_checklist_fails_on_a_missing_figure(tmp_path):
+    folder = copy_run(tmp_path)
+    report = json.loads((folder / "report.json").read_text())
+    del report["figures"]["placed_cells"]
+    (folder / "report.json").write_text(json.dumps(report))
+    result = checklist(tmp_path, folder)
+    assert result.returncode == 1
+    assert "FAIL Size: the sign-off report has no figure placed_cells" in result.stdout
+    assert not (tmp_path / "checklist.csv").exists()
+
+
+def test_checklist_fails_on_a_missing_own_check(tmp_path):
+    checks = tmp_path / "checks"
+    shutil.copytree(CASES / "checks", checks)
+    (checks / "bist.out").write_text("memory BIST started\n")
+    result = checklist(tmp_path, CASES / "run", checks)
+    assert result.returncode == 1 and "holds no PASS or FAIL line" in result.stdout
