@@ -15,7 +15,7 @@ FLOW_SHARED = $(filter-out $(addprefix $(FLOW_DIR)/,$(addsuffix .tcl,$(STAGE_SCR
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: gds handoff cases function check-targets all synth units floorplan place cts route final equivalence early bench placed ci signoff clean FORCE
+.PHONY: gds handoff cases function check-targets clock-report picture all synth units floorplan place cts route final equivalence early bench placed ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: final equivalence units
@@ -156,9 +156,24 @@ check-targets: $(BUILD_DIR)/6_final.odb
 	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/6_final.def
 	python3 scripts/check_targets.py --def $(BUILD_DIR)/6_final.def
 
-signoff: gds
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff
-	$(MAKE) checks check-targets
+# Insertion delay and skew by clock and corner, from the arrivals at the sinks.
+clock-report: $(BUILD_DIR)/6_final.odb
+	python3 scripts/clock_report.py --def $(BUILD_DIR)/6_final.def --spef-prefix $(BUILD_DIR)/6_final \
+	    --out $(REPORT_DIR)/clock_tree.csv
+
+# The README's picture of the final layout.
+picture: $(BUILD_DIR)/6_final.odb
+	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD_DIR)/6_final.def IMAGE_FILE=doc/layout.png \
+	    openroad -exit -no_splash scripts/layout_picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/picture.log; exit 1; }
+
+# The project's own checks run even where the sign-off command fails, and
+# the target fails if either does.
+signoff: gds cases
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff || status=1; \
+	$(MAKE) checks check-targets clock-report || status=1; \
+	exit $$status
 
 ci: place
 	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD_DIR)/3_place.v

@@ -53,6 +53,14 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# POWER
+# Power, and so the IR drop, is taken at peak load: from the moment every
+# context is busy until the workload's first context finishes.
+[power]
+workload = "test=workload"
+from_ns = "busy_from_ns"
+to_ns = "busy_to_ns"
+
 # BOARD LOAD
 [[timing.macro_pin]]
 name = ["u_pad_ring_out*/pad", "u_pad_irq/pad", "u_pad_scan_out_*/pad"]
@@ -114,8 +122,3 @@ reason = "The failing macro mask is held while BIST is done and idle."
 # as in a release run, which the report prints.
 [decks]
 extra_rules = false
-
-# REGISTER NAMES
-[[retimed]]
-registers = ["u_core.u_job_scheduler.*", "u_core.u_context_table.*", "u_core.u_fine_sync.*", "u_core.u_peak_search.*", "u_core.u_symbol_decoder.*", "u_core.context_state*"]
-reason = "Synthesis names the bits of packed-struct registers (the job register) and of registers behind the context and lane multiplexers apart from the RTL's reading, so the register-by-register comparison pairs them wrongly or not at all; the equivalence check proves the final netlist equal to the RTL with registers free."
