@@ -166,28 +166,143 @@ Port budgets are pin timing, counted from the clock's edge at its pad. The minim
 Size and the number of contexts
 -------------------------------
 
-The first synthesis of the full RTL with 12 contexts gave 51,341 cells plus 3,083 buffers, with 10,184 registers and about 886,000 um2 of cell area. Each context costs about 550 cells in ``context_table`` and ``symbol_decoder`` together, so 16 contexts would have added about 2,200 cells. Even 12, the smallest number allowed, puts the chip at 1.6 times the 32,000 cells of the early estimate, so we set ``NUM_CONTEXTS`` to 12, the value nearest that figure. The units that outgrew the estimate are ``dechirp`` (13,500 cells for two interpolated points per cycle, which the FFT load needs), ``fft_engine`` (8,900) and ``context_table`` (6,800 with 2,859 registers).
+The first estimate was about 32,000 cells. Synthesis of the full RTL with 12 contexts, the smallest number allowed, gives 53,770 cells with 10,217 registers, counting the 64 pads and nine macros (``make signoff`` of commit b31bff6, synthesis log). Each context costs about 550 cells in ``context_table`` and ``symbol_decoder`` together, so 16 contexts would add about 2,200 cells. Even at 12 the chip is 1.7 times the estimate, so we set ``NUM_CONTEXTS`` to 12, the value nearest to it. The planned size is corrected to the measured one, about 54,000 synthesized and 71,000 routed cells. Nothing is cut from the function to come nearer the estimate, and nothing is added to reach a size.
+
+The table gives the cells by unit, from ``make units`` on the synthesis inputs of commit b31bff6. That build keeps every module, so optimization stops at the unit boundaries, and it counts 54,275 cells (51,272 plus 3,003 buffers), 505 more than the flat netlist that the layout uses. Buffers are counted apart from the other cells, and the area is that of the cells other than buffers at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - Buffers
+     - Area (um2)
+   * - ``dechirp``
+     - 13,276
+     - 785
+     - 632
+     - 155,047
+   * - ``fft_engine``
+     - 8,976
+     - 1,117
+     - 329
+     - 128,290
+   * - ``context_table``
+     - 6,802
+     - 2,859
+     - 413
+     - 179,963
+   * - ``symbol_decoder``
+     - 4,179
+     - 1,329
+     - 275
+     - 92,946
+   * - ``peak_search``
+     - 3,816
+     - 936
+     - 236
+     - 71,307
+   * - ``fine_sync``
+     - 3,644
+     - 574
+     - 224
+     - 56,717
+   * - ``job_scheduler``
+     - 2,437
+     - 295
+     - 229
+     - 35,728
+   * - ``register_file``
+     - 1,795
+     - 356
+     - 107
+     - 30,995
+   * - ``sample_ring``
+     - 1,709
+     - 602
+     - 159
+     - 39,457
+   * - ``packet_buffer``
+     - 1,639
+     - 369
+     - 39
+     - 29,251
+   * - ``mbist``
+     - 1,194
+     - 568
+     - 8
+     - 34,080
+   * - ``sample_fifo``
+     - 699
+     - 198
+     - 62
+     - 14,111
+   * - ``ring_interface``
+     - 602
+     - 141
+     - 39
+     - 11,031
+   * - ``sample_capture``
+     - 197
+     - 55
+     - 12
+     - 3,990
+   * - ``reset_control``
+     - 61
+     - 33
+     - 2
+     - 1,874
+   * - Glue of ``lapwing_core`` and its two clock multiplexers
+     - 172
+     - 0
+     - 93
+     - 1,036
+   * - Logic units together
+     - 51,198
+     - 10,217
+     - 2,859
+     - 885,823
+   * - Nine SRAM macros and the buffers of their wrappers
+     - 9
+     - 0
+     - 144
+     - 999,008
+   * - Pad ring (64 pads) and the top level
+     - 65
+     - 0
+     - 0
+     - 921,607
+   * - Chip
+     - 51,272
+     - 10,217
+     - 3,003
+     - 2,806,438
+
+The units that outgrew the estimate are ``dechirp``, which computes two interpolated points per cycle because the FFT load needs them, ``fft_engine`` with its pipelined complex multiplier, and ``context_table``, whose 2,859 registers hold the 12 contexts.
+
+The cell count grows from synthesis to the routed layout as follows, counted in the DEF of each stage of the same run without pads, macros, fill, decap and diodes. The frozen core holds 908,612 um2 of synthesized cells in that run, which with the macros is 55.8%.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Cells (pads, macros, fill and diodes aside)
+     - Cells
      - Utilization
    * - Synthesis
-     - 54,216, of which 10,217 registers
-     - 56.0% by construction
+     - 53,697, of which 10,217 registers
+     - 55.8%
    * - Placement, with scan flops, ties and repair buffers
-     - 61,306
+     - 62,044
      - 62%
    * - Clock trees, spare cells and hold repair
-     - 66,149
-     - 64%
+     - 69,012
+     - 65%
    * - Routed
-     - 66,828
-     - 64%
+     - 70,837
+     - 66%
 
-From synthesis to the routed layout the cell count grows by about 23%, most of it hold buffers into the SRAMs, the scan-enable tree (1,477 buffers) and the clock trees. These figures come from the layout of commit 404481f (``make final``, build folder ``build/release``).
+From synthesis to the routed layout the count grows by 32%: 9,949 buffers (repair, the scan-enable tree and the clock trees), 2,926 inverters, 2,852 spare cells, 841 tie cells for the flops without a reset and 564 hold delay cells, most of them in front of the SRAMs.
 
 Floorplan
 ---------
