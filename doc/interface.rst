@@ -291,151 +291,251 @@ The response carries the read data for a read that completed. In every other cas
 Registers
 ---------
 
-Registers are 32 bits wide. Ring registers live in the ring clock domain and answer at any time. Core registers live in the core clock domain. While the core domain is in reset they answer with status 1 and nothing is read or written. Unlisted bits read as zero.
+Registers are 32 bits wide, and unlisted bits read as zero. An address that the table does not list, 0x17 among them, is answered with status 2. The ring registers (0x00 to 0x04) live in the ring clock domain, answer at any time and are reset by ``rst_n`` alone. The core registers (0x10 to 0x21) live in the core clock domain and are reset with it, by ``rst_n``, by the core soft reset and during BIST, so the host writes CHANNEL_ENABLE, SYNC_WORD and IRQ_MASK again after each of these. While the core domain is in reset the core registers answer with status 1, and nothing is read or written. The reset column gives the value that a read returns first after the reset. RESET_STATUS bits 0 and 1 read 1 until their domains leave reset.
 
 .. list-table::
    :header-rows: 1
 
    * - Address
-     - Name
-     - Domain
+     - Register
+     - Bits
+     - Field
      - Access
      - Reset
-     - Fields
    * - 0x00
      - CAPABILITY
-     - ring
+     - 31:16
+     - identifier
      - read
-     - \-
-     - 31:16 0x4C57, 15:8 channels (4), 7:0 NUM_CONTEXTS
+     - 0x4C57
+   * -
+     -
+     - 15:8
+     - channels
+     - read
+     - 4
+   * -
+     -
+     - 7:0
+     - NUM_CONTEXTS
+     - read
+     - 12 in this build
    * - 0x01
      - CONTROL
-     - ring
+     - 0
+     - core soft reset
      - read, write
      - 0
-     - 0 core soft reset, 1 sample soft reset
+   * -
+     -
+     - 1
+     - sample soft reset
+     - read, write
+     - 0
    * - 0x02
      - RESET_STATUS
-     - ring
+     - 0
+     - core domain in reset
      - read
-     - \-
-     - 0 core domain in reset, 1 sample domain in reset, 2 BIST busy
+     - 1
+   * -
+     -
+     - 1
+     - sample domain in reset
+     - read
+     - 1
+   * -
+     -
+     - 2
+     - BIST busy
+     - read
+     - 0
    * - 0x03
      - BIST_CONTROL
-     - ring
-     - write
-     - \-
-     - writing bit 0 as 1 requests a BIST start
+     - 0
+     - start request
+     - write 1 to start, reads 0
+     - 0
    * - 0x04
      - BIST_STATUS
-     - ring
+     - 0
+     - busy
      - read
      - 0
-     - 0 busy, 1 done, 2 fail, 3 last start refused, 12:4 failing macros
+   * -
+     -
+     - 1
+     - done
+     - read
+     - 0
+   * -
+     -
+     - 2
+     - fail (OR of bits 12:4)
+     - read
+     - 0
+   * -
+     -
+     - 3
+     - last start refused
+     - read
+     - 0
+   * -
+     -
+     - 12:4
+     - failing macros
+     - read
+     - 0
    * - 0x10
      - CHANNEL_ENABLE
-     - core
+     - 3:0
+     - channel enables, bit c for channel c
      - read, write
-     - 0xF0F
-     - 3:0 channels, 11:8 detection at SF7 to SF10
+     - 0xF
+   * -
+     -
+     - 11:8
+     - detection enables, bit 8 + s for SF 7 + s
+     - read, write
+     - 0xF
    * - 0x11
      - SYNC_WORD
-     - core
+     - 7:0
+     - sync word
      - read, write
      - 0x12
-     - 7:0 sync word
    * - 0x12
      - IRQ_MASK
-     - core
+     - 5:0
+     - enables of the IRQ_STATUS bits
      - read, write
      - 0
-     - as IRQ_STATUS
    * - 0x13
      - IRQ_STATUS
-     - core
-     - read, write one to clear
      - 0
-     - 0 record waiting, 1 sample overrun, 2 detection dropped, 3 record dropped, 4 CRC error, 5 header error
+     - RECORD_COUNT rose
+     - read, write 1 to clear
+     - 0
+   * -
+     -
+     - 1
+     - sample overrun
+     - read, write 1 to clear
+     - 0
+   * -
+     -
+     - 2
+     - detection dropped
+     - read, write 1 to clear
+     - 0
+   * -
+     -
+     - 3
+     - record dropped
+     - read, write 1 to clear
+     - 0
+   * -
+     -
+     - 4
+     - CRC error
+     - read, write 1 to clear
+     - 0
+   * -
+     -
+     - 5
+     - header error
+     - read, write 1 to clear
+     - 0
    * - 0x14
      - RECORD_COUNT
-     - core
+     - 4:0
+     - closed records waiting, 0 to 16
      - read
      - 0
-     - closed records waiting
    * - 0x15
      - RECORD_DATA
-     - core
-     - read (takes the word)
-     - \-
-     - next word of the oldest closed record
+     - 31:0
+     - next word of the oldest closed record, 0 when none waits
+     - read, the read takes the word
+     - 0
    * - 0x16
      - BUFFER_FREE
-     - core
+     - 4:0
+     - free blocks, 0 to 16
      - read
      - 16
-     - free blocks
    * - 0x18
      - SAMPLE_OVERRUNS
-     - core
+     - 31:0
+     - jobs and windows dropped because the ring writer overtook their samples
      - read, write clears
      - 0
-     - jobs dropped because the ring writer overtook their samples
    * - 0x19
      - DETECTIONS_DROPPED
-     - core
+     - 31:0
+     - detections that found no free context
      - read, write clears
      - 0
-     - detections that found no free context
    * - 0x1A
      - RECORDS_DROPPED
-     - core
+     - 31:0
+     - packets whose record found no space
      - read, write clears
      - 0
-     - packets whose record found no space
    * - 0x1B
      - CRC_ERRORS
-     - core
+     - 31:0
+     - records closed with a CRC error
      - read, write clears
      - 0
-     - records closed with a CRC error
    * - 0x1C
      - HEADER_ERRORS
-     - core
+     - 31:0
+     - invalid headers
      - read, write clears
      - 0
-     - invalid headers
    * - 0x1D
      - CONTEXTS
-     - core
-     - read, write clears the mark
-     - 0
-     - 7:0 contexts in use, 15:8 most in use since cleared
-   * - 0x1E
-     - FFT_BUSY_CYCLES
-     - core
-     - read, write clears this and CYCLE_COUNT
-     - 0
-     - core cycles with an FFT load or butterfly in progress
-   * - 0x1F
-     - CYCLE_COUNT
-     - core
+     - 7:0
+     - contexts in use
      - read
      - 0
-     - core cycles since FFT_BUSY_CYCLES was cleared
-   * - 0x20
-     - FFT_CYCLES_1024
-     - core
-     - read
-     - 0
-     - cycles of the last 1,024-point transform, first read to last output
-   * - 0x21
-     - PACKETS_OK
-     - core
+   * -
+     -
+     - 15:8
+     - most contexts in use since the mark was cleared
      - read, write clears
      - 0
+   * - 0x1E
+     - FFT_BUSY_CYCLES
+     - 31:0
+     - core cycles with an FFT load or butterfly in progress
+     - read, write clears this and CYCLE_COUNT
+     - 0
+   * - 0x1F
+     - CYCLE_COUNT
+     - 31:0
+     - core cycles since FFT_BUSY_CYCLES was cleared
+     - read
+     - 0
+   * - 0x20
+     - FFT_CYCLES_1024
+     - 15:0
+     - cycles of the last 1,024-point transform, first read to last output
+     - read
+     - 0
+   * - 0x21
+     - PACKETS_OK
+     - 31:0
      - records closed with status good
+     - read, write clears
+     - 0
 
-Writes to read-only registers are ignored and answered as done. Counters wrap at 2^32. An event in the same cycle as the write that clears its counter still counts one, and an event in the same cycle as a write to IRQ_STATUS keeps its bit set. CYCLE_COUNT and FFT_BUSY_CYCLES are read in two accesses, not as one snapshot. The IRQ_STATUS bits are set by their events: bit 0 whenever a record is closed, the others with the counters. ``irq`` is high while any bit of IRQ_STATUS AND IRQ_MASK is set, a few ``ring_clk`` cycles after the core sets it.
+Writes to read-only registers and fields are ignored and answered as done. A write to RECORD_DATA takes no word. Counters wrap at 2^32. CYCLE_COUNT and FFT_BUSY_CYCLES are read in two accesses, not as one snapshot.
+
+IRQ_STATUS bit 0 is set in each cycle in which RECORD_COUNT rises, and bits 1 to 5 by the events that their counters count. ``irq`` is high while any bit of IRQ_STATUS AND IRQ_MASK is set. It follows IRQ_STATUS one ``clk`` cycle and three ``ring_clk`` cycles later, through a two-flop synchronizer into the ring domain.
+
+The BIST_STATUS mask has one bit per macro: bits 4 to 7 are the sample memories of channels 0 to 3, bits 8 to 11 the FFT banks 0 to 3 and bit 12 the packet buffer.
 
 Resets
 ------
@@ -470,25 +570,55 @@ The minimum lengths cover the two-flop synchronizers and the FIFO handshake of t
 Requests that can meet
 ----------------------
 
+Where two requests can meet on one register, memory or unit, the outcome is fixed as follows.
+
 .. list-table::
    :header-rows: 1
 
    * - Requests
      - Outcome
+   * - Two requests on the ring
+     - The host keeps one request in flight. A second request to this chip before its response is swallowed without an answer, and a frame that arrives while the chip sends its response is dropped whole.
+   * - A ring read or write of a core register and the core logic updating it
+     - The access is carried out in one core cycle. A read returns the value before that cycle's update, and a write takes effect at the end of the cycle.
+   * - A write that clears a counter and an event of that counter in one cycle
+     - The counter reads 1 afterwards. The same holds for FFT_BUSY_CYCLES when the FFT is busy in the cycle of the clear, and always for CYCLE_COUNT.
+   * - A write of 1 to an IRQ_STATUS bit and that bit's event in one cycle
+     - The bit stays set.
+   * - A write to CONTEXTS while contexts are in use
+     - The mark reads 0 for one cycle and the number in use from the next, so the next read shows at least the contexts still in use.
+   * - A record closing and the host reading the last word of another record in one cycle
+     - RECORD_COUNT stays the same, so IRQ_STATUS bit 0 is not set for that record. The host reads RECORD_COUNT again after it empties a record.
+   * - A RECORD_DATA read while RECORD_COUNT is 0
+     - It returns 0 and takes nothing, even when a record closes in the same cycle.
+   * - A host read of a record and the decoder writing another record
+     - Both use the one port of the packet memory. The decoder's write goes first and the read waits for a cycle without one. A record is visible to the host only once it is closed.
+   * - A record's reservation and the release of another record's blocks
+     - A reservation counts the blocks that are free in its own cycle. The blocks of a record whose last word was read return to the free list one per cycle over the next one to three cycles, and a reservation in those cycles that finds too few is dropped and counted in RECORDS_DROPPED.
    * - A ring write and a dechirp read of one sample memory in one cycle
      - The write goes first and the read waits one cycle. No sample is lost.
+   * - Demodulation and detection jobs for the FFT engine
+     - The engine takes one job at a time. The contexts are checked in turn, one per cycle, and a ready demodulation job is issued first. A detection job is issued only after a whole round of NUM_CONTEXTS cycles with no ready demodulation job, and then the pending window of the lowest SF goes first, of the lowest channel among equals.
+   * - A detection window that completes again while the previous one of its stream still waits
+     - The older window is dropped and counted in SAMPLE_OVERRUNS, and the job covers the newer one.
+   * - The ring writer and a job whose samples it has overtaken
+     - The job is dropped and counted in SAMPLE_OVERRUNS. For a demodulation job the packet is abandoned: its context is freed, or, where it has a record, the record is closed with status aborted. Drops of one cycle count once.
+   * - Several detections and the contexts
+     - Detections arrive one at a time, at most one per detection job, and each is compared with every context in turn (NUM_CONTEXTS + 3 cycles) before the next job can end. The lowest-numbered matching context is chosen, and otherwise the lowest-numbered free one. A context freed during the comparison is not taken by that detection. A new context is taken in a cycle without a fine-sync write, which has the context table's data bus first.
    * - The fine-sync write of a context and any other update of it
-     - The fine-sync write has a port of its own. A matching detection is dropped while the context's job is in flight. The scheduler issues no job, and the context is not freed or taken, until that write clears the job-in-flight bit.
-   * - A host read of a record and the decoder writing another record
-     - The decoder's write goes first and the read waits. A record being written is not visible to the host.
-   * - A host read of a core register and the core entering reset
+     - A context takes at most one update a cycle, and the sources exclude each other by the context's state: a detection takes only a free context, the fine-sync write reaches only a context with a job in flight, abort and timeout only a context that waits for a job, the header result only one that waits for its header, and the block hand-off only one with a block pending. The order is therefore free. A detection that matches a context whose job is in flight is dropped without a count.
+   * - A core register access and the core entering reset
      - The access either completes before the reset or answers with status 1. It is never carried out after the reset.
+   * - The core soft reset and packet traffic
+     - Every context, job, record and counter is cleared, and a record half read is lost. Samples that arrive while the core is in reset are dropped, and the sample index restarts at zero.
+   * - The sample soft reset and samples on the bus
+     - A pending I byte and the words in the sample FIFO are dropped. The core keeps running, and the sample index goes on with the next sample accepted.
+   * - ``rst_n`` and a frame on the ring
+     - A frame under way when the ring leaves reset is neither forwarded nor answered.
    * - BIST and functional access
-     - A BIST start is refused unless both soft resets are set. During BIST the core and sample domains are held in reset.
-   * - Two requests on the ring
-     - Not allowed. The host waits for each response.
-   * - A sample that arrives while the core is in reset
-     - It is dropped.
+     - A BIST start is accepted only with both CONTROL bits set and no run under way, and a refused start sets BIST_STATUS bit 3 without stopping a run. While BIST runs, the core and sample domains are held in reset whatever CONTROL holds, so no functional port reaches the macros and the core registers answer with status 1. The ring registers answer throughout.
+   * - ``rst_n`` during BIST
+     - The run ends, and BIST_STATUS reads 0.
 
 Test mode
 ---------
