@@ -1,0 +1,210 @@
+Lapwing-DEMOD integration notes
+===============================
+
+Lapwing-DEMOD is a full chip on IHP SG13G2: a 2,570 um square die with a 64-pad ring around one flat core. It sits between a radio front end on its west edge and a host on its east edge, and two chips serve an eight-channel gateway. These notes give what a board or package designer and the test engineer need. The ports, registers and their timing are specified in the interface specification, and the floorplan and clocking in the plan.
+
+Pads
+----
+
+Every pad is a cell of the kit's I/O library, with a 70 um bond pad on TopMetal2 outside it. Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. The chip has no bidirectional pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Signal pads
+     - Core supply
+     - I/O supply
+     - Pads
+   * - West
+     - ``smp_clk``, ``smp_data[7:0]``, ``smp_valid``, ``smp_chan[1:0]``, ``smp_first``
+     - 1 VDD, 1 VSS
+     - 1 IOVDD, 1 IOVSS
+     - 17
+   * - East
+     - ``ring_clk``, ``ring_in[3:0]``, ``ring_in_frame``, ``ring_out[3:0]``, ``ring_out_frame``, ``irq``, ``rst_n``
+     - 1 VDD, 1 VSS
+     - 1 IOVDD, 1 IOVSS
+     - 17
+   * - South
+     - ``clk``, ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 1 VDD, 1 VSS
+     - 1 IOVDD, 1 IOVSS
+     - 15
+   * - North
+     - none
+     - 2 VDD, 2 VSS
+     - 6 IOVDD, 5 IOVSS
+     - 15
+
+The order of the pads along each edge, their coordinates, cells, signals, directions and supply domains are in the pinout view (``pinout.csv``). It is written from the final layout and checked against the floorplan's pad order, so it is the reference for the bonding diagram.
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Nominal
+     - Pads
+     - Feeds
+   * - VDD, VSS
+     - 1.2 V
+     - 5 and 5, at least one of each on every edge
+     - the core, the SRAMs and the core side of the pads
+   * - IOVDD, IOVSS
+     - 3.3 V
+     - 9 and 8
+     - the pad drivers and receivers
+
+Timing is signed off at 1.08 V and 125 C and at 1.32 V and -40 C, and power at 1.2 V and 25 C. The pad views of those corners take IOVDD at 3.0, 3.6 and 3.3 V. The static drop on each core rail is held to 2% at 1.25 times the peak-load power, measured with the supply pads as ideal sources, so the board's own drop comes on top. The IR report of the hand-off gives each rail's figure.
+
+Power-up and reset
+------------------
+
+``rst_n`` clears every flop of the chip asynchronously and is released through a synchronizer in each clock domain. Power-up runs in this order:
+
+#. Hold ``rst_n``, ``test_mode`` and ``scan_en`` low while both supplies rise.
+#. Start ``clk``, ``smp_clk`` and ``ring_clk``.
+#. Keep ``rst_n`` low for at least 1 us after the supplies are stable, then release it.
+#. Wait 5 ``ring_clk`` cycles before the first ring frame.
+#. Read RESET_STATUS until bits 0 and 1 are both 0, then write CHANNEL_ENABLE, SYNC_WORD and IRQ_MASK.
+
+The chip has three resets. Each must stay asserted for its minimum length so that every clock, synchronizer and handshake that it clears sees it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Acts on
+     - Minimum length
+   * - ``rst_n`` low
+     - every domain, the BIST controller and the ring registers
+     - 1 us
+   * - CONTROL bit 0 (core soft reset)
+     - the core domain and the core side of the sample FIFO
+     - 8 ``ring_clk`` cycles
+   * - CONTROL bit 1 (sample soft reset)
+     - the sample domain and both sides of the sample FIFO
+     - 8 ``ring_clk`` cycles, with ``smp_clk`` running
+
+A core soft reset also returns the core registers to their reset values, so the host writes the configuration again after it. The sample domain is reset on ``smp_clk`` edges, so while ``smp_clk`` is stopped the host keeps CONTROL bit 1 set until RESET_STATUS bit 1 reads 1.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Pad
+   * - ``clk``
+     - 118 MHz, 20 MHz in scan shift
+     - board oscillator, or the tester in scan
+     - south
+   * - ``smp_clk``
+     - 16 MHz
+     - the radio front end, forwarded with the sample bus
+     - west
+   * - ``ring_clk``
+     - 10 MHz
+     - the host, with the register ring
+     - east
+
+The three clocks are asynchronous to each other, and no phase relation is needed between them. Sample bus inputs are timed on ``smp_clk``, and ring inputs and outputs and ``irq`` on ``ring_clk``. The budgets count from the clock's edge at its pad:
+
+- sample bus inputs change no earlier than the ``smp_clk`` edge that launches them and are valid at most 28 ns after it,
+- ring inputs change no earlier than the ``ring_clk`` edge that launches them and are valid at most 40 ns after it,
+- ring outputs and ``irq`` are valid at most 50 ns after the ``ring_clk`` edge that launches them, so the next node sees 50 ns of setup at 10 MHz.
+
+Board loads
+-----------
+
+The timing is closed with these assumptions about the board.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Assumed
+   * - Every input
+     - driven by the equivalent of the kit's ``sg13g2_buf_4``
+   * - Every output (``ring_out``, ``ring_out_frame``, ``irq``, ``scan_out``)
+     - 10 pF
+
+The output pad's own capacitance limit in the kit (2.1 pF at the slow corner) is below the 10 pF board load, while its delay tables reach 15 pF. The sign-off run therefore lists the output pads' pad pins as macro pins, with the board load as the reason. An output drives 10 pF in about 4.3 ns at the slow corner, well inside the 50 ns output budget. A board with a larger load must be checked against the pad's tables.
+
+Test mode and scan
+------------------
+
+The chip has full scan in four chains, shifted through the core clock pad at up to 20 MHz. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
+
+#. Set ``test_mode`` high and keep it high for the whole test. Clock multiplexers then put every flop on ``clk``, and every domain reset follows ``rst_n`` directly.
+#. Pulse ``rst_n`` low, then hold it high while the chains shift, so that a scanned reset request or synchronizer stage cannot fire a reset.
+#. Set ``scan_en`` high and shift with ``clk`` at 20 MHz or less. Scan inputs and ``scan_en`` are timed with 20 ns input delay and scan outputs with 20 ns output delay on ``clk``, into 10 pF.
+#. Before functional operation, set ``test_mode`` and ``scan_en`` low and pulse ``rst_n`` low for at least 1 us, since shifting leaves every flop as the shift left it.
+
+The four chains hold 2,554, 2,554, 2,554 and 2,555 flops, so a full load takes 2,555 shift cycles, 128 us at 20 MHz. In functional operation ``test_mode``, ``scan_en`` and ``scan_in`` are tied low on the board.
+
+Memory BIST
+-----------
+
+A march test (March C- with a solid and then a checkerboard background) covers all nine SRAMs through their BIST ports. It is started and read through the register ring:
+
+#. Write 0x3 to CONTROL to put the core and sample domains in reset.
+#. Write 1 to BIST_CONTROL. The start is refused, and BIST_STATUS bit 3 set, unless both CONTROL bits are set and no run is under way.
+#. Read BIST_STATUS until bit 1 (done) is set. A run takes 10,253 ``clk`` cycles, 87 us at 118 MHz, while bit 0 (busy) is set.
+#. Bit 2 reports a failure, and bits 12 to 4 name the failing macros (sample memories of channels 0 to 3 in bits 4 to 7, FFT banks 0 to 3 in bits 8 to 11, the packet buffer in bit 12).
+#. Write 0 to CONTROL. The core soft reset that ends clears every pointer into the memories, whose contents are undefined after BIST.
+
+BIST is not for use in test mode, where the core is not held in reset. A pin reset ends a run.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views from the final routed database of a clean checkout into ``build/lapwing/handoff``. It needs the whole sign-off run of ``make signoff`` and stops where that run's report is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Holds
+     - Leaves out
+   * - ``lapwing.gds``
+     - the chip as sign-off's DRC and LVS read it: cells, macros, routing, pad ring, bond pads, seal ring and metal, Activ and GatPoly fill
+     - nothing
+   * - ``lapwing.lef``
+     - the die outline and the signal and supply pins, with every layer in use blocked over the die
+     - the routing inside the die
+   * - ``lapwing_slow_1p08V_125C.lib``, ``lapwing_typ_1p20V_25C.lib``, ``lapwing_fast_1p32V_m40C.lib``
+     - one cell for the chip in the functional mode at one corner: setup and hold checks of the inputs against their clocks, clock-to-output arcs, clock tree delays, pin loads and limits, from the routed netlist and that corner's parasitics
+     - the scan shift mode, and the board driver (written without ``set_driving_cell``)
+   * - ``lapwing.v``, ``lapwing_power.v``
+     - the final netlist after ECO, spare cells and fill, without and with the supply connections
+     - bond pads, pad fillers and corner cells, which have no function
+   * - ``lapwing_slow_1p08V_125C.spef``, ``lapwing_typ_1p20V_25C.spef``, ``lapwing_fast_1p32V_m40C.spef``
+     - parasitics of every routed signal net, with the capacitance scaled to the corner (1.12 at slow, 1.0 at typical, 0.88 at fast)
+     - the supply nets
+   * - ``lapwing_func.sdc``, ``lapwing_shift.sdc``
+     - the constraints of the functional and the scan shift mode as the timer read them: clocks, margins, port budgets, driving cells, loads, case analysis and the bounds between clocks
+     - nothing
+   * - ``pinout.csv``
+     - every pad with edge, position, signal, direction, supply domain, pad cell, instance, pad and bond pad coordinates and orientation
+     - nothing
+   * - ``ir_report.txt``
+     - the static drop of VDD and VSS, the power and the corner and workload that gave it, the limit and where the worst drop lies
+     - dynamic drop
+   * - ``checklist.csv``
+     - one row for each target of the specification: the limit, the measured figure, the run and commit that gave it, and pass, miss or listed
+     - nothing
+
+Each timing view is written in a session of its own with only its corner's libraries loaded, so that no other corner's delays leak into its arcs. The Liberty views are written from a copy of the constraints without ``set_driving_cell``, because the model writer adds a clock port's driving cell into every arc and would make the views' hold checks look better than the chip's. The SDC views keep the driving cells.
+
+Known limits
+------------
+
+- The kit's fast SRAM view is characterized at -55 C, while the cells and pads use -40 C. Hold into the SRAMs at the fast corner rests on that view.
+- The sign-off command's routing top-layer check counts the TopMetal2 bond-pad terminals of the 37 signal ports as signal routing above Metal5. The signal wiring itself stays on Metal1 to Metal5, which the project's floorplan check confirms on the final DEF. This stands in ``signoff/pending`` as a fault of the command.
