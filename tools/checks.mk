@@ -19,12 +19,17 @@ $(CHECKS_DIR)/netlist/%.v: $(BUILD_DIR)/%.odb
 	mkdir -p $(dir $@)
 	$(call write_layout_netlist,$<,$@)
 
+# Each check keeps its output in build/checks (scan.out, bist.out, reset.out) for the hand-off
+# checklist, and its own exit status.
 check-scan: $(CHECK_NETLIST)
-	$(CHECK_RUN) scripts/check_scan_shift.py --netlist $< --out $(CHECKS_DIR)/scan
+	$(CHECK_RUN) scripts/check_scan_shift.py --netlist $< --out $(CHECKS_DIR)/scan > $(CHECKS_DIR)/scan.out 2>&1; \
+	status=$$?; cat $(CHECKS_DIR)/scan.out; exit $$status
 
 check-bist: $(CHECK_NETLIST)
-	$(CHECK_RUN) scripts/check_bist.py --netlist $< --out $(CHECKS_DIR)/bist
+	$(CHECK_RUN) scripts/check_bist.py --netlist $< --out $(CHECKS_DIR)/bist > $(CHECKS_DIR)/bist.out 2>&1; \
+	status=$$?; cat $(CHECKS_DIR)/bist.out; exit $$status
 
 check-reset: $(CHECK_NETLIST)
-	$(CHECK_RUN) scripts/check_reset_states.py --out $(CHECKS_DIR)/reset_states
-	$(CHECK_RUN) scripts/check_reset_states.py --netlist $< --out $(CHECKS_DIR)/reset_states
+	{ $(CHECK_RUN) scripts/check_reset_states.py --out $(CHECKS_DIR)/reset_states && \
+	  $(CHECK_RUN) scripts/check_reset_states.py --netlist $< --out $(CHECKS_DIR)/reset_states; } > $(CHECKS_DIR)/reset.out 2>&1; \
+	status=$$?; cat $(CHECKS_DIR)/reset.out; exit $$status
