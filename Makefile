@@ -102,26 +102,63 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final_nofill.gds
 gds: $(BUILD_DIR)/6_final.gds
 
 # HAND-OFF VIEWS
-# Netlist, abstract LEF, constraints and one Liberty view a corner, each corner in a session of its
-# own, then the parasitics and the pinout beside them.
+# Every view comes from the final routed database, beside the GDS that sign-off reads. Each
+# corner's Liberty is written in a session of its own, and the SDC, LEF and netlists in one more.
+# The pinout, IR and checklist reports read the whole sign-off run and the project's own checks
+# that make signoff leaves behind, so make handoff stops at once where the run's report is missing.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
-HANDOFF_CORNERS := slow typ fast
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,lapwing.lef lapwing.v lapwing_power.v lapwing_func.sdc lapwing_shift.sdc)
+HANDOFF_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lapwing_$(corner).lib $(HANDOFF_DIR)/lapwing_$(corner).spef)
 
-$(HANDOFF_DIR)/lapwing_%.lib: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/handoff.tcl
-	$(call run_layout_views,handoff_$*,HANDOFF_CORNER=$*)
+$(HANDOFF_DIR)/lapwing_%.lib: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/handoff.tcl $(SDC_FILES)
+	$(call run_layout_views,handoff_$*,HANDOFF_VIEW=$*)
 	test -s $@
 
-$(HANDOFF_DIR)/lapwing.lef: $(HANDOFF_DIR)/lapwing_slow.lib
-	test -s $@
+$(HANDOFF_VIEWS) &: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/handoff.tcl $(SDC_FILES)
+	$(call run_layout_views,handoff_views,HANDOFF_VIEW=constraints)
+	for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "$$view not written"; exit 1; }; done
 
-$(HANDOFF_DIR)/pinout.csv: $(BUILD_DIR)/6_final.odb scripts/write_pinout.py
+# The final stage writes its parasitics for each corner beside its database.
+$(HANDOFF_DIR)/lapwing_%.spef: $(BUILD_DIR)/6_final.odb
 	mkdir -p $(HANDOFF_DIR)
-	python3 scripts/write_pinout.py --def $(BUILD_DIR)/6_final.def --out $@
+	cp $(BUILD_DIR)/6_final_$(firstword $(subst _, ,$*)).spef $@
 
-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lapwing_$(corner).lib) $(HANDOFF_DIR)/lapwing.lef \
-         $(HANDOFF_DIR)/pinout.csv $(BUILD_DIR)/6_final.gds
-	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/lapwing.gds
-	cp $(BUILD_DIR)/6_final.spef $(HANDOFF_DIR)/lapwing.spef
+$(HANDOFF_DIR)/lapwing.gds: $(BUILD_DIR)/6_final.gds
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/pinout.csv: $(BUILD_DIR)/6_final.odb scripts/write_pinout.py $(FLOW_DIR)/lapwing.cfg.tcl
+	mkdir -p $(HANDOFF_DIR)
+	python3 scripts/write_pinout.py --def $(BUILD_DIR)/6_final.def --settings $(FLOW_DIR)/lapwing.cfg.tcl --out $@
+
+# REPORTS
+# A run made in another checkout is named by SIGNOFF_RUN, with its commit in SIGNOFF_RUN_COMMIT.
+SIGNOFF_RUN ?= build/signoff
+SIGNOFF_RUN_COMMIT ?=
+SIGNOFF_REPORT := $(SIGNOFF_RUN)/report.json
+OWN_CHECK_OUTPUTS := $(addprefix $(CHECKS_DIR)/,scan.out bist.out reset.out floorplan.out targets.out)
+RUN_COMMIT_OPTION = $(if $(SIGNOFF_RUN_COMMIT),--commit $(SIGNOFF_RUN_COMMIT))
+
+$(SIGNOFF_REPORT):
+	@echo "$@ missing: the hand-off reports read the whole sign-off run of make signoff"
+	@exit 1
+
+$(OWN_CHECK_OUTPUTS):
+	@echo "$@ missing: make signoff keeps the output of each of the project's own checks there"
+	@exit 1
+
+$(HANDOFF_DIR)/ir_report.txt: $(SIGNOFF_REPORT) scripts/ir_report.py scripts/signoff_run.py signoff/lapwing.limits.toml
+	mkdir -p $(HANDOFF_DIR)
+	python3 scripts/ir_report.py --run $(SIGNOFF_RUN) $(RUN_COMMIT_OPTION) --out $@
+
+$(HANDOFF_DIR)/checklist.csv: $(SIGNOFF_REPORT) $(OWN_CHECK_OUTPUTS) $(HANDOFF_DIR)/pinout.csv scripts/checklist.py \
+                              scripts/signoff_run.py signoff/lapwing.limits.toml signoff/pending
+	python3 scripts/checklist.py --run $(SIGNOFF_RUN) --checks $(CHECKS_DIR) --pinout $(HANDOFF_DIR)/pinout.csv \
+	    $(RUN_COMMIT_OPTION) --out $@
+
+handoff: $(SIGNOFF_REPORT) $(HANDOFF_TIMING) $(HANDOFF_VIEWS) $(HANDOFF_DIR)/lapwing.gds $(HANDOFF_DIR)/pinout.csv \
+         $(HANDOFF_DIR)/ir_report.txt $(HANDOFF_DIR)/checklist.csv
 	ls -l $(HANDOFF_DIR)
 
 # SIGN-OFF
@@ -152,9 +189,14 @@ placed: $(BUILD_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) -D stage=3_place --only size,structure,crossings --out build/signoff_placed
 
 # Targets that the sign-off command does not measure.
+# Both run even where the first fails, and their outputs stay in build/checks for the checklist.
 check-targets: $(BUILD_DIR)/6_final.odb
-	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/6_final.def
-	python3 scripts/check_targets.py --def $(BUILD_DIR)/6_final.def
+	mkdir -p $(CHECKS_DIR)
+	status=0; \
+	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/6_final.def > $(CHECKS_DIR)/floorplan.out 2>&1 || status=1; \
+	python3 scripts/check_targets.py --def $(BUILD_DIR)/6_final.def > $(CHECKS_DIR)/targets.out 2>&1 || status=1; \
+	cat $(CHECKS_DIR)/floorplan.out $(CHECKS_DIR)/targets.out; \
+	exit $$status
 
 # Insertion delay and skew by clock and corner, from the arrivals at the sinks.
 clock-report: $(BUILD_DIR)/6_final.odb
@@ -167,12 +209,14 @@ picture: $(BUILD_DIR)/6_final.odb
 	    openroad -exit -no_splash scripts/layout_picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(LOG_DIR)/picture.log; exit 1; }
 
-# The project's own checks run even where the sign-off command fails, and
-# the target fails if either does.
+# The project's own checks run even where the sign-off command fails, each even where another
+# fails, and the target fails if any does. Their old outputs go first, so that the checklist
+# never reads those of an earlier run.
 signoff: gds cases
+	rm -f $(OWN_CHECK_OUTPUTS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff || status=1; \
-	$(MAKE) checks check-targets clock-report || status=1; \
+	$(MAKE) -k checks check-targets clock-report || status=1; \
 	exit $$status
 
 ci: place
