@@ -39,7 +39,7 @@ def drops(path, rail, supply):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--run", default="build/signoff/lapwing", help="folder of a whole sign-off run")
+    parser.add_argument("--run", default="build/signoff", help="folder of a whole sign-off run")
     parser.add_argument("--limits", default="signoff/lapwing.limits.toml")
     parser.add_argument("--commit", help="commit of a run made in another checkout")
     parser.add_argument("--out", required=True)

@@ -11,8 +11,11 @@ KEPT_ROWS = 40
 
 def main():
     run, checks, target = Path(sys.argv[1]), Path(sys.argv[2]), Path(sys.argv[3])
-    # Paths of the run are given as a build folder of the checkout would hold them.
-    text = (run / "report.json").read_text().replace(str(run.resolve()), "build/signoff/lapwing")
+    # Paths of the run are given as a build folder of the checkout would hold them. A run
+    # copied from another checkout names its first folder, given after the target.
+    text = (run / "report.json").read_text()
+    for folder in [str(run.resolve())] + sys.argv[4:]:
+        text = text.replace(folder, "build/signoff")
     report = json.loads(text)
     for name, entry in report["checks"].items():
         entry["items"] = [dict(found, text=found["text"][:200]) for found in entry["items"]]

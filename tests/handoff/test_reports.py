@@ -4,11 +4,11 @@ import subprocess
 import sys
 from pathlib import Path
 
-# The inputs were cut from a whole sign-off run of commit 28fc43d and the own
-# checks of commit 336dc33 by cut_run.py, and pads.def by cut_pads.py.
+# The inputs were cut from the whole sign-off run of commit b31bff6 and the own
+# checks of its final netlist by cut_run.py, and pads.def by cut_pads.py.
 PROJECT = Path(__file__).resolve().parents[2]
 CASES = PROJECT / "tests/cases/handoff"
-RUN_COMMIT = "28fc43d"
+RUN_COMMIT = "b31bff6"
 
 
 def run(script, *arguments):
@@ -38,7 +38,7 @@ def test_ir_report_gives_both_rails(tmp_path):
     result = run("ir_report.py", "--run", CASES / "run", "--commit", RUN_COMMIT, "--out", tmp_path / "ir.txt")
     assert result.returncode == 0, result.stdout
     text = (tmp_path / "ir.txt").read_text()
-    assert "VDD       3.513" in text and "VSS       3.044" in text
+    assert "VDD       3.872" in text and "VSS       3.315" in text
     assert "corner typ_1p20V_25C" in text and "2.0% / 1.25 = 1.6%" in text
 
 
@@ -64,9 +64,10 @@ def test_checklist_rows(tmp_path):
     result = checklist(tmp_path, CASES / "run")
     assert result.returncode == 0, result.stdout
     rows = {line.split(",")[0]: line for line in (tmp_path / "checklist.csv").read_text().splitlines()}
-    assert rows["Static IR drop"].endswith(",28fc43d (stated),pass")
+    assert rows["Static IR drop"].endswith(",b31bff6 (stated),pass")
     assert rows["Signal routing layers"].endswith(",listed")
-    assert rows["Core clock"].endswith(",miss")
+    assert rows["Core clock"].endswith(",pass")
+    assert rows["Sign-off check record"].endswith(",miss")
     assert rows["Scan"].endswith(",pass")
 
 
