@@ -165,7 +165,7 @@ BIST is not for use in test mode, where the core is not held in reset. A pin res
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the final routed database of a clean checkout into ``build/lapwing/handoff``. It needs the whole sign-off run of ``make signoff`` and stops where that run's report is missing.
+``make handoff`` writes the views from the final routed database of a clean checkout into ``build/lapwing/handoff``. Its reports read the whole sign-off run of ``make signoff`` (``build/signoff/report.json``) and the outputs of the project's own checks that the same run keeps in ``build/checks``, so it stops where any of them is missing. A run made in another checkout is named with ``SIGNOFF_RUN`` and its commit with ``SIGNOFF_RUN_COMMIT``.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +181,7 @@ Hand-off views
      - the routing inside the die
    * - ``lapwing_slow_1p08V_125C.lib``, ``lapwing_typ_1p20V_25C.lib``, ``lapwing_fast_1p32V_m40C.lib``
      - one cell for the chip in the functional mode at one corner: setup and hold checks of the inputs against their clocks, clock-to-output arcs, clock tree delays, pin loads and limits, from the routed netlist and that corner's parasitics
-     - the scan shift mode, and the board driver (written without ``set_driving_cell``)
+     - the scan shift mode, the board driver (written without ``set_driving_cell``) and the exceptions with ``-to``, that is the bounds and hold exclusions between clocks, so the view can be tighter than the chip. Its voltage map gives IOVDD the core supply's value.
    * - ``lapwing.v``, ``lapwing_power.v``
      - the final netlist after ECO, spare cells and fill, without and with the supply connections
      - bond pads, pad fillers and corner cells, which have no function
@@ -203,8 +203,30 @@ Hand-off views
 
 Each timing view is written in a session of its own with only its corner's libraries loaded, so that no other corner's delays leak into its arcs. The Liberty views are written from a copy of the constraints without ``set_driving_cell``, because the model writer adds a clock port's driving cell into every arc and would make the views' hold checks look better than the chip's. The SDC views keep the driving cells.
 
+Last hand-off
+-------------
+
+The views were last built by ``make handoff`` on the build folder of the whole ``make signoff`` run of commit b31bff6, without redoing any layout step. That run ends in SIGNOFF FAIL on its record check alone, because ``runs/signoff.csv`` holds no row of its figures yet. Every other check passes except the routing top layer, which is listed, and every own check passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Figure
+   * - Static IR drop, VDD
+     - 3.87 mV, 0.32% (limit 1.6% at the measured power), worst at (1046.4, 1746.8) um
+   * - Static IR drop, VSS
+     - 3.31 mV, 0.28%, worst at (1428.2, 729.2) um
+   * - Power for the IR drop
+     - 55.84 mW, peak-load window of the workload bench run, typical corner
+   * - Setup slack at slow, hold slack over all corners
+     - +0.697 ns, +0.076 ns (fast corner)
+   * - Checklist
+     - 53 rows: 50 pass, 2 listed (routing top layer, whole run), 1 miss (record)
+
 Known limits
 ------------
 
 - The kit's fast SRAM view is characterized at -55 C, while the cells and pads use -40 C. Hold into the SRAMs at the fast corner rests on that view.
 - The sign-off command's routing top-layer check counts the TopMetal2 bond-pad terminals of the 37 signal ports as signal routing above Metal5. The signal wiring itself stays on Metal1 to Metal5, which the project's floorplan check confirms on the final DEF. This stands in ``signoff/pending`` as a fault of the command.
+- The sign-off antenna check reads no antenna gate area for the inputs of the bond pads and of ``sg13g2_IOPadOut16mA``, so nets into them are not checked. DRC leaves out the kit's extra rules, which the sign-off configuration turns off for a design of this size, and takes the kit's pads and SRAMs as black boxes.
