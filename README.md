@@ -4,7 +4,7 @@ Lapwing-DEMOD is a four-channel chirp spread-spectrum demodulator for LPWAN gate
 
 ![Routed layout](doc/layout.png)
 
-The specification is `doc/plan.rst` (units, memories, clocks, floorplan and the derived sizes), `doc/interface.rst` (ports, sample bus, ring frames, registers, records, on-air format, resets) and `doc/receiver.rst` (the receiver's arithmetic). `doc/design_review.rst` holds the review findings and the tests that cover them, and `runs/` the run table and records.
+The specification is `doc/plan.rst` (units, memories, clocks, floorplan and the derived sizes), `doc/interface.rst` (ports, sample bus, ring frames, registers, records, on-air format, resets) and `doc/receiver.rst` (the receiver's arithmetic). `doc/integration.rst` gives the integration notes (pads, supplies, power-up, clocks, board loads, test and BIST, the hand-off views and their limits), `doc/design_review.rst` holds the review findings and the tests that cover them, and `runs/` the run table and records.
 
 ## Status
 
@@ -63,7 +63,7 @@ One command rebuilds every result from the committed files, from synthesis to th
 
     make signoff
 
-Other targets: `make cases` (bench stimulus from the reference model), `make bench` and `make function` (bench, and bench with mutants, through the sign-off command), `make final` (layout through routing), `make gds`, `make handoff` (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC, pinout), `make equivalence`, `make early`, `make checks` and `make check-targets`. `.ci/run` is what CI runs on every landing: the model tests, the bench with mutants, the flow through global placement with its checks, the early sign-off of the placed DEF, equivalence of the placed netlist and the floorplan check.
+Other targets: `make cases` (bench stimulus from the reference model), `make bench` and `make function` (bench, and bench with mutants, through the sign-off command), `make final` (layout through routing), `make gds`, `make handoff` (GDS, LEF, Liberty and SPEF for each corner, netlists, SDC for each mode, pinout, and the IR and checklist reports, which read the whole run of `make signoff`), `make equivalence`, `make early`, `make checks` and `make check-targets`. `.ci/run` is what CI runs on every landing: the model tests, the bench with mutants, the flow through global placement with its checks, the early sign-off of the placed DEF, equivalence of the placed netlist and the floorplan check.
 
 `build/` is a link to a folder under /var/cache that is made by hand, so that a CI or release run starts empty.
 
