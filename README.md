@@ -8,7 +8,7 @@ The specification is `doc/plan.rst` (units, memories, clocks, floorplan and the 
 
 ## Status
 
-The RTL is frozen at commit 0f92278 with a 2,570 um square die (core 1,848.0 x 1,848.4 um, 56.0% utilization at freeze), and the chip is routed to a GDS with fill, seal ring and pad ring. The hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC, pinout) build with `make handoff` and were built for commit 42869fb. **The design is not signed off.** Each figure below names the commit and the run that made it; the latest layout figures come from commit 42869fb. What is open stands in `signoff/pending` and under Open items.
+The RTL is frozen at commit 0f92278 with a 2,570 um square die (core 1,848.0 x 1,848.4 um, 56.0% utilization at freeze), and the chip is routed to a GDS with fill, seal ring and pad ring. The hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC, pinout, IR and checklist reports) build with `make handoff` and were last built from the whole `make signoff` run of commit b31bff6. **The design is not signed off.** Each figure below names the commit and the run that made it; the latest layout figures come from commit 42869fb. What is open stands in `signoff/pending` and under Open items.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
