@@ -4,7 +4,7 @@ Lapwing-DEMOD is a four-channel chirp spread-spectrum demodulator for LPWAN gate
 
 ![Routed layout: SRAM macros in red, standard cells in grey, the power grid's straps in blue, pad ring around](doc/layout.png)
 
-The specification is `doc/plan.rst` (units, memories, clocks, floorplan and the derived sizes), `doc/interface.rst` (ports, sample bus, ring frames, registers, records, on-air format, resets) and `doc/receiver.rst` (the receiver's arithmetic). `doc/integration.rst` holds the notes for chip integration, `doc/design_review.rst` the review findings and the tests that cover them, and `runs/` the run table and records.
+The specification is `doc/plan.rst` (units, memories, clocks, floorplan and the derived sizes), `doc/interface.rst` (ports, sample bus, ring frames, registers, records, on-air format, resets) and `doc/receiver.rst` (the receiver's arithmetic). `doc/integration.rst` gives the integration notes (pads, supplies, power-up, clocks, board loads, test and BIST, the hand-off views and their limits), `doc/design_review.rst` the review findings and the tests that cover them, and `runs/` the run table and records.
 
 ## Status
 
@@ -67,7 +67,7 @@ One command rebuilds every result from the committed files, from synthesis to th
 
     make signoff
 
-`make handoff` then builds the hand-off views from the final database and that run (GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF, SDC for both modes, pinout, IR and checklist reports). Other targets: `make cases` (bench stimulus from the reference model), `make bench` and `make function` (bench, and bench with coverage and mutants, through the sign-off command), `make final`, `make gds`, `make equivalence`, `make early`, `make checks`, `make check-targets`, `make clock-report` and `make picture`. `.ci/run` is what CI runs on every landing.
+`make handoff` then builds the hand-off views from the final database and that run (GDS, LEF, Liberty and SPEF for each corner, netlists with and without supply pins, SDC for each mode, pinout, and the IR and checklist reports, which read the whole run of `make signoff` and fail where it is missing). Other targets: `make cases` (bench stimulus from the reference model), `make bench` and `make function` (bench, and bench with coverage and mutants, through the sign-off command), `make final`, `make gds`, `make equivalence`, `make early`, `make checks`, `make check-targets`, `make clock-report` and `make picture`. `.ci/run` is what CI runs on every landing.
 
 `build/` is a link to a folder under /var/cache that is made by hand, so that a CI or release run starts empty.
 
