@@ -122,3 +122,8 @@ The plan was read against the requirements by readers who had no part in it, eac
      - Moderate
      - Each macro has its own copy of the compare controls beside its capture flops, and the mismatch is registered there.
      - Sign-off timing of the routed layout, and the BIST runs of the unit bench and on the netlist.
+   * - L-4
+     - A record that closes in the same cycle in which the host reads the last word of another record leaves RECORD_COUNT unchanged, so IRQ_STATUS bit 0 is not set for it. A host that waits for the interrupt alone would leave that record in the buffer.
+     - Minor
+     - None in the RTL. The interface specification states the outcome and asks the host to read RECORD_COUNT again after it empties a record.
+     - Not covered: no bench run makes the two events meet in one cycle. Listed as a gap of the bench.
