@@ -156,3 +156,13 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - 0
      - 1,245,170
      - 10_whole_run_b31bff6.rst
+   * - Surviving mutants, function sign-off
+     - 94dd550
+     - bench, coverage and mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 11_mutant_survivors.rst
