@@ -273,8 +273,13 @@ def floorplan(sources):
 
 
 def verdict(sources):
-    return (f"SIGNOFF {sources.report['verdict']}" + (f", not run: {', '.join(sources.report['not_run'])}" if sources.report.get("not_run") else ""),
-            sources.report["verdict"] == "PASS", ["whole_run"])
+    report = sources.report
+    # An open verdict is listed by the pending rows of its open items.
+    open_items = [f"{report['name']}:{name}:{entry['name']}"
+                  for name, found in report["checks"].items() if found["status"] == "open"
+                  for entry in found["items"] if entry["status"] == "fail"]
+    return (f"SIGNOFF {report['verdict']}" + (f", not run: {', '.join(report['not_run'])}" if report.get("not_run") else ""),
+            report["verdict"] == "PASS", ["whole_run"] + (open_items if report["verdict"] == "OPEN" else []))
 
 
 TARGETS = [

@@ -88,3 +88,31 @@ def test_checklist_fails_on_a_missing_own_check(tmp_path):
     (checks / "bist.out").write_text("memory BIST started\n")
     result = checklist(tmp_path, CASES / "run", checks)
     assert result.returncode == 1 and "holds no PASS or FAIL line" in result.stdout
+
+
+def open_run(tmp_path):
+    folder = copy_run(tmp_path)
+    report = json.loads((folder / "report.json").read_text())
+    report["verdict"] = "OPEN"
+    report["checks"]["record"]["status"] = "pass"
+    (folder / "report.json").write_text(json.dumps(report))
+    return folder
+
+
+def sign_off_row(tmp_path, pending_text):
+    pending = tmp_path / "pending"
+    pending.write_text(pending_text)
+    result = run("checklist.py", "--run", open_run(tmp_path), "--checks", CASES / "checks", "--pinout", pinout(tmp_path),
+                 "--pending", pending, "--commit", RUN_COMMIT, "--out", tmp_path / "checklist.csv")
+    assert result.returncode == 0, result.stdout
+    rows = [line for line in (tmp_path / "checklist.csv").read_text().splitlines() if line.startswith("Sign-off,")]
+    return rows[0]
+
+
+def test_open_verdict_is_listed_by_its_open_items(tmp_path):
+    row = sign_off_row(tmp_path, "lapwing:routing:top_layer  tool: bond pads\n")
+    assert row.endswith(",listed") and "lapwing:routing:top_layer" in row
+
+
+def test_open_verdict_without_its_rows_is_a_miss(tmp_path):
+    assert sign_off_row(tmp_path, "lapwing:drc:*  another item\n").endswith(",miss")
