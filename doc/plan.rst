@@ -166,7 +166,7 @@ Port budgets are pin timing, counted from the clock's edge at its pad. The minim
 Size and the number of contexts
 -------------------------------
 
-The first estimate was about 32,000 cells. Synthesis of the full RTL with 12 contexts, the smallest number allowed, gives 53,770 cells with 10,217 registers, counting the 64 pads and nine macros (``make signoff`` of commit b31bff6, synthesis log). Each context costs about 550 cells in ``context_table`` and ``symbol_decoder`` together, so 16 contexts would add about 2,200 cells. Even at 12 the chip is 1.7 times the estimate, so we set ``NUM_CONTEXTS`` to 12, the value nearest to it. The planned size is corrected to the measured one, about 54,000 synthesized and 71,000 routed cells. Nothing is cut from the function to come nearer the estimate, and nothing is added to reach a size.
+The first estimate was about 32,000 cells. Synthesis of the full RTL with 12 contexts, the smallest number allowed, gives 53,770 cells with 10,217 registers, counting the 64 pads and nine macros (``make signoff`` of commit b31bff6, synthesis log). The sign-off size check counts 53,734 in the same netlist, and that is the figure in the README's table. Each context costs about 550 cells in ``context_table`` and ``symbol_decoder`` together, so 16 contexts would add about 2,200 cells. Even at 12 the chip is 1.7 times the estimate, so we set ``NUM_CONTEXTS`` to 12, the value nearest to it. The planned size is corrected to the measured one, about 54,000 synthesized and 71,000 routed cells. Nothing is cut from the function to come nearer the estimate, and nothing is added to reach a size.
 
 The table gives the cells by unit, from ``make units`` on the synthesis inputs of commit b31bff6. That build keeps every module, so optimization stops at the unit boundaries, and it counts 54,275 cells (51,272 plus 3,003 buffers), 505 more than the flat netlist that the layout uses. Buffers are counted apart from the other cells, and the area is that of the cells other than buffers at the slow corner.
 
