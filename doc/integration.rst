@@ -206,7 +206,7 @@ Each timing view is written in a session of its own with only its corner's libra
 Last hand-off
 -------------
 
-The views were last built by ``make handoff`` on the build folder of the whole ``make signoff`` run of commit b31bff6, without redoing any layout step. That run ends in SIGNOFF FAIL on its record check alone, because ``runs/signoff.csv`` holds no row of its figures yet. Every other check passes except the routing top layer, which is listed, and every own check passes.
+The views of release 1.0 were built by ``make handoff`` on the build folder of the whole ``make signoff`` run of commit 2f167c5, without redoing any layout step. That run gives SIGNOFF OPEN: every check passes except the routing top layer, which is listed, and every own check passes.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +222,7 @@ The views were last built by ``make handoff`` on the build folder of the whole `
    * - Setup slack at slow, hold slack over all corners
      - +0.697 ns, +0.076 ns (fast corner)
    * - Checklist
-     - 53 rows: 50 pass, 2 listed (routing top layer, whole run), 1 miss (record)
+     - 53 rows: 51 pass, 2 listed (signal routing layers and the sign-off verdict, both by the routing top-layer row), 0 miss
 
 Known limits
 ------------

@@ -166,3 +166,33 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - \-
      - \-
      - 11_mutant_survivors.rst
+   * - Whole run after the survivor tests
+     - 3dc636c
+     - GDS, whole run
+     - +0.697
+     - 0
+     - +0.076
+     - 2,200 tracks over the adjusted capacity, none over the real one
+     - 0
+     - 1,245,170
+     - 12_release_1_0.rst
+   * - Release 1.0 whole run
+     - 2f167c5
+     - GDS, whole run, SIGNOFF OPEN
+     - +0.697
+     - 0
+     - +0.076
+     - 2,200 tracks over the adjusted capacity, none over the real one
+     - 0
+     - 1,245,170
+     - 12_release_1_0.rst
+   * - Release 1.0 release run
+     - 2f167c5
+     - release run, SIGNOFF FAIL on the listed row
+     - +0.697
+     - 0
+     - +0.076
+     - 2,200 tracks over the adjusted capacity, none over the real one
+     - 0
+     - 1,245,170
+     - 12_release_1_0.rst

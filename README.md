@@ -8,42 +8,42 @@ The specification is `doc/plan.rst` (units, memories, clocks, floorplan and the 
 
 ## Status
 
-**The design is not signed off.** The whole `make signoff` run of commit b31bff6, from a clean checkout with an empty build folder, passed 27 of the sign-off command's checks and every project check. It failed only on `record`, whose figures were stale and have been renewed since, and left one item open: the routing check's `top_layer`, which counts the chip's 37 signal ports at their TopMetal2 bond pads as signal nets above Metal5. That item is a fault of the command (see Open items), so no run of this chip can give SIGNOFF PASS, and only SIGNOFF PASS is signed off. The figures below come from that run (`runs/10_whole_run_b31bff6.rst`) unless a row names another.
+This is release 1.0 (tag `v1.0`). **The design is not signed off.** The whole `make signoff` run of commit 2f167c5, from a clean checkout with an empty build folder, gives SIGNOFF OPEN: 28 of the sign-off command's checks pass, every project check passes, and one item stays open, the routing check's `top_layer`, which counts the chip's 37 signal ports at their TopMetal2 bond pads as signal nets above Metal5. That item is a fault of the command (see Open items), so no run of this chip can give SIGNOFF PASS, and only SIGNOFF PASS is signed off. The release run (`signoff run --release`) of the same commit fails on that item alone, since its bars allow nothing open. The commits after 2f167c5 change only the checklist script and its tests, documents and run records, which no sign-off check reads. The figures below come from the whole run of commit 2f167c5 (`runs/12_release_1_0.rst`), and the hand-off checklist built from it matches them.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock | 118 MHz (8.474 ns) at slow_1p08V_125C, 0.25 ns setup uncertainty, 5% OCV | setup slack +0.697 ns, TNS 0 | whole run, b31bff6 |
-| Hold | closed at slow and fast, 0.05 ns uncertainty | +0.076 ns (fast corner) | whole run, b31bff6 |
-| Slew, capacitance, fanout | kit limits, fanout 8 | 0 violations, 19 of 19 items | whole run, b31bff6 |
-| Modes | func and shift (20 MHz through the core clock pad) | both timed at three corners, shift setup +21.6 ns | whole run, b31bff6 |
-| Sample bus budget | 28 ns input delay | constrained and sdc checks pass | whole run, b31bff6 |
-| Ring and interrupt budget | 40 ns in, 50 ns out, 10 pF | ring output setup slack +42.7 ns | whole run, b31bff6 |
-| Clocks | three asynchronous clocks, crossings bounded | clocks 13 of 13, crossings 12 of 12; core clock skew 0.332 ns, insertion 2.008 ns, slew 69.6 ps | whole run, b31bff6 |
-| Outline | square die, core at 56% utilization at RTL freeze | 2,570 x 2,570 um die, 1,848 um core, 55.8% synthesized (65.7% as placed) | floorplan check, b31bff6 |
-| Pads | 64; sample bus west, ring, irq and rst_n east, clock and scan south | 64 pads, 17/17/15/15 by side, each on its planned edge | floorplan check, b31bff6 |
-| Core supply pads | 5 VDD and 5 VSS, one of each on every side | 5 and 5, at least one of each on every side | floorplan check, b31bff6 |
-| Static IR drop | 2% at 1.25 times peak-load power, so 1.6% at that power | VDD 0.32% (3.87 mV), VSS 0.28%, at 55.8 mW (peak-load window, typical corner) | whole run, b31bff6 |
-| Antenna | 0 violations | 0 | whole run, b31bff6 |
-| Density fill | every layer that the kit requires | kit density rules clean | whole run, b31bff6 |
-| Decap and filler | all free row space | 100.00% of 1,107,087 um2, 0 gaps | target check, b31bff6 |
-| Spare cells | at least 2% of cell area, none of the core over 250 um from a group | 3.71%, 46 groups, farthest point 224.9 um | target check, b31bff6 |
-| Final GDS | fill, seal ring and pad ring, DRC clean with no waiver, LVS clean | DRC 3 of 3 (kit extra rules not run), LVS 24 of 24 | whole run, b31bff6 |
-| Signal routing layers | Metal1 to Metal5 | wiring on Metal2 to Metal5; the command's top_layer item open (tool) | floorplan check and whole run, b31bff6 |
-| Macros | nine SRAMs | nine, 999,009 um2, all R0 or MX | whole run, b31bff6 |
-| FFT, 1,024 points | about 5,200 cycles (at most 5,300) | 5,180 | whole run, b31bff6 |
-| Contexts | 12 to 24 | 12 | whole run, b31bff6 |
-| Packets in flight | as many as contexts | 12 | whole run, b31bff6 |
-| Sample overruns at peak load | 0 | 0 | whole run, b31bff6 |
-| FFT busy at peak load | about 60% | 56% | whole run, b31bff6 |
-| Size | about 32,000 placed cells (first estimate) | 53,734 synthesized; 69,350 placed standard cells without fill, decap and ties | whole run and final DEF, b31bff6 |
-| Bench | every run passes | 9 of 9 runs pass; 67 s of simulator time alone against the 40 s aimed at | whole run, b31bff6 |
-| Coverage | 90% of lines and branches | 98.3% and 97.2% | whole run, b31bff6 |
-| Mutants | 85% of all, 70% of control | 26 of 30 (86.7%), 18 of 20 (90%) | whole run, b31bff6 |
-| Gate-level simulation | every run on both netlists | 18 of 18 | whole run, b31bff6 |
-| Equivalence | final netlist equal to the synthesized one and to the RTL | equiv 6 of 6, rtl 7 of 7 with no retimed entry | whole run, b31bff6 |
-| Scan | four chains, shift on the final netlist | 2,554 to 2,555 flops a chain, 0 mismatches | own check, b31bff6 |
-| BIST | passes on the final netlist, fails on a stuck cell | passes; a stuck cell fails its own macro alone, in each of the nine | own check, b31bff6 |
-| Reset | no control output unknown after reset | 0 unknown of 4,152 samples, RTL and final netlist | own check, b31bff6 |
+| Core clock | 118 MHz (8.474 ns) at slow_1p08V_125C, 0.25 ns setup uncertainty, 5% OCV | setup slack +0.697 ns, TNS 0 | whole run, 2f167c5 |
+| Hold | closed at slow and fast, 0.05 ns uncertainty | +0.076 ns (fast corner) | whole run, 2f167c5 |
+| Slew, capacitance, fanout | kit limits, fanout 8 | 0 violations, 19 of 19 items | whole run, 2f167c5 |
+| Modes | func and shift (20 MHz through the core clock pad) | both timed at three corners, shift setup +21.6 ns | whole run, 2f167c5 |
+| Sample bus budget | 28 ns input delay | constrained and sdc checks pass | whole run, 2f167c5 |
+| Ring and interrupt budget | 40 ns in, 50 ns out, 10 pF | ring output setup slack +42.7 ns | whole run, 2f167c5 |
+| Clocks | three asynchronous clocks, crossings bounded | clocks 13 of 13, crossings 12 of 12; core clock skew 0.332 ns, insertion 2.008 ns, slew 69.6 ps | whole run, 2f167c5 |
+| Outline | square die, core at 56% utilization at RTL freeze | 2,570 x 2,570 um die, 1,848 um core, 55.8% synthesized (65.7% as placed) | floorplan check, 2f167c5 |
+| Pads | 64; sample bus west, ring, irq and rst_n east, clock and scan south | 64 pads, 17/17/15/15 by side, each on its planned edge | floorplan check, 2f167c5 |
+| Core supply pads | 5 VDD and 5 VSS, one of each on every side | 5 and 5, at least one of each on every side | floorplan check, 2f167c5 |
+| Static IR drop | 2% at 1.25 times peak-load power, so 1.6% at that power | VDD 0.32% (3.87 mV), VSS 0.28%, at 55.8 mW (peak-load window, typical corner) | whole run, 2f167c5 |
+| Antenna | 0 violations | 0 | whole run, 2f167c5 |
+| Density fill | every layer that the kit requires | kit density rules clean | whole run, 2f167c5 |
+| Decap and filler | all free row space | 100.00% of 1,107,087 um2, 0 gaps | target check, 2f167c5 |
+| Spare cells | at least 2% of cell area, none of the core over 250 um from a group | 3.71%, 46 groups, farthest point 224.9 um | target check, 2f167c5 |
+| Final GDS | fill, seal ring and pad ring, DRC clean with no waiver, LVS clean | DRC 3 of 3 (kit extra rules not run), LVS 24 of 24 | whole run, 2f167c5 |
+| Signal routing layers | Metal1 to Metal5 | wiring on Metal2 to Metal5; the command's top_layer item open (tool) | floorplan check and whole run, 2f167c5 |
+| Macros | nine SRAMs | nine, 999,009 um2, all R0 or MX | whole run, 2f167c5 |
+| FFT, 1,024 points | about 5,200 cycles (at most 5,300) | 5,180 | whole run, 2f167c5 |
+| Contexts | 12 to 24 | 12 | whole run, 2f167c5 |
+| Packets in flight | as many as contexts | 12 | whole run, 2f167c5 |
+| Sample overruns at peak load | 0 | 0 | whole run, 2f167c5 |
+| FFT busy at peak load | about 60% | 56% | whole run, 2f167c5 |
+| Size | about 32,000 placed cells (first estimate) | 53,734 synthesized; 70,840 placed standard cells without fill and decap | whole run and hand-off checklist, 2f167c5 |
+| Bench | every run passes | 9 of 9 runs pass; 80.1 s of simulator time against the 40 s aimed at | whole run, 2f167c5 |
+| Coverage | 90% of lines and branches | 98.4% and 97.3% | whole run, 2f167c5 |
+| Mutants | 85% of all, 70% of control | 26 of 30 (86.7%), 19 of 20 (95%) | whole run, 2f167c5 |
+| Gate-level simulation | every run on both netlists | 18 of 18 | whole run, 2f167c5 |
+| Equivalence | final netlist equal to the synthesized one and to the RTL | equiv 6 of 6, rtl 7 of 7 with no retimed entry | whole run, 2f167c5 |
+| Scan | four chains, shift on the final netlist | 2,554 to 2,555 flops a chain, 0 mismatches | own check, 2f167c5 |
+| BIST | passes on the final netlist, fails on a stuck cell | passes; a stuck cell fails its own macro alone, in each of the nine | own check, 2f167c5 |
+| Reset | no control output unknown after reset | 0 unknown of 4,152 samples, RTL and final netlist | own check, 2f167c5 |
 
 The first estimate of 32,000 placed cells was made before trial synthesis. At the smallest allowed number of contexts (12) the design synthesizes to 53,734 cells; `doc/plan.rst` derives the corrected size by unit. This is a corrected estimate, not a miss.
 
@@ -57,9 +57,10 @@ The first estimate of 32,000 placed cells was made before trial synthesis. At th
 ## Open items
 
 - **Routing top layer (tool).** The sign-off routing check counts the 37 signal ports, whose terminals lie on the TopMetal2 bond pads of the pad ring, as nets above Metal5 (seen again with command 1.6d). The router's wiring stays on Metal2 to Metal5. The project's floorplan check stands in: it reads the final DEF after ECO and fill, finds no signal wire or via above Metal5 and no signal port shape above Metal5 away from a pad, and is seen to fail on a DEF with a signal wire on TopMetal1 (`tests/layout`). This stands in `signoff/pending`.
-- **Bench time.** The nine bench runs take 67 s of simulator time on the present build host (82 s inside the whole run) against the 40 s aimed at. They took 31.8 s on the previous host at commit b319af4. The workload keeps peak load and needs 13 ms of chip time, and the context timeout alone needs 17 ms.
-- **Mutants.** Four survivors of the all-modules draw and two of the control draw remain, each recorded with its reason in `runs/06_bench_and_mutants.rst`.
-- **Not run.** The kit's extra DRC rules (left out by the sign-off command for a design of this size) and the kit's stricter antenna deck. The rtl check rests 233 of 32,573 compare points on random simulation rather than proof.
+- **Bench time.** The nine bench runs took 80.1 s of simulator time in the whole run of commit 2f167c5 against the 40 s aimed at. They took 31.8 s on the previous build host at commit b319af4, and the simulator here covers 0.8 to 1.0 ms of chip time a second instead of 1.5. The workload keeps peak load and needs 13 ms of chip time, and the formats run 24.7 ms, most of it the 17 ms context timeout. This stands in `signoff/pending`.
+- **Mutants.** The formats run now catches mutant 99 (context 7 never timing out). Four survivors of the all-modules draw (2, 9, 22, 23) and one of the control draw (100) remain, each with the reason why no legal stimulus at the ports shows it in `runs/11_mutant_survivors.rst`.
+- **Interrupt on a coincident record.** A record that closes in the cycle in which the host reads the last word of another record sets no interrupt bit. The interface specification gives the outcome and asks the host to read RECORD_COUNT again after each record; no bench run makes the two meet (design review L-4).
+- **Not run.** The kit's extra DRC rules (left out by the sign-off command for a design of this size) and the kit's stricter antenna deck. The rtl check rests 233 of 32,573 compare points on random simulation rather than proof. The lock check was not applicable in the whole and release runs, which were made in clones outside the project's usual place.
 
 ## Building
 
@@ -67,7 +68,7 @@ One command rebuilds every result from the committed files, from synthesis to th
 
     make signoff
 
-`make handoff` then builds the hand-off views from the final database and that run (GDS, LEF, Liberty and SPEF for each corner, netlists with and without supply pins, SDC for each mode, pinout, and the IR and checklist reports, which read the whole run of `make signoff` and fail where it is missing). Other targets: `make cases` (bench stimulus from the reference model), `make bench` and `make function` (bench, and bench with coverage and mutants, through the sign-off command), `make final`, `make gds`, `make equivalence`, `make early`, `make checks`, `make check-targets`, `make clock-report` and `make picture`. `.ci/run` is what CI runs on every landing.
+`make handoff` then builds the hand-off views from the final database and that run (GDS, LEF, Liberty and SPEF for each corner, netlists with and without supply pins, SDC for each mode, pinout, and the IR and checklist reports, which read the whole run of `make signoff` and fail where it is missing). Other targets: `make cases` (bench stimulus from the reference model), `make bench` and `make function` (bench, and bench with coverage and mutants, through the sign-off command), `make final`, `make gds`, `make equivalence`, `make early`, `make checks`, `make check-targets`, `make clock-report` and `make picture`. `.ci/run` is what CI runs on every landing; it took 538 s with an empty HOME at commit 2d72ad2.
 
 `build/` is a link to a folder under /var/cache that is made by hand, so that a CI or release run starts empty.
 
