@@ -46,7 +46,7 @@ With the top-layer row open no release run of this chip can pass. The row stays 
 Hand-off
 --------
 
-``make handoff`` on the checkout of the whole run, after it was brought to commit 37214fc (later commits change only the checklist script, its tests, the plan and run records, which no sign-off check reads), built every view in 23 s: the GDS of the sign-off run (151 MB), the LEF, Liberty at the three corners, both netlists, SPEF at three corners, SDC for func and shift, the pinout (64 pads in the floorplan's order), the IR report and the checklist. The checklist found every input file of the run unchanged in that checkout and named commit 37214fc.
+``make handoff`` on the checkout of the whole run, after it was brought to commit 904b18c (the commits after 2f167c5 change only the checklist script, its tests, documents and run records, which no sign-off check reads), built every view in 23 s: the GDS of the sign-off run (151 MB), the LEF, Liberty at the three corners, both netlists, SPEF at three corners, SDC for func and shift, the pinout (64 pads in the floorplan's order), the IR report and the checklist. The checklist found every input file of the run unchanged in that checkout and named commit 904b18c. The excerpts below come from a first build at commit 37214fc, whose checklist listed the sign-off row by the whole-run row that has since been dropped; the build at 904b18c gave the same 51 pass, 2 listed and 0 miss, with the sign-off row listed by the top-layer row.
 
 IR report, excerpt::
 
@@ -102,7 +102,7 @@ Checklist, excerpt (53 rows: 51 pass, 2 listed, 0 miss; the rows for the sign-of
    Equivalence to RTL,pass
    Sign-off,listed
 
-The two listed rows are the signal routing layers and the sign-off verdict, both through the top-layer row of ``signoff/pending``.
+The two listed rows are the signal routing layers and the sign-off verdict, both listed by the top-layer row of ``signoff/pending`` at commit 904b18c.
 
 Figures
 -------
