@@ -264,11 +264,15 @@ clock-report: $(BUILD_DIR)/$(FINAL_STAGE).odb
 	python3 scripts/clock_report.py --def $(BUILD_DIR)/$(FINAL_STAGE).def --spef-prefix $(BUILD_DIR)/$(FINAL_STAGE) \
 	    --out $(REPORT_DIR)/clock_tree.csv
 
-# The README's picture of the final layout.
+# The README's pictures of the final layout and of the nets that the ECO routed.
 picture: $(BUILD_DIR)/$(FINAL_STAGE).odb
 	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD_DIR)/$(FINAL_STAGE).def IMAGE_FILE=doc/layout.png \
 	    openroad -exit -no_splash scripts/layout_picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(LOG_DIR)/picture.log; exit 1; }
+	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD_DIR)/$(FINAL_STAGE).def IMAGE_FILE=doc/eco.png IMAGE_WIDTH=700 \
+	    IMAGE_LAYERS=" " IMAGE_NETS=$(BUILD_DIR)/7_eco_edit.nets \
+	    openroad -gui -exit -no_splash scripts/layout_picture.tcl > $(LOG_DIR)/picture_eco.log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/picture_eco.log; exit 1; }
 
 # The project's own checks run even where the sign-off command fails, each even where another
 # fails, and the target fails if any does. Their old outputs go first, so that the checklist

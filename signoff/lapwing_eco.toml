@@ -17,3 +17,26 @@ gds = "$build/7_eco.gds"
 start = "$build/6_final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
 reason = "A metal-only change: the spare cells, ties and dead logic stay where release 1.0 placed them."
+
+# ECO TARGETS
+# No cell is added, removed, resized or moved, and only the 15 nets that the edit session
+# touches are routed again.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 15
