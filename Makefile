@@ -4,20 +4,18 @@ FLOW_DIR := flow
 THREADS := 4
 LOG_DIR := $(BUILD_DIR)/logs
 REPORT_DIR := $(BUILD_DIR)/reports
-SIGNOFF_CONFIG := signoff/lapwing_eco.toml
-BASE_SIGNOFF_CONFIG := signoff/lapwing.toml
-FINAL_STAGE := 7_eco
+SIGNOFF_CONFIG := signoff/lapwing.toml
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 
-STAGE_SCRIPTS := floorplan place cts route final eco eco_route handoff
+STAGE_SCRIPTS := floorplan place cts route final handoff
 FLOW_SHARED = $(filter-out $(addprefix $(FLOW_DIR)/,$(addsuffix .tcl,$(STAGE_SCRIPTS))),$(sort $(shell find $(FLOW_DIR) -type f 2>/dev/null)))
 
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: gds eco eco-sources eco-synth check-base-layers signoff-base handoff cases function check-targets clock-report picture all synth units floorplan place cts route final equivalence early bench placed ci signoff clean FORCE
+.PHONY: gds handoff cases function check-targets clock-report picture all synth units floorplan place cts route final equivalence early bench placed ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: final equivalence units
@@ -29,7 +27,6 @@ place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
 final: $(BUILD_DIR)/6_final.odb
-eco: $(BUILD_DIR)/7_eco.odb
 
 # STAMPS
 # A stamp holds the hashes of a step's inputs and settings, and is rewritten only when they change,
@@ -75,54 +72,6 @@ $(eval $(call layout_stage,6_final,final,5_route.odb))
 $(BUILD_DIR)/3_place.v: $(BUILD_DIR)/3_place.odb
 	$(call write_layout_netlist,$<,$@)
 
-# ECO
-# Release 1.1 is a metal-only change of the routed release 1.0 database, 6_final. The RTL and
-# bench stay as released, and their changes stand as patches in eco/, which are applied to a copy
-# in build/eco/src. Its design file names the patched sources, for the ECO's synthesis, bench and
-# sign-off configuration. The ECO stage maps the change onto spare cells and routes the touched
-# nets alone, holding every other wire as it was.
-ECO_SRC := build/eco/src
-ECO_BUILD := $(BUILD_DIR)/eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_INPUTS = design.json $(sort $(wildcard rtl/*.sv tb/*.sv)) $(ECO_PATCHES) scripts/eco_sources.py
-ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
-
-$(ECO_SRC).stamp: FORCE
-	$(call write_stamp,$(ECO_INPUTS),eco sources)
-
-$(ECO_SRC)/design.json: $(ECO_SRC).stamp
-	python3 scripts/eco_sources.py --out $(ECO_SRC) $(ECO_PATCHES)
-
-eco-sources: $(ECO_SRC)/design.json
-
-# The patched RTL is synthesized as the release was, for the patch's logic and for sign-off's
-# equivalence checks.
-$(ECO_BUILD)/1_synth.stamp $(ECO_BUILD)/1_synth.v: RTL_FILES = $(ECO_RTL_FILES)
-$(ECO_BUILD)/1_synth.stamp $(ECO_BUILD)/1_synth.v: LOG_DIR = $(ECO_BUILD)/logs
-
-$(ECO_BUILD)/1_synth.stamp: $(ECO_SRC)/design.json FORCE
-	$(call write_stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
-
-$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.stamp
-	$(call run_synthesis,$(ECO_BUILD),1_synth.v)
-
-eco-synth: $(ECO_BUILD)/1_synth.v
-
-# The edit session writes the patched database with the touched nets unrouted and their names.
-# A second session holds every other net as fixed wiring and routes those alone, and the last
-# one takes their wires into the patched database, fills and checks it.
-$(BUILD_DIR)/7_eco.stamp: $(BUILD_DIR)/6_final.odb $(ECO_BUILD)/1_synth.v FORCE
-	$(call write_stamp,$(BUILD_DIR)/6_final.odb $(ECO_BUILD)/1_synth.v $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_route.tcl \
-	  scripts/splice_def.py $(FLOW_SHARED) $(SDC_FILES),$(LAYOUT_SETTINGS))
-
-$(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/7_eco.stamp
-	rm -f $(BUILD_DIR)/7_eco*.odb $(BUILD_DIR)/7_eco*.def
-	$(call run_layout,7_eco_edit,$(FLOW_DIR)/eco.tcl,ECO_STEP=edit)
-	$(call run_layout,7_eco_route,$(FLOW_DIR)/eco_route.tcl)
-	python3 scripts/splice_def.py --patched $(BUILD_DIR)/7_eco_edit.def --routed $(BUILD_DIR)/7_eco_route.def \
-	    --nets $(BUILD_DIR)/7_eco_edit.nets --out $(BUILD_DIR)/7_eco_spliced.def
-	$(call run_layout,7_eco,$(FLOW_DIR)/eco.tcl,ECO_STEP=final)
-
 # EQUIVALENCE
 # The synthesized netlist by default; CI checks the placed one.
 $(BUILD_DIR)/equivalence.stamp: $(EQUIV_NETLIST) FORCE
@@ -140,19 +89,17 @@ equivalence: $(BUILD_DIR)/equivalence.passed
 KLAYOUT_ENV := KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2
 KIT_FILLER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py
 
-$(BUILD_DIR)/%_nofill.gds: $(BUILD_DIR)/%.odb scripts/make_gds.py
+$(BUILD_DIR)/6_final_nofill.gds: $(BUILD_DIR)/6_final.odb scripts/make_gds.py
 	env $(KLAYOUT_ENV) klayout -n sg13g2 -zz -r scripts/make_gds.py \
-	    -rd def_file=$(BUILD_DIR)/$*.def -rd gds_file=$@ > $(LOG_DIR)/$*_gds.log 2>&1 \
-	  || { tail -n 20 $(LOG_DIR)/$*_gds.log; exit 1; }
+	    -rd def_file=$(BUILD_DIR)/6_final.def -rd gds_file=$@ > $(LOG_DIR)/6_final_gds.log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/6_final_gds.log; exit 1; }
 
-$(BUILD_DIR)/%.gds: $(BUILD_DIR)/%_nofill.gds
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final_nofill.gds
 	env $(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_FILLER) -rd output_file=$@ -rd no_activ $< \
-	    > $(LOG_DIR)/$*_fill.log 2>&1 || { tail -n 20 $(LOG_DIR)/$*_fill.log; exit 1; }
+	    > $(LOG_DIR)/6_final_fill.log 2>&1 || { tail -n 20 $(LOG_DIR)/6_final_fill.log; exit 1; }
 	test -s $@
 
-# The release's GDS stays beside the ECO's, whose base layers must equal it.
-.SECONDARY: $(BUILD_DIR)/6_final_nofill.gds $(BUILD_DIR)/$(FINAL_STAGE)_nofill.gds
-gds: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/$(FINAL_STAGE).gds
+gds: $(BUILD_DIR)/6_final.gds
 
 # HAND-OFF VIEWS
 # Every view comes from the final routed database, beside the GDS that sign-off reads. Each
@@ -164,33 +111,33 @@ HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,lapwing.lef lapwing.v lapwing_power.v lapwing_func.sdc lapwing_shift.sdc)
 HANDOFF_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lapwing_$(corner).lib $(HANDOFF_DIR)/lapwing_$(corner).spef)
 
-$(HANDOFF_DIR)/lapwing_%.lib: $(BUILD_DIR)/$(FINAL_STAGE).odb $(FLOW_DIR)/handoff.tcl $(SDC_FILES)
-	$(call run_layout_views,handoff_$*,HANDOFF_VIEW=$* HANDOFF_STAGE=$(FINAL_STAGE))
+$(HANDOFF_DIR)/lapwing_%.lib: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/handoff.tcl $(SDC_FILES)
+	$(call run_layout_views,handoff_$*,HANDOFF_VIEW=$*)
 	test -s $@
 
-$(HANDOFF_VIEWS) &: $(BUILD_DIR)/$(FINAL_STAGE).odb $(FLOW_DIR)/handoff.tcl $(SDC_FILES)
-	$(call run_layout_views,handoff_views,HANDOFF_VIEW=constraints HANDOFF_STAGE=$(FINAL_STAGE))
+$(HANDOFF_VIEWS) &: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/handoff.tcl $(SDC_FILES)
+	$(call run_layout_views,handoff_views,HANDOFF_VIEW=constraints)
 	for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "$$view not written"; exit 1; }; done
 
 # The final stage writes its parasitics for each corner beside its database.
-$(HANDOFF_DIR)/lapwing_%.spef: $(BUILD_DIR)/$(FINAL_STAGE).odb
+$(HANDOFF_DIR)/lapwing_%.spef: $(BUILD_DIR)/6_final.odb
 	mkdir -p $(HANDOFF_DIR)
-	cp $(BUILD_DIR)/$(FINAL_STAGE)_$(firstword $(subst _, ,$*)).spef $@
+	cp $(BUILD_DIR)/6_final_$(firstword $(subst _, ,$*)).spef $@
 
-$(HANDOFF_DIR)/lapwing.gds: $(BUILD_DIR)/$(FINAL_STAGE).gds
+$(HANDOFF_DIR)/lapwing.gds: $(BUILD_DIR)/6_final.gds
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/pinout.csv: $(BUILD_DIR)/$(FINAL_STAGE).odb scripts/write_pinout.py $(FLOW_DIR)/lapwing.cfg.tcl
+$(HANDOFF_DIR)/pinout.csv: $(BUILD_DIR)/6_final.odb scripts/write_pinout.py $(FLOW_DIR)/lapwing.cfg.tcl
 	mkdir -p $(HANDOFF_DIR)
-	python3 scripts/write_pinout.py --def $(BUILD_DIR)/$(FINAL_STAGE).def --settings $(FLOW_DIR)/lapwing.cfg.tcl --out $@
+	python3 scripts/write_pinout.py --def $(BUILD_DIR)/6_final.def --settings $(FLOW_DIR)/lapwing.cfg.tcl --out $@
 
 # REPORTS
 # A run made in another checkout is named by SIGNOFF_RUN, with its commit in SIGNOFF_RUN_COMMIT.
 SIGNOFF_RUN ?= build/signoff
 SIGNOFF_RUN_COMMIT ?=
 SIGNOFF_REPORT := $(SIGNOFF_RUN)/report.json
-OWN_CHECK_OUTPUTS := $(addprefix $(CHECKS_DIR)/,scan.out bist.out reset.out floorplan.out targets.out base_layers.out)
+OWN_CHECK_OUTPUTS := $(addprefix $(CHECKS_DIR)/,scan.out bist.out reset.out floorplan.out targets.out)
 RUN_COMMIT_OPTION = $(if $(SIGNOFF_RUN_COMMIT),--commit $(SIGNOFF_RUN_COMMIT))
 
 $(SIGNOFF_REPORT):
@@ -215,9 +162,8 @@ handoff: $(SIGNOFF_REPORT) $(HANDOFF_TIMING) $(HANDOFF_VIEWS) $(HANDOFF_DIR)/lap
 	ls -l $(HANDOFF_DIR)
 
 # SIGN-OFF
-# The placed and early checks judge the release's own layout, which the ECO starts from.
 early: $(BUILD_DIR)/3_place.odb
-	signoff run $(BASE_SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/signoff_early
 
 # Bench stimulus and expected records, made by the reference model from tests/cases.
 CASE_FILES := $(sort $(wildcard tests/cases/*.json))
@@ -231,62 +177,47 @@ build/cases/done: build/cases/inputs.stamp
 
 cases: build/cases/done
 
-bench: cases eco-sources
+bench: cases
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
 
 # What CI judges of the function: the bench, its coverage and the mutants.
-function: cases eco-sources
+function: cases
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 # Checks of the placed netlist that need no routing.
 placed: $(BUILD_DIR)/3_place.odb
-	signoff run $(BASE_SIGNOFF_CONFIG) -D stage=3_place --only size,structure,crossings --out build/signoff_placed
+	signoff run $(SIGNOFF_CONFIG) -D stage=3_place --only size,structure,crossings --out build/signoff_placed
 
 # Targets that the sign-off command does not measure.
 # Both run even where the first fails, and their outputs stay in build/checks for the checklist.
-check-targets: $(BUILD_DIR)/$(FINAL_STAGE).odb
+check-targets: $(BUILD_DIR)/6_final.odb
 	mkdir -p $(CHECKS_DIR)
 	status=0; \
-	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/$(FINAL_STAGE).def > $(CHECKS_DIR)/floorplan.out 2>&1 || status=1; \
-	python3 scripts/check_targets.py --def $(BUILD_DIR)/$(FINAL_STAGE).def > $(CHECKS_DIR)/targets.out 2>&1 || status=1; \
+	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/6_final.def > $(CHECKS_DIR)/floorplan.out 2>&1 || status=1; \
+	python3 scripts/check_targets.py --def $(BUILD_DIR)/6_final.def > $(CHECKS_DIR)/targets.out 2>&1 || status=1; \
 	cat $(CHECKS_DIR)/floorplan.out $(CHECKS_DIR)/targets.out; \
 	exit $$status
 
-# The base layers of the ECO's GDS against the release's, since the Activ and GatPoly fill is
-# drawn outside the database.
-check-base-layers: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/$(FINAL_STAGE).gds
-	mkdir -p $(CHECKS_DIR)
-	python3 scripts/compare_base_layers.py $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/$(FINAL_STAGE).gds \
-	    > $(CHECKS_DIR)/base_layers.out 2>&1; status=$$?; cat $(CHECKS_DIR)/base_layers.out; exit $$status
-
 # Insertion delay and skew by clock and corner, from the arrivals at the sinks.
-clock-report: $(BUILD_DIR)/$(FINAL_STAGE).odb
-	python3 scripts/clock_report.py --def $(BUILD_DIR)/$(FINAL_STAGE).def --spef-prefix $(BUILD_DIR)/$(FINAL_STAGE) \
+clock-report: $(BUILD_DIR)/6_final.odb
+	python3 scripts/clock_report.py --def $(BUILD_DIR)/6_final.def --spef-prefix $(BUILD_DIR)/6_final \
 	    --out $(REPORT_DIR)/clock_tree.csv
 
-# The README's pictures of the final layout and of the nets that the ECO routed.
-picture: $(BUILD_DIR)/$(FINAL_STAGE).odb
-	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD_DIR)/$(FINAL_STAGE).def IMAGE_FILE=doc/layout.png \
+# The README's picture of the final layout.
+picture: $(BUILD_DIR)/6_final.odb
+	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD_DIR)/6_final.def IMAGE_FILE=doc/layout.png \
 	    openroad -exit -no_splash scripts/layout_picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(LOG_DIR)/picture.log; exit 1; }
-	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD_DIR)/$(FINAL_STAGE).def IMAGE_FILE=doc/eco.png IMAGE_WIDTH=700 \
-	    IMAGE_LAYERS=" " IMAGE_NETS=$(BUILD_DIR)/7_eco_edit.nets \
-	    openroad -gui -exit -no_splash scripts/layout_picture.tcl > $(LOG_DIR)/picture_eco.log 2>&1 \
-	  || { tail -n 20 $(LOG_DIR)/picture_eco.log; exit 1; }
 
 # The project's own checks run even where the sign-off command fails, each even where another
 # fails, and the target fails if any does. Their old outputs go first, so that the checklist
 # never reads those of an earlier run.
-signoff: gds cases eco-sources
+signoff: gds cases
 	rm -f $(OWN_CHECK_OUTPUTS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff || status=1; \
-	$(MAKE) -k checks check-targets check-base-layers clock-report || status=1; \
+	$(MAKE) -k checks check-targets clock-report || status=1; \
 	exit $$status
-
-# The release's own configuration on its own layout, as release 1.0 was signed off.
-signoff-base: $(BUILD_DIR)/6_final.gds cases
-	signoff run $(BASE_SIGNOFF_CONFIG) --out build/signoff_base
 
 ci: place
 	$(MAKE) equivalence EQUIV_NETLIST=$(BUILD_DIR)/3_place.v
@@ -295,4 +226,4 @@ ci: place
 	$(MAKE) bench
 
 clean:
-	rm -rf $(BUILD_DIR) build/eco build/signoff build/signoff_base build/signoff_early build/signoff_bench build/signoff_placed
+	rm -rf $(BUILD_DIR) build/signoff build/signoff_early build/signoff_bench build/signoff_placed

@@ -91,13 +91,6 @@ The chip has three resets. Each must stay asserted for its minimum length so tha
 
 A core soft reset also returns the core registers to their reset values, so the host writes the configuration again after it. The sample domain is reset on ``smp_clk`` edges, so while ``smp_clk`` is stopped the host keeps CONTROL bit 1 set until RESET_STATUS bit 1 reads 1.
 
-Records and the interrupt
--------------------------
-
-A host driven by the interrupt sets IRQ_MASK bit 0 and, on each rise of ``irq``, writes 1 to IRQ_STATUS bit 0, reads RECORD_COUNT and then reads that many records through RECORD_DATA. Every record close sets IRQ_STATUS bit 0, including a close in the cycle in which the host reads the last word of another record, when RECORD_COUNT does not change. The bit is set at the end of the close cycle, and ``irq`` follows one ``clk`` cycle and three ``ring_clk`` cycles later.
-
-Release 1.0 set the bit only when RECORD_COUNT rose, so on parts of that release a record that closes in the cycle of such a read raises no interrupt (design review L-4). A host that must also serve release 1.0 parts reads RECORD_COUNT again after it has emptied a record. Release 1.1 needs no such read.
-
 Clocks
 ------
 

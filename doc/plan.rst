@@ -361,18 +361,3 @@ The RTL is frozen at commit 0f92278, after the first whole sign-off run of the r
      - 56.0% (912,518 um2 of cells and 999,009 um2 of macros)
 
 The side follows from sqrt((912,518 + 999,009) / 0.56) = 1,847.6 um, rounded up to the 0.48 um track pitch across and the 3.78 um row height up. The die adds 361 um on each side for the 40 um space to the pads, the 180 um pads, the 70 um bond pads and 70 um for the seal ring, rounded up to 2 um. After freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit.
-
-Changes after release
----------------------
-
-A change to a released chip is made as a metal-only ECO on its routed database, so that the base layers and the masks that carry them stay as released. The released RTL, bench and flow stay as they are, and make rebuilds the released database from them (``6_final``). The change itself stands in ``eco/`` as patches to the RTL and the bench, which make applies to a copy of the sources (``make eco-sources``). The patched RTL is synthesized as the release was, and that netlist is the reference for the equivalence checks of the patched layout.
-
-The ECO stage (``7_eco``) works in three steps:
-
-- An edit session finds the cells and nets of the change by query, maps the new logic onto the nearest unused spare cells, disconnects the logic that the change makes dead and ties its inputs from live nets to the nearest spare tie nets with room under the fanout limit of 8. Dead cells stay in place, and dead registers stay in their scan chains and on the clock tree.
-- A routing session reads that DEF, turns every other signal net into fixed special wiring and routes only the nets that the edit touched, because the router would otherwise also move neighbouring wires and clock trunks.
-- The touched nets' wires are spliced into the patched DEF, and a last session checks placement, supplies, the grid and antennas, extracts the wires and reports timing.
-
-The GDS of the ECO is written from its DEF like the release's, with the same Activ and GatPoly fill and a new metal fill. Because that base-layer fill is drawn outside the database, the project's own check compares every layer below Metal1 of the two GDS files. The fill keeps 1.1 um from every instance of the streamed layout, routed vias included, so an ECO via outside the cell rows would change the fill and fail that check. In release 1.1 the check found the fill identical. The ECO's sign-off configuration has the release's limits, a frozen table against the release DEF that keeps base layers, placement, pins, pin order, outline, ports and the clock tree, and goals of no added, removed, resized or moved cell.
-
-Release 1.1 carries one such change, the record interrupt fix of design review L-4. It takes one spare NAND and routes 15 nets again.

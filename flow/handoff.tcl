@@ -16,7 +16,7 @@ set view $::env(HANDOFF_VIEW)
 # the constraints unchanged.
 if {$view eq "constraints"} {
   set kit_corners [list slow]
-  flow_load $::env(HANDOFF_STAGE) {func shift} 1
+  flow_load 6_final {func shift} 1
   write_sdc -mode func $out/lapwing_func.sdc
   write_sdc -mode shift $out/lapwing_shift.sdc
   write_abstract_lef -bloat_occupied_layers $out/lapwing.lef
@@ -52,7 +52,7 @@ foreach file [glob $project_dir/constraints/*.sdc] {
   close $handle
 }
 set ::env(FLOW_SDC) $view_sdc_dir/func.sdc
-flow_load $::env(HANDOFF_STAGE) func 1
-read_spef -corner func_$corner $build_dir/$::env(HANDOFF_STAGE)_$corner.spef
+flow_load 6_final func 1
+read_spef -corner func_$corner $build_dir/6_final_$corner.spef
 
 write_timing_model -scene func_$corner -library_name lapwing_$view $out/lapwing_$view.lib

@@ -21,25 +21,3 @@ lapwing,setup_slack_ns,0.697366
 lapwing,synth_cells,53734
 lapwing,timed_endpoints,59709
 lapwing,wire_length_um,4.92791e+06
-lapwing_eco,bench_busy_from_ns,6.407e+06
-lapwing_eco,bench_busy_to_ns,1.13842e+07
-lapwing_eco,bench_contexts,12
-lapwing_eco,bench_cycles,1.51922e+06
-lapwing_eco,bench_fft1024_cycles,5180
-lapwing_eco,bench_fft_busy_pct,56
-lapwing_eco,bench_packets_in_flight,12
-lapwing_eco,bench_sample_overruns,0
-lapwing_eco,cell_area_um2,1.24517e+06
-lapwing_eco,core_area_um2,3.41588e+06
-lapwing_eco,die_area_um2,6.6049e+06
-lapwing_eco,excepted_endpoints,1020
-lapwing_eco,exceptions,19
-lapwing_eco,hold_slack_ns,0.076261
-lapwing_eco,max_delays_ns,8.474
-lapwing_eco,packets_short_of_contexts,0
-lapwing_eco,period_ns,8.474
-lapwing_eco,power_mw,55.8469
-lapwing_eco,setup_slack_ns,0.697484
-lapwing_eco,synth_cells,53734
-lapwing_eco,timed_endpoints,59699
-lapwing_eco,wire_length_um,4.92888e+06

@@ -90,20 +90,6 @@ def check_spares(report, pattern, components, masters, connections, core):
              and masters[c[0]].kind == "CORE" and masters[c[0]].subkind not in ("SPACER", "WELLTAP")}
     cell_area = sum(masters[c[0]].area for c in cells.values())
     spares = sorted(name for name in cells if re.search(pattern, name, re.I))
-
-    # A spare whose output drives a load has been taken by an ECO and no longer counts.
-    pins_on_net = {}
-    for net in connections.values():
-        pins_on_net[net] = pins_on_net.get(net, 0) + 1
-
-    def drives(name):
-        master = masters[cells[name][0]]
-        return not master.outputs() & {"L_HI", "L_LO"} and any(
-            pins_on_net.get(connections.get((name, pin)), 0) > 1 for pin in master.outputs())
-
-    used = [name for name in spares if drives(name)]
-    spares = [name for name in spares if name not in used]
-    print(f"{len(used)} spare cells used" + (f": {', '.join(used)}" if used else ""))
     spare_area = sum(masters[cells[name][0]].area for name in spares)
     share = spare_area / cell_area if cell_area else 0.0
     report.line(share >= SPARE_SHARE, "spare cells at least 2% of cell area",

@@ -17,7 +17,6 @@ OWN_OUTPUTS = {
     "reset": "reset.out",
     "floorplan": "floorplan.out",
     "targets": "targets.out",
-    "base_layers": "base_layers.out",
 }
 SIDES = ("west", "south", "east", "north")
 
@@ -261,13 +260,8 @@ def bist(sources):
 
 
 def reset_states(sources):
-    passed, text = sources.own_line("reset", r"\d+_\w+: ")
+    passed, text = sources.own_line("reset", r"6_final: ")
     return text, passed, ["reset"]
-
-
-def base_layers(sources):
-    passed, text = sources.own_line("base_layers", "base layers")
-    return text, passed, ["base_layers"]
 
 
 def floorplan(sources):
@@ -322,7 +316,6 @@ TARGETS = [
     ("Scan", "four chains within 2%, shift through every chain on the final netlist", scan, "own"),
     ("BIST", "passes on the final netlist, a stuck cell fails its own macro", bist, "own"),
     ("Reset", "no control output unknown after reset (four states, final netlist)", reset_states, "own"),
-    ("Base layers", "every layer below Metal1 equal to release 1.0's GDS (metal-only change)", base_layers, "own"),
     ("Testbench", "every run passes", lambda s: sign_off_check(s, "bench"), "signoff"),
     ("Gate-level simulation", "every run on the synthesized and final netlists", lambda s: sign_off_check(s, "gatesim"), "signoff"),
     ("Coverage", "line and branch bars", lambda s: sign_off_check(s, "coverage"), "signoff"),
@@ -361,10 +354,8 @@ def main():
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    global DESIGN
     try:
         report = load_report(arguments.run)
-        DESIGN = report.get("name", DESIGN)
         commit = run_commit(report, arguments.commit)
         limits = tomllib.loads((PROJECT / arguments.limits).read_text())
         pending = read_pending(PROJECT / arguments.pending)

@@ -1,6 +1,5 @@
 # Usage: QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl, with DEF_FILE and
-# IMAGE_FILE set; IMAGE_WIDTH in pixels, IMAGE_LAYERS (the layers to show), IMAGE_AREA (x1 y1 x2 y2
-# in um) and IMAGE_NETS (nets to highlight, from a file of names) are optional.
+# IMAGE_FILE set; IMAGE_WIDTH in pixels and IMAGE_LAYERS, the layers to show, are optional.
 set project_dir [file normalize [file dirname [info script]]/..]
 source $project_dir/flow/lapwing.cfg.tcl
 
@@ -32,40 +31,6 @@ set options [list -display_option {Layers/* false} \
   -display_option {{Instances/Physical/Fill cell} false}]
 foreach layer $layers {
   lappend options -display_option [list Layers/$layer true]
-}
-# Highlighted nets need the GUI (openroad -gui). Without an area, the picture
-# frames their pins with a margin of 20 um.
-if {[info exists ::env(IMAGE_NETS)]} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set handle [open $::env(IMAGE_NETS)]
-  set frame {}
-  foreach name [split [string trim [read $handle]] \n] {
-    select -type Net -name $name -highlight 0
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set box [[$iterm getInst] getBBox]
-      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      if {$frame eq ""} {
-        set frame $corners
-      }
-      lassign $frame x1 y1 x2 y2
-      set frame [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
-        [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
-    }
-  }
-  close $handle
-  if {![info exists ::env(IMAGE_AREA)] && $frame ne ""} {
-    lassign $frame x1 y1 x2 y2
-    set ::env(IMAGE_AREA) [list [expr {double($x1) / $dbu - 20}] [expr {double($y1) / $dbu - 20}] \
-      [expr {double($x2) / $dbu + 20}] [expr {double($y2) / $dbu + 20}]]
-  }
-}
-if {[info exists ::env(IMAGE_AREA)]} {
-  lappend options -area $::env(IMAGE_AREA)
 }
 set raw_file [file rootname $::env(IMAGE_FILE)]_raw.png
 save_image -width $width {*}$options $raw_file

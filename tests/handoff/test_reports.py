@@ -5,8 +5,7 @@ import sys
 from pathlib import Path
 
 # The inputs were cut from the whole sign-off run of commit b31bff6 and the own
-# checks of its final netlist by cut_run.py, and pads.def by cut_pads.py. The
-# base-layer check's output is that of the ECO layout of commit 15fa0cf.
+# checks of its final netlist by cut_run.py, and pads.def by cut_pads.py.
 PROJECT = Path(__file__).resolve().parents[2]
 CASES = PROJECT / "tests/cases/handoff"
 RUN_COMMIT = "b31bff6"
@@ -117,12 +116,3 @@ def test_open_verdict_is_listed_by_its_open_items(tmp_path):
 
 def test_open_verdict_without_its_rows_is_a_miss(tmp_path):
     assert sign_off_row(tmp_path, "lapwing:drc:*  another item\n").endswith(",miss")
-
-
-def test_checklist_fails_on_missing_base_layer_check(tmp_path):
-    checks = tmp_path / "checks"
-    shutil.copytree(CASES / "checks", checks)
-    (checks / "base_layers.out").unlink()
-    result = checklist(tmp_path, CASES / "run", checks)
-    assert result.returncode == 1
-    assert "base_layers.out missing" in result.stdout
