@@ -3,7 +3,7 @@
 # written from a layout stage's database. CHECK_STAGE=3_place runs them on
 # the placed design before the final one exists.
 CHECKS_DIR := build/checks
-CHECK_STAGE ?= $(FINAL_STAGE)
+CHECK_STAGE ?= 6_final
 CHECK_NETLIST := $(CHECKS_DIR)/netlist/$(CHECK_STAGE).v
 
 # The scripts fill in {top}, {seed} and {files} (a file list) and append plusargs.

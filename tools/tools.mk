@@ -30,14 +30,13 @@ endef
 
 # LAYOUT
 # $(1) is the stage and $(2) its script, which reads the previous stage's database from $(BUILD_DIR) and
-# writes $(1).odb and $(1).def there; $(3) adds settings to the environment. The layout is built and
-# repaired in the functional mode.
+# writes $(1).odb and $(1).def there. The layout is built and repaired in the functional mode.
 LAYOUT_SDC := constraints/func.sdc
 LAYOUT_SETTINGS = $(LAYOUT_VERSION) threads=$(THREADS) sdc=$(LAYOUT_SDC)
 
 define run_layout
 	mkdir -p $(LOG_DIR)
-	env $(3) BUILD_DIR=$(BUILD_DIR) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) FLOW_SDC=$(LAYOUT_SDC) \
+	env BUILD_DIR=$(BUILD_DIR) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) FLOW_SDC=$(LAYOUT_SDC) \
 	    laypnr -exit -no_splash -threads $(THREADS) $(2) > $(LOG_DIR)/$(1).log 2>&1 \
 	  || { tail -n 40 $(LOG_DIR)/$(1).log; exit 1; }
 	test -s $(BUILD_DIR)/$(1).odb
