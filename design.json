@@ -87,7 +87,8 @@
       "+test=resets +seed=2",
       "+test=core_reset",
       "+test=bist",
-      "+test=pin_reset"
+      "+test=pin_reset",
+      "+test=record_race"
     ]
   },
   "spec": "doc/plan.rst",
