@@ -123,7 +123,12 @@ The plan was read against the requirements by readers who had no part in it, eac
      - Each macro has its own copy of the compare controls beside its capture flops, and the mismatch is registered there.
      - Sign-off timing of the routed layout, and the BIST runs of the unit bench and on the netlist.
    * - L-4
-     - A record that closes in the same cycle in which the host reads the last word of another record leaves RECORD_COUNT unchanged, so IRQ_STATUS bit 0 is not set for it. A host that waits for the interrupt alone would leave that record in the buffer.
+     - A record that closes in the same cycle in which the host reads the last word of another record would leave RECORD_COUNT unchanged, so that IRQ_STATUS bit 0 would not be set for it.
+     - Withdrawn
+     - None needed. The two events cannot meet: a close is a decoder write to the packet memory, and the host's read that releases a record is issued only in a cycle without one, so the release waits for the next cycle. RECORD_COUNT rises with every close, and bit 0 is set for every record. The interface specification gives this outcome.
+     - Proof by k-induction that the close and the release never fall in one cycle (``tests/formal``, run in CI). Record race run, in which four records close while the host reads the last word of the record before, in the cycle that the calibration found and in the one before it, and every record raises the interrupt and reads back whole (runs/13_release_1_1.rst).
+   * - L-5
+     - The interface specification said that a RECORD_DATA read with no record waiting returns 0 even when a record closes in the same cycle. The buffer decides the read two core cycles after the access, so a record that closes in the cycle of the access or in the next one is returned by it, first word first.
      - Minor
-     - None in the RTL. The interface specification states the outcome and asks the host to read RECORD_COUNT again after it empties a record.
-     - Not covered: no bench run makes the two events meet in one cycle. Listed as a gap of the bench.
+     - The specification now states the RTL's behaviour. The read takes a whole, just closed record in order, so a host loses nothing. A host that follows the integration notes reads RECORD_DATA only after RECORD_COUNT is nonzero and never meets the case.
+     - Record race run, whose calibration reads on an empty buffer returned the first word of records 2 and 5 in those cycles and 0 otherwise.

@@ -91,6 +91,11 @@ The chip has three resets. Each must stay asserted for its minimum length so tha
 
 A core soft reset also returns the core registers to their reset values, so the host writes the configuration again after it. The sample domain is reset on ``smp_clk`` edges, so while ``smp_clk`` is stopped the host keeps CONTROL bit 1 set until RESET_STATUS bit 1 reads 1.
 
+Records and the interrupt
+-------------------------
+
+A host driven by the interrupt sets IRQ_MASK bit 0 and, on each rise of ``irq``, writes 1 to IRQ_STATUS bit 0, reads RECORD_COUNT and then reads that many records through RECORD_DATA. Every record that closes sets IRQ_STATUS bit 0, including one that closes while the host reads the last word of another record. The bit is set one ``clk`` cycle after RECORD_COUNT rises, and ``irq`` follows one ``clk`` cycle and three ``ring_clk`` cycles later. A record that closes after the write that cleared the bit sets it again, so none is left waiting without an interrupt.
+
 Clocks
 ------
 

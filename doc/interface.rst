@@ -533,7 +533,7 @@ Registers are 32 bits wide, and unlisted bits read as zero. An address that the 
 
 Writes to read-only registers and fields are ignored and answered as done. A write to RECORD_DATA takes no word. Counters wrap at 2^32. CYCLE_COUNT and FFT_BUSY_CYCLES are read in two accesses, not as one snapshot.
 
-IRQ_STATUS bit 0 is set in each cycle in which RECORD_COUNT rises, and bits 1 to 5 by the events that their counters count. ``irq`` is high while any bit of IRQ_STATUS AND IRQ_MASK is set. It follows IRQ_STATUS one ``clk`` cycle and three ``ring_clk`` cycles later, through a two-flop synchronizer into the ring domain.
+IRQ_STATUS bit 0 is set one ``clk`` cycle after RECORD_COUNT rises, and RECORD_COUNT rises with every record that closes. Bits 1 to 5 are set by the events that their counters count. ``irq`` is high while any bit of IRQ_STATUS AND IRQ_MASK is set. It follows IRQ_STATUS one ``clk`` cycle and three ``ring_clk`` cycles later, through a two-flop synchronizer into the ring domain.
 
 The BIST_STATUS mask has one bit per macro: bits 4 to 7 are the sample memories of channels 0 to 3, bits 8 to 11 the FFT banks 0 to 3 and bit 12 the packet buffer.
 
@@ -587,10 +587,10 @@ Where two requests can meet on one register, memory or unit, the outcome is fixe
      - The bit stays set.
    * - A write to CONTEXTS while contexts are in use
      - The mark reads 0 for one cycle and the number in use from the next, so the next read shows at least the contexts still in use.
-   * - A record closing and the host reading the last word of another record in one cycle
-     - RECORD_COUNT stays the same, so IRQ_STATUS bit 0 is not set for that record. The host reads RECORD_COUNT again after it empties a record.
+   * - A record closing and the host reading the last word of another record
+     - The read that releases a record is issued only in a cycle without a decoder write, and a close is such a write, so the release waits at least one cycle. RECORD_COUNT rises with the close and falls with the release, and IRQ_STATUS bit 0 is set for the new record.
    * - A RECORD_DATA read while RECORD_COUNT is 0
-     - It returns 0 and takes nothing, even when a record closes in the same cycle.
+     - The read is decided two ``clk`` cycles after the core takes the access. It returns 0 and takes nothing if no record is waiting then. A record that closes in the cycle of the access or in the next one is returned by it, first word first.
    * - A host read of a record and the decoder writing another record
      - Both use the one port of the packet memory. The decoder's write goes first and the read waits for a cycle without one. A record is visible to the host only once it is closed.
    * - A record's reservation and the release of another record's blocks
