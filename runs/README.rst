@@ -196,3 +196,23 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - 0
      - 1,245,170
      - 12_release_1_0.rst
+   * - Record interrupt ECO on the release 1.0 database, sign-off with --record (withdrawn)
+     - 15fa0cf
+     - metal-only ECO, 15 nets routed again, sign-off 29 passed
+     - +0.697
+     - 0
+     - +0.076
+     - \-
+     - 0
+     - 1,245,166
+     - 13_release_1_1.rst
+   * - Release 1.1 whole run
+     - d319e16
+     - GDS, whole run, SIGNOFF OPEN
+     - +0.697
+     - 0
+     - +0.076
+     - 2,200 tracks over the adjusted capacity, none over the real one
+     - 0
+     - 1,245,166
+     - 13_release_1_1.rst

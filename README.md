@@ -8,44 +8,55 @@ The specification is `doc/plan.rst` (units, memories, clocks, floorplan and the 
 
 ## Status
 
-This is release 1.0 (tag `v1.0`). **The design is not signed off.** The whole `make signoff` run of commit 2f167c5, from a clean checkout with an empty build folder, gives SIGNOFF OPEN: 28 of the sign-off command's checks pass, every project check passes, and one item stays open, the routing check's `top_layer`, which counts the chip's 37 signal ports at their TopMetal2 bond pads as signal nets above Metal5. That item is a fault of the command (see Open items), so no run of this chip can give SIGNOFF PASS, and only SIGNOFF PASS is signed off. The release run (`signoff run --release`) of the same commit fails on that item alone, since its bars allow nothing open. The commits after 2f167c5 change only the checklist script and its tests, documents and run records, which no sign-off check reads. The figures below come from the whole run of commit 2f167c5 (`runs/12_release_1_0.rst`), and the hand-off checklist built from it matches them.
+This is release 1.1, commit RELEASE_COMMIT. It has the RTL, netlists and layout of release 1.0 (commit 56dd152); two rebuilds from the repository gave the same synthesized netlist and final DEF byte for byte. What changed is the verification and the specification (see What changed since 1.0). **The design is not signed off.** The whole `make signoff` run of commit d319e16, from a fresh clone with an empty build folder, gives
+
+    SIGNOFF OPEN lapwing (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+
+and every project check passes. The one open item is the routing check's `top_layer`, which counts the chip's 37 signal ports at their TopMetal2 bond pads as signal nets above Metal5. That item is a fault of the command (see Open items), so no run of this chip can give SIGNOFF PASS, and only SIGNOFF PASS is signed off. The commits after d319e16 change only documents, run records and the reason text of the bench-time row, and the hand-off checklist of the release commit found every file that the run read unchanged. The figures below come from that run (`runs/13_release_1_1.rst`). Releases are named by commit, since a clone of the repository holds no tags.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock | 118 MHz (8.474 ns) at slow_1p08V_125C, 0.25 ns setup uncertainty, 5% OCV | setup slack +0.697 ns, TNS 0 | whole run, 2f167c5 |
-| Hold | closed at slow and fast, 0.05 ns uncertainty | +0.076 ns (fast corner) | whole run, 2f167c5 |
-| Slew, capacitance, fanout | kit limits, fanout 8 | 0 violations, 19 of 19 items | whole run, 2f167c5 |
-| Modes | func and shift (20 MHz through the core clock pad) | both timed at three corners, shift setup +21.6 ns | whole run, 2f167c5 |
-| Sample bus budget | 28 ns input delay | constrained and sdc checks pass | whole run, 2f167c5 |
-| Ring and interrupt budget | 40 ns in, 50 ns out, 10 pF | ring output setup slack +42.7 ns | whole run, 2f167c5 |
-| Clocks | three asynchronous clocks, crossings bounded | clocks 13 of 13, crossings 12 of 12; core clock skew 0.332 ns, insertion 2.008 ns, slew 69.6 ps | whole run, 2f167c5 |
-| Outline | square die, core at 56% utilization at RTL freeze | 2,570 x 2,570 um die, 1,848 um core, 55.8% synthesized (65.7% as placed) | floorplan check, 2f167c5 |
-| Pads | 64; sample bus west, ring, irq and rst_n east, clock and scan south | 64 pads, 17/17/15/15 by side, each on its planned edge | floorplan check, 2f167c5 |
-| Core supply pads | 5 VDD and 5 VSS, one of each on every side | 5 and 5, at least one of each on every side | floorplan check, 2f167c5 |
-| Static IR drop | 2% at 1.25 times peak-load power, so 1.6% at that power | VDD 0.32% (3.87 mV), VSS 0.28%, at 55.8 mW (peak-load window, typical corner) | whole run, 2f167c5 |
-| Antenna | 0 violations | 0 | whole run, 2f167c5 |
-| Density fill | every layer that the kit requires | kit density rules clean | whole run, 2f167c5 |
-| Decap and filler | all free row space | 100.00% of 1,107,087 um2, 0 gaps | target check, 2f167c5 |
-| Spare cells | at least 2% of cell area, none of the core over 250 um from a group | 3.71%, 46 groups, farthest point 224.9 um | target check, 2f167c5 |
-| Final GDS | fill, seal ring and pad ring, DRC clean with no waiver, LVS clean | DRC 3 of 3 (kit extra rules not run), LVS 24 of 24 | whole run, 2f167c5 |
-| Signal routing layers | Metal1 to Metal5 | wiring on Metal2 to Metal5; the command's top_layer item open (tool) | floorplan check and whole run, 2f167c5 |
-| Macros | nine SRAMs | nine, 999,009 um2, all R0 or MX | whole run, 2f167c5 |
-| FFT, 1,024 points | about 5,200 cycles (at most 5,300) | 5,180 | whole run, 2f167c5 |
-| Contexts | 12 to 24 | 12 | whole run, 2f167c5 |
-| Packets in flight | as many as contexts | 12 | whole run, 2f167c5 |
-| Sample overruns at peak load | 0 | 0 | whole run, 2f167c5 |
-| FFT busy at peak load | about 60% | 56% | whole run, 2f167c5 |
-| Size | about 32,000 placed cells (first estimate) | 53,734 synthesized; 70,840 placed standard cells without fill and decap | whole run and hand-off checklist, 2f167c5 |
-| Bench | every run passes | 9 of 9 runs pass; 80.1 s of simulator time against the 40 s aimed at | whole run, 2f167c5 |
-| Coverage | 90% of lines and branches | 98.4% and 97.3% | whole run, 2f167c5 |
-| Mutants | 85% of all, 70% of control | 26 of 30 (86.7%), 19 of 20 (95%) | whole run, 2f167c5 |
-| Gate-level simulation | every run on both netlists | 18 of 18 | whole run, 2f167c5 |
-| Equivalence | final netlist equal to the synthesized one and to the RTL | equiv 6 of 6, rtl 7 of 7 with no retimed entry | whole run, 2f167c5 |
-| Scan | four chains, shift on the final netlist | 2,554 to 2,555 flops a chain, 0 mismatches | own check, 2f167c5 |
-| BIST | passes on the final netlist, fails on a stuck cell | passes; a stuck cell fails its own macro alone, in each of the nine | own check, 2f167c5 |
-| Reset | no control output unknown after reset | 0 unknown of 4,152 samples, RTL and final netlist | own check, 2f167c5 |
+| Core clock | 118 MHz (8.474 ns) at slow_1p08V_125C, 0.25 ns setup uncertainty, 5% OCV | setup slack +0.697 ns, TNS 0 | whole run, d319e16 |
+| Hold | closed at slow and fast, 0.05 ns uncertainty | +0.076 ns (fast corner) | whole run, d319e16 |
+| Slew, capacitance, fanout | kit limits, fanout 8 | 0 violations, 19 of 19 items | whole run, d319e16 |
+| Modes | func and shift (20 MHz through the core clock pad) | both timed at three corners, shift setup +21.6 ns | whole run, d319e16 |
+| Sample bus budget | 28 ns input delay | constrained and sdc checks pass | whole run, d319e16 |
+| Ring and interrupt budget | 40 ns in, 50 ns out, 10 pF | ring output setup slack +42.7 ns | whole run, d319e16 |
+| Clocks | three asynchronous clocks, crossings bounded | clocks 13 of 13, crossings 12 of 12; core clock skew 0.332 ns, insertion 2.008 ns, slew 69.6 ps | whole run, d319e16 |
+| Outline | square die, core at 56% utilization at RTL freeze | 2,570 x 2,570 um die, 1,848 um core, 55.8% synthesized (65.7% as placed) | floorplan check, d319e16 |
+| Pads | 64; sample bus west, ring, irq and rst_n east, clock and scan south | 64 pads, 17/17/15/15 by side, each on its planned edge | floorplan check, d319e16 |
+| Core supply pads | 5 VDD and 5 VSS, one of each on every side | 5 and 5, at least one of each on every side | floorplan check, d319e16 |
+| Static IR drop | 2% at 1.25 times peak-load power, so 1.6% at that power | VDD 0.32% (3.87 mV), VSS 0.28%, at 55.8 mW (peak-load window, typical corner) | whole run, d319e16 |
+| Antenna | 0 violations | 0 | whole run, d319e16 |
+| Density fill | every layer that the kit requires | kit density rules clean | whole run, d319e16 |
+| Decap and filler | all free row space | 100.00% of 1,107,087 um2, 0 gaps | target check, d319e16 |
+| Spare cells | at least 2% of cell area, none of the core over 250 um from a group | 3.71%, 46 groups, farthest point 224.9 um | target check, d319e16 |
+| Final GDS | fill, seal ring and pad ring, DRC clean with no waiver, LVS clean | DRC 3 of 3 (kit extra rules not run), LVS 24 of 24 | whole run, d319e16 |
+| Signal routing layers | Metal1 to Metal5 | wiring on Metal2 to Metal5; the command's top_layer item open (tool) | floorplan check and whole run, d319e16 |
+| Macros | nine SRAMs | nine, 999,009 um2, all R0 or MX | whole run, d319e16 |
+| FFT, 1,024 points | about 5,200 cycles (at most 5,300) | 5,180 | whole run, d319e16 |
+| Contexts | 12 to 24 | 12 | whole run, d319e16 |
+| Packets in flight | as many as contexts | 12 | whole run, d319e16 |
+| Sample overruns at peak load | 0 | 0 | whole run, d319e16 |
+| FFT busy at peak load | about 60% | 56% | whole run, d319e16 |
+| Size | about 32,000 placed cells (first estimate) | 53,734 synthesized; 70,840 placed standard cells without fill and decap | whole run and hand-off checklist, d319e16 |
+| Bench | every run passes | 10 of 10 runs pass; 263.9 s of simulator time against the 40 s aimed at | whole run, d319e16 |
+| Coverage | 90% of lines and branches | 98.4% and 97.3% | whole run, d319e16 |
+| Mutants | 85% of all, 70% of control | 26 of 30 (86.7%), 19 of 20 (95%) | whole run, d319e16 |
+| Gate-level simulation | every run on both netlists | 20 of 20 | whole run, d319e16 |
+| Equivalence | final netlist equal to the synthesized one and to the RTL | equiv 6 of 6, rtl 7 of 7 with no retimed entry | whole run, d319e16 |
+| Scan | four chains, shift on the final netlist | 2,554 to 2,555 flops a chain, 0 mismatches | own check, d319e16 |
+| BIST | passes on the final netlist, fails on a stuck cell | passes; a stuck cell fails its own macro alone, in each of the nine | own check, d319e16 |
+| Reset | no control output unknown after reset | 0 unknown of 4,152 samples, RTL and final netlist | own check, d319e16 |
 
 The first estimate of 32,000 placed cells was made before trial synthesis. At the smallest allowed number of contexts (12) the design synthesizes to 53,734 cells; `doc/plan.rst` derives the corrected size by unit. This is a corrected estimate, not a miss.
+
+## What changed since 1.0
+
+- Design review L-4 said that a record closing while the host reads the last word of another record would set no interrupt bit. A new bench run (`+test=record_race`) makes four records close in exactly that situation and passes on the release 1.0 RTL, with the interrupt and the whole record for each. A proof in `tests/formal` shows that the two events cannot fall in one core cycle, because the read that releases a record waits for a cycle without a decoder write. L-4 is withdrawn, and the interface specification now gives the real outcome.
+- A metal-only ECO that would have set the interrupt bit from the close itself was built and run on the release 1.0 database first (one spare NAND, 15 nets routed again, frozen and equivalence checks passed). With no failing test it had no reason, so it was withdrawn and the frozen design is unchanged. Its figures are in `runs/13_release_1_1.rst`, and the scripts stand in the history up to commit 15fa0cf.
+- The record race run found that a RECORD_DATA read on an empty buffer is decided two core cycles after the access, so a record that closes in those cycles is returned by it (L-5). The specification now says so. The host loses nothing, since the read takes the whole record in order.
+- The integration notes give the record loop of a host driven by the interrupt.
 
 ## Closed
 
@@ -57,10 +68,11 @@ The first estimate of 32,000 placed cells was made before trial synthesis. At th
 ## Open items
 
 - **Routing top layer (tool).** The sign-off routing check counts the 37 signal ports, whose terminals lie on the TopMetal2 bond pads of the pad ring, as nets above Metal5 (seen again with command 1.6d). The router's wiring stays on Metal2 to Metal5. The project's floorplan check stands in: it reads the final DEF after ECO and fill, finds no signal wire or via above Metal5 and no signal port shape above Metal5 away from a pad, and is seen to fail on a DEF with a signal wire on TopMetal1 (`tests/layout`). This stands in `signoff/pending`.
-- **Bench time.** The nine bench runs took 80.1 s of simulator time in the whole run of commit 2f167c5 against the 40 s aimed at. They took 31.8 s on the previous build host at commit b319af4, and the simulator here covers 0.8 to 1.0 ms of chip time a second instead of 1.5. The workload keeps peak load and needs 13 ms of chip time, and the formats run 24.7 ms, most of it the 17 ms context timeout. This stands in `signoff/pending`.
+- **Bench time.** The ten bench runs took 263.9 s of simulator time in the whole run of commit d319e16 against the 40 s aimed at. The nine runs of release 1.0 took 80.1 s in its whole run and 31.8 s on an earlier build host, and took about three times as long here with the RTL and stimulus unchanged. The record race run adds 19 s. The workload keeps peak load and needs 13 ms of chip time, and the formats run 24.7 ms, most of it the 17 ms context timeout. This stands in `signoff/pending`.
 - **Mutants.** The formats run now catches mutant 99 (context 7 never timing out). Four survivors of the all-modules draw (2, 9, 22, 23) and one of the control draw (100) remain, each with the reason why no legal stimulus at the ports shows it in `runs/11_mutant_survivors.rst`.
-- **Interrupt on a coincident record.** A record that closes in the cycle in which the host reads the last word of another record sets no interrupt bit. The interface specification gives the outcome and asks the host to read RECORD_COUNT again after each record; no bench run makes the two meet (design review L-4).
-- **Not run.** The kit's extra DRC rules (left out by the sign-off command for a design of this size) and the kit's stricter antenna deck. The rtl check rests 233 of 32,573 compare points on random simulation rather than proof. The lock check was not applicable in the whole and release runs, which were made in clones outside the project's usual place.
+- **Reset tree.** The core reset reaches its 5,767 flops through a chain of about 30 repair buffers (5.7 ns), with 1.86 ns of recovery slack at the slow corner (`runs/10_whole_run_b31bff6.rst`). It passes at every corner, but a production block would have a designed reset tree. A metal-only change cannot rebuild it, so it waits for the next change of all layers.
+- **RECORD_DATA on an empty buffer.** A read is decided two core cycles after the access (design review L-5). This is specified, not fixed, and a host that follows the integration notes never meets it.
+- **Not run.** The kit's extra DRC rules (left out by the sign-off command for a design of this size) and the kit's stricter antenna deck. The rtl check rests 233 of 32,573 compare points on random simulation rather than proof. No release run was made for 1.1, since its bars allow nothing open and the layout is that of release 1.0.
 
 ## Building
 
