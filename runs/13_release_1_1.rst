@@ -128,6 +128,11 @@ Against the release 1.0 whole run this is one check more: lock passes, since the
      - 26 of 30, 19 of 20
      - 26 of 30, 19 of 20 (the same survivors)
 
+Hand-off
+--------
+
+``make handoff`` on the checkout of the whole run, brought to commit 47f9a7a, built every view in 27 s. The checklist found every file that the run had read unchanged at that commit and named it: 53 targets, 51 pass, 2 listed (the signal routing layers and the sign-off verdict, both by the routing top-layer row) and 0 miss. The IR report gives VDD 0.32% (3.87 mV) and VSS 0.28% (3.31 mV) at 55.8 mW, against 1.6%.
+
 What failed or went unchecked
 -----------------------------
 

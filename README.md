@@ -8,7 +8,7 @@ The specification is `doc/plan.rst` (units, memories, clocks, floorplan and the 
 
 ## Status
 
-This is release 1.1, commit RELEASE_COMMIT. It has the RTL, netlists and layout of release 1.0 (commit 56dd152); two rebuilds from the repository gave the same synthesized netlist and final DEF byte for byte. What changed is the verification and the specification (see What changed since 1.0). **The design is not signed off.** The whole `make signoff` run of commit d319e16, from a fresh clone with an empty build folder, gives
+This is release 1.1, commit 47f9a7a. It has the RTL, netlists and layout of release 1.0 (commit 56dd152); two rebuilds from the repository gave the same synthesized netlist and final DEF byte for byte. What changed is the verification and the specification (see What changed since 1.0). **The design is not signed off.** The whole `make signoff` run of commit d319e16, from a fresh clone with an empty build folder, gives
 
     SIGNOFF OPEN lapwing (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
 
