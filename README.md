@@ -80,7 +80,7 @@ One command rebuilds every result from the committed files, from synthesis to th
 
     make signoff
 
-`make handoff` then builds the hand-off views from the final database and that run (GDS, LEF, Liberty and SPEF for each corner, netlists with and without supply pins, SDC for each mode, pinout, and the IR and checklist reports, which read the whole run of `make signoff` and fail where it is missing). Other targets: `make cases` (bench stimulus from the reference model), `make bench` and `make function` (bench, and bench with coverage and mutants, through the sign-off command), `make final`, `make gds`, `make equivalence`, `make early`, `make checks`, `make check-targets`, `make clock-report` and `make picture`. `.ci/run` is what CI runs on every landing; it took 538 s with an empty HOME at commit 2d72ad2.
+`make handoff` then builds the hand-off views from the final database and that run (GDS, LEF, Liberty and SPEF for each corner, netlists with and without supply pins, SDC for each mode, pinout, and the IR and checklist reports, which read the whole run of `make signoff` and fail where it is missing). Other targets: `make cases` (bench stimulus from the reference model), `make bench` and `make function` (bench, and bench with coverage and mutants, through the sign-off command), `make final`, `make gds`, `make equivalence`, `make early`, `make checks`, `make check-targets`, `make clock-report` and `make picture`. `.ci/run` is what CI runs on every landing; it took 1,290 s with an empty HOME at commit b8222f4, over the 1,200 s aimed at, most of it the function sign-off of the slower bench.
 
 `build/` is a link to a folder under /var/cache that is made by hand, so that a CI or release run starts empty.
 
