@@ -709,6 +709,8 @@ def add_power(total, values):
 def power_rows(sums, counts, keys, grand):
     rows = []
     for key in keys:
+        if not counts[key]:
+            continue
         values = sums[key]
         rows.append([key, f"{counts[key]:,}", mw(values[0]), mw(values[1]), mw(values[2]), mw(values[3]),
                      f"{100 * values[3] / grand:.1f}"])
