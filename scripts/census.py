@@ -466,18 +466,13 @@ def census_by_stage(build, masters, final_nets_components):
 
 
 # TIE CELLS
-def tie_report(final, nets, masters, stages):
+def tie_report(netlist, stages):
     first_seen = {}
     for stage, components, _ in stages:
         for name in components:
             first_seen.setdefault(name, stage)
-    loads = Counter()
-    for pins in nets.values():
-        tie = [instance for instance, _ in pins if instance in final and final[instance].startswith("sg13g2_tie")]
-        if tie:
-            loads[tie[0]] += sum(1 for instance, _ in pins if instance not in tie)
     groups = defaultdict(list)
-    for name, master in final.items():
+    for name, master in netlist.components.items():
         if not master.startswith("sg13g2_tie"):
             continue
         if name.startswith("spare_"):
@@ -486,12 +481,25 @@ def tie_report(final, nets, masters, stages):
             origin = "synthesized"
         else:
             origin = f"split by repair ({first_seen.get(name)})"
-        groups[origin].append(loads[name])
+        direct = 0
+        ends = []
+        repeaters = set()
+        for net in netlist.output_nets(name):
+            direct += len(netlist.loads_of.get(net, []))
+            sinks, behind = trace_buffered(netlist, net)
+            ends.extend(sinks)
+            repeaters |= behind
+        area = sum(area_of(netlist.masters[netlist.components[cell]]) for cell in repeaters)
+        groups[origin].append((direct, len(ends), len(repeaters), area))
     rows = []
-    for origin, counts in sorted(groups.items()):
-        rows.append([origin, len(counts), sum(counts), max(counts), f"{sum(counts) / len(counts):.1f}",
-                     sum(1 for count in counts if count == 0)])
-    table("Tie cells and the pins they drive, final DEF", ["origin", "ties", "pins", "most", "mean", "none"], rows)
+    for origin, ties in sorted(groups.items()):
+        direct = [tie[0] for tie in ties]
+        rows.append([origin, len(ties), f"{sum(direct):,}", max(direct), f"{sum(direct) / len(ties):.1f}",
+                     sum(1 for count in direct if count == 0), f"{sum(tie[2] for tie in ties):,}",
+                     um2(sum(tie[3] for tie in ties)), f"{sum(tie[1] for tie in ties):,}"])
+    table("Tie cells and the pins they drive, final DEF", ["origin", "ties", "pins", "most", "mean", "none",
+          "repeaters_behind", "repeater_um2", "end_pins"], rows,
+          "End pins are those reached through the buffers and inverters that repair put behind a tie.")
 
 
 # CONNECTIVITY
@@ -792,8 +800,8 @@ def census_power(power, final, masters, netlist, clock_network, clock_flops, uni
 
 
 # RESET NETS
-def trace_reset(netlist, root_net):
-    """Sinks with their repeater levels, and the repeaters, below a reset net."""
+def trace_buffered(netlist, root_net):
+    """Sinks with their repeater levels, and the repeaters, below a net; spare cells count as sinks."""
     sinks = []
     repeaters = set()
     pending = [(root_net, 0)]
@@ -801,7 +809,8 @@ def trace_reset(netlist, root_net):
         net, level = pending.pop()
         for instance, pin in netlist.loads_of.get(net, []):
             master = netlist.components[instance]
-            if is_repeater(master) or master.startswith("sg13g2_dlygate"):
+            spare = instance.startswith("spare_")
+            if (is_repeater(master) or master.startswith("sg13g2_dlygate")) and not spare:
                 if instance in repeaters:
                     continue
                 repeaters.add(instance)
@@ -812,7 +821,7 @@ def trace_reset(netlist, root_net):
 
 
 def reset_row(label, root, netlist, root_net):
-    sinks, repeaters = trace_reset(netlist, root_net)
+    sinks, repeaters = trace_buffered(netlist, root_net)
     reset_sinks = [sink for sink in sinks if sink[1] in RESET_PINS and is_flop(netlist.components[sink[0]])]
     if not reset_sinks:
         return None
@@ -932,9 +941,8 @@ def main():
                 raise CensusError(f"synth_cells: {synth_cells} standard cells and signal pads here, "
                                   f"{figures.get('synth_cells')} in {arguments.report}")
             print(f"Sign-off figure matched: synth_cells {synth_cells:,} (standard cells and signal pads)\n")
-        tie_report(final, nets, masters, stages)
-
         netlist = Netlist(final, nets, masters)
+        tie_report(netlist, stages)
         clock_network, clock_flops = trace_clocks(netlist)
         units, attributed = units_of(netlist, masters)
         if arguments.power:

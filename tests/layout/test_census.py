@@ -61,6 +61,8 @@ def test_figures(case):
     assert row(output, stages, "total")[1:] == ["19", "2", "6", "+341.11", "341.11"]
     assert "routing           repair after global route      0        1" in output
 
+    assert row(output, "Tie cells", "spare groups")[1:] == ["1", "3", "3", "3.0", "0", "1", "7.26", "5"]
+
     power = "Power by group"
     assert row(output, power, "clock network")[1:6] == ["2", "0.200", "0.500", "0.002", "0.702"]
     assert row(output, power, "total")[5] == "2.221"
