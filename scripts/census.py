@@ -22,7 +22,14 @@ CORE_RESET_ROOT = "u_core.u_reset_control.u_core_reset.u_bypass.u_cell"
 CLOCK_PADS = {"clk": "u_pad_clk", "smp_clk": "u_pad_smp_clk", "ring_clk": "u_pad_ring_clk"}
 RESET_PINS = {"RESET_B", "SET_B"}
 RESET_REPORT_LOADS = 200
-REPAIR_PREFIXES = ["rebuffer", "fanout", "load_slew", "max_cap", "split", "clone", "gate_clone", "wire"]
+REPAIR_PREFIXES = ["rebuffer", "fanout", "load_slew", "max_cap"]
+STEP_ORDER = [
+    "synthesized logic", "scan replacement", "floorplan, other", "tie cells split by repair", "scan stitching",
+    *(f"placement repair, {prefix}*" for prefix in REPAIR_PREFIXES), "placement repair, other names",
+    "placement repair, resized", "placement repair, removed", "spare cells", "clock tree",
+    "clock tree, macro clock buffers", "timing repair after the tree", "hold buffers after the tree",
+    "repair after global route", "hold buffers after global route", "antenna diodes", "final-stage ECO",
+]
 
 
 class CensusError(Exception):
@@ -437,6 +444,9 @@ def census_by_stage(build, masters, final_nets_components):
         order.append(("final", "final-stage ECO"))
         rows[("final", "final-stage ECO")] = Counter()
 
+    stage_names = [stage for _, stage in STAGES]
+    order.sort(key=lambda key: (stage_names.index(key[0]),
+                                STEP_ORDER.index(key[1]) if key[1] in STEP_ORDER else len(STEP_ORDER)))
     lines = []
     running = 0
     for key in order:
