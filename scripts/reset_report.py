@@ -110,7 +110,7 @@ def main():
         rows.append([corner, len(resets), max(levels), min(levels), f"{min(late):.3f}", f"{max(late):.3f}",
                      f"{max(late) - min(late):.3f}", f"{min(early):.3f}", f"{max(early):.3f}",
                      f"{checks['recovery'][0]:+.3f}", f"{checks['removal'][0]:+.3f}"])
-    widths = [max(len(header[column]), *(len(str(row[column])) for row in rows)) for column in range(len(header))]
+    widths = [max([len(header[column])] + [len(str(row[column])) for row in rows]) for column in range(len(header))]
     print(f"Core reset net of {arguments.def_file}")
     print("  ".join(name.rjust(width) for name, width in zip(header, widths)))
     for row in rows:
