@@ -111,8 +111,17 @@ set scan_out_pad {u_pad_scan_out_%d}
 set scan_enable_pad u_pad_scan_en
 set scan_test_mode_pad u_pad_test_mode
 set scan_gate_master sg13g2_and2_1
-set scan_buffer_master sg13g2_buf_4
+set scan_buffer_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 set scan_fanout 8
+
+# RESET TREES AND TIE CELLS
+# Domain resets with more loads than this get a tree by place; each level
+# takes the next buffer size. Tie cells drive at most the fanout limit.
+set reset_tree_pin RESET_B
+set reset_tree_min_loads 300
+set reset_tree_fanout 8
+set reset_tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tie_fanout 8
 
 # SPARE CELLS
 # Groups on a grid over the core, no point of it farther from a group than the

@@ -3,10 +3,15 @@ flow_load 2_floorplan func
 flow_check_macros
 
 # GLOBAL PLACEMENT
-# A first placement for wire length alone orders the scan chains and the scan
-# enable tree; the timing-driven pass then goes on from it with them in place.
+# The buffers that synthesis chose for fanout, without places, go first, and
+# repair buffers the placed nets again. A first placement for wire length
+# alone orders the scan chains and places the trees of the scan enable and
+# the resets and the tie cells. The timing-driven pass then goes on from it.
+remove_buffers
 global_placement -density $place_density -random_seed $place_seed
 source $flow_dir/scan_stitch.tcl
+source $flow_dir/reset_tree.tcl
+source $flow_dir/ties.tcl
 global_connect
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
 

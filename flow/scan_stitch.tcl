@@ -20,24 +20,6 @@ if {$total < $scan_chains} {
 # through the east half, in bands of a few rows, so that it starts and ends
 # near the scan pads on the south edge.
 set band [expr {round(4 * $kit_row_height * $dbu)}]
-proc snake {cells band upward} {
-  set keyed {}
-  foreach cell $cells {
-    lassign $cell inst x y
-    set row [expr {$y / $band}]
-    if {!$upward} {
-      set row [expr {-$row}]
-    }
-    set along [expr {($row % 2 == 0) ? $x : -$x}]
-    lappend keyed [list $row $along $cell]
-  }
-  set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $entry 2]
-  }
-  return $ordered
-}
-
 proc sync_first_stage {inst} {
   set names [$inst getName]
   set q_net [[$inst findITerm Q] getNet]
@@ -54,8 +36,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set last [expr {($chain + 1) * $total / $scan_chains - 1}]
   set strip [lrange $by_x $first $last]
   set middle [expr {[llength $strip] / 2}]
-  set order [concat [snake [lrange $strip 0 [expr {$middle - 1}]] $band 1] \
-    [snake [lrange $strip $middle end] $band 0]]
+  set order [concat [flow_snake [lrange $strip 0 [expr {$middle - 1}]] $band 1] \
+    [flow_snake [lrange $strip $middle end] $band 0]]
 
   # A synchronizer's first stage must not drive the scan output, so the
   # nearest other flop takes the end of the chain.
@@ -71,11 +53,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # STITCHING
-proc place_new {inst x y} {
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-
 set test_mode_net [[[$block findInst $scan_test_mode_pad] findITerm p2c] getNet]
 set gate_master [$db findMaster $scan_gate_master]
 set lengths {}
@@ -101,7 +78,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   [$gate findITerm A] connect $in_net
   [$gate findITerm B] connect $test_mode_net
   [$gate findITerm X] connect $data_net
-  place_new $gate $x $y
+  flow_place_new $gate $x $y
 
   foreach cell $order {
     set inst [lindex $cell 0]
@@ -139,7 +116,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   [$gate findITerm B] connect $test_mode_net
   [$gate findITerm X] connect $out_net
   $pad_pin connect $out_net
-  place_new $gate $x $y
+  flow_place_new $gate $x $y
 }
 
 set longest [tcl::mathfunc::max {*}$lengths]
@@ -150,50 +127,15 @@ if {$longest - $shortest > $scan_balance * $longest} {
 }
 
 # SCAN ENABLE TREE
-# Buffers clustered by place drive at most the fanout limit each, level by
-# level until the pad drives few enough of them.
+# Scan enable switches only in test, at the shift clock, so the leaves take
+# the smallest buffer and each level above a larger one.
 set enable_net [[[$block findInst $scan_enable_pad] findITerm p2c] getNet]
-set buffer_master [$db findMaster $scan_buffer_master]
 set sinks {}
 foreach iterm [$enable_net getITerms] {
   if {[$iterm isInputSignal]} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lappend sinks [list $iterm $x $y]
+    lappend sinks [flow_sink $iterm]
   }
 }
-set level 0
-set span $band
-set tree_cells {}
-while {[llength $sinks] > $scan_fanout} {
-  set ordered [snake $sinks $span 1]
-  set drivers {}
-  for {set start 0} {$start < [llength $ordered]} {incr start $scan_fanout} {
-    set group [lrange $ordered $start [expr {$start + $scan_fanout - 1}]]
-    set name scan_enable_${level}_[expr {$start / $scan_fanout}]
-    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
-    set net [odb::dbNet_create $block $name]
-    [$buffer findITerm X] connect $net
-    set sum_x 0
-    set sum_y 0
-    foreach sink $group {
-      lassign $sink iterm x y
-      $iterm disconnect
-      $iterm connect $net
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set x [expr {$sum_x / [llength $group]}]
-    set y [expr {$sum_y / [llength $group]}]
-    place_new $buffer $x $y
-    [$buffer findITerm A] connect $enable_net
-    lappend drivers [list [$buffer findITerm A] $x $y]
-    lappend tree_cells ${name}_buffer
-  }
-  set sinks $drivers
-  set span [expr {round($span * sqrt($scan_fanout))}]
-  incr level
-}
+lassign [flow_buffer_tree $enable_net $sinks $scan_buffer_masters scan_enable $scan_fanout $band] tree_cells levels
 set_dont_touch $tree_cells
-puts "scan enable tree: [llength $tree_cells] buffers in $level levels"
+puts "scan enable tree: [llength $tree_cells] buffers in $levels levels"

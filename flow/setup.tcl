@@ -274,3 +274,83 @@ proc flow_macro_keepouts {channels} {
   }
   return $made
 }
+
+# Cells ({object x y}, database units) in serpentine order: by bands of the
+# given height, along x, turning at the end of each band.
+proc flow_snake {cells band upward} {
+  set keyed {}
+  foreach cell $cells {
+    lassign $cell inst x y
+    set row [expr {$y / $band}]
+    if {!$upward} {
+      set row [expr {-$row}]
+    }
+    set along [expr {($row % 2 == 0) ? $x : -$x}]
+    lappend keyed [list $row $along $cell]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+proc flow_place_new {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# A load pin with the centre of its shapes, or of its cell where the pin
+# has no placed shape yet
+proc flow_sink {iterm} {
+  set box [$iterm getBBox]
+  if {[$box dx] == 0 && [$box dy] == 0} {
+    set box [[$iterm getInst] getBBox]
+  }
+  return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# BUFFER TREES
+# The loads of a net are cut into groups of at most the fanout in serpentine
+# order, each group driven by a new buffer at its centre, level by level
+# until the net drives no more than the fanout. Each level takes the next
+# master of the list, the last one repeating, and the band grows by the
+# square root of the fanout from level to level. Returns the buffers and the
+# number of levels.
+proc flow_buffer_tree {root_net sinks masters prefix fanout band} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set level 0
+  set cells {}
+  while {[llength $sinks] > $fanout} {
+    set master [$db findMaster [lindex $masters [expr {min($level, [llength $masters] - 1)}]]]
+    set ordered [flow_snake $sinks $band 1]
+    set drivers {}
+    for {set start 0} {$start < [llength $ordered]} {incr start $fanout} {
+      set group [lrange $ordered $start [expr {$start + $fanout - 1}]]
+      set name ${prefix}_${level}_[expr {$start / $fanout}]
+      set buffer [odb::dbInst_create $block $master ${name}_buffer]
+      set net [odb::dbNet_create $block $name]
+      [$buffer findITerm X] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        lassign $sink iterm x y
+        $iterm disconnect
+        $iterm connect $net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      flow_place_new $buffer $x $y
+      [$buffer findITerm A] connect $root_net
+      lappend drivers [list [$buffer findITerm A] $x $y]
+      lappend cells ${name}_buffer
+    }
+    set sinks $drivers
+    set band [expr {round($band * sqrt($fanout))}]
+    incr level
+  }
+  return [list $cells $level]
+}
