@@ -99,10 +99,11 @@ while 1 {
 }
 
 # SPARE CELLS
-# Gate inputs are tied low, at most the fanout limit on each tie cell, and
-# gates and ties stay untouched by repairs. Spare flops sit on the core clock
+# The copies of the kit list that the share needs are spread evenly over the
+# groups, one or two each. Gate inputs are tied low, at most the fanout limit
+# on each tie cell, and gates and ties stay untouched by repairs. Spare flops sit on the core clock
 # and stay free, since the tree builder must be able to move them.
-set repeats [expr {max(1, int(ceil($spare_share * $cell_area / ([llength $places] * $kit_area))))}]
+set copies [expr {max([llength $places], int(ceil($spare_share * $cell_area / $kit_area)))}]
 set clock_net [[[$block findInst $spare_clock_pad] findITerm p2c] getNet]
 set tie_master [$db findMaster $spare_tie_master]
 set untouched {}
@@ -111,6 +112,7 @@ set group 0
 foreach place $places {
   lassign $place x y
   set kinds {}
+  set repeats [expr {$copies * ($group + 1) / [llength $places] - $copies * $group / [llength $places]}]
   for {set repeat 0} {$repeat < $repeats} {incr repeat} {
     foreach {name count} [concat $spare_gates $spare_flops] {
       for {set n 0} {$n < $count} {incr n} {
