@@ -15,7 +15,7 @@ FLOW_SHARED = $(filter-out $(addprefix $(FLOW_DIR)/,$(addsuffix .tcl,$(STAGE_SCR
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: gds handoff cases function check-targets clock-report picture all synth units floorplan place cts route final equivalence early bench placed ci signoff clean FORCE
+.PHONY: gds handoff cases function check-targets clock-report census reset-report picture all synth units floorplan place cts route final equivalence early bench placed ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: final equivalence units
@@ -194,7 +194,7 @@ check-targets: $(BUILD_DIR)/6_final.odb
 	mkdir -p $(CHECKS_DIR)
 	status=0; \
 	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/6_final.def > $(CHECKS_DIR)/floorplan.out 2>&1 || status=1; \
-	python3 scripts/check_targets.py --def $(BUILD_DIR)/6_final.def > $(CHECKS_DIR)/targets.out 2>&1 || status=1; \
+	python3 scripts/check_targets.py --def $(BUILD_DIR)/6_final.def --run $(SIGNOFF_RUN) > $(CHECKS_DIR)/targets.out 2>&1 || status=1; \
 	cat $(CHECKS_DIR)/floorplan.out $(CHECKS_DIR)/targets.out; \
 	exit $$status
 
@@ -202,6 +202,21 @@ check-targets: $(BUILD_DIR)/6_final.odb
 clock-report: $(BUILD_DIR)/6_final.odb
 	python3 scripts/clock_report.py --def $(BUILD_DIR)/6_final.def --spef-prefix $(BUILD_DIR)/6_final \
 	    --out $(REPORT_DIR)/clock_tree.csv
+
+# Cells, area and power by kind, stage and unit, and the reset nets, from the stage databases
+# and the whole sign-off run.
+census: $(BUILD_DIR)/6_final.odb $(SIGNOFF_REPORT)
+	mkdir -p $(REPORT_DIR)
+	python3 scripts/census.py --build $(BUILD_DIR) --power $(SIGNOFF_RUN)/power/instances.tsv \
+	    --report $(SIGNOFF_REPORT) > $(REPORT_DIR)/census.txt || { cat $(REPORT_DIR)/census.txt; exit 1; }
+	cat $(REPORT_DIR)/census.txt
+
+# Insertion delay, levels, recovery and removal of the core reset at the slow and fast corners.
+reset-report: $(BUILD_DIR)/6_final.odb
+	mkdir -p $(REPORT_DIR)
+	python3 scripts/reset_report.py --def $(BUILD_DIR)/6_final.def --spef-prefix $(BUILD_DIR)/6_final \
+	    --out-dir $(REPORT_DIR) > $(REPORT_DIR)/reset.txt || { cat $(REPORT_DIR)/reset.txt; exit 1; }
+	cat $(REPORT_DIR)/reset.txt
 
 # The README's picture of the final layout.
 picture: $(BUILD_DIR)/6_final.odb

@@ -1,5 +1,6 @@
 import argparse
 import bisect
+import json
 import re
 import sys
 from pathlib import Path
@@ -8,6 +9,8 @@ import numpy
 
 from kit_views import read_lef
 
+CELL_AREA_LIMIT = 1180000.0
+POWER_LIMIT_MW = 50.0
 SPARE_SHARE = 0.02
 SPARE_REACH = 250.0
 SPARE_GROUP_LINK = 50.0
@@ -85,9 +88,34 @@ def spare_groups(centers):
     return list(groups.values())
 
 
+def placed_cells(components, masters):
+    return {name: c for name, c in components.items() if c[1] is not None and c[0] in masters
+            and masters[c[0]].kind == "CORE" and masters[c[0]].subkind not in ("SPACER", "WELLTAP")}
+
+
+# AREA AND POWER
+def check_cell_area(report, components, masters):
+    cells = placed_cells(components, masters)
+    cell_area = sum(masters[c[0]].area for c in cells.values())
+    report.line(cell_area <= CELL_AREA_LIMIT, f"cell area at most {CELL_AREA_LIMIT:,.0f} um2",
+                f"{cell_area:,.0f} um2 in {len(cells)} placed cells")
+
+
+def check_power(report, run):
+    path = Path(run) / "report.json"
+    target = f"power at most {POWER_LIMIT_MW} mW over the peak-load window"
+    if not path.is_file():
+        report.line(False, target, f"sign-off report {path} missing")
+        return
+    power = json.loads(path.read_text()).get("figures", {}).get("power_mw")
+    if not isinstance(power, (int, float)):
+        report.line(False, target, f"no power_mw figure in {path}")
+        return
+    report.line(power <= POWER_LIMIT_MW, target, f"{power:.2f} mW in the sign-off run {run}")
+
+
 def check_spares(report, pattern, components, masters, connections, core):
-    cells = {name: c for name, c in components.items() if c[1] is not None and c[0] in masters
-             and masters[c[0]].kind == "CORE" and masters[c[0]].subkind not in ("SPACER", "WELLTAP")}
+    cells = placed_cells(components, masters)
     cell_area = sum(masters[c[0]].area for c in cells.values())
     spares = sorted(name for name in cells if re.search(pattern, name, re.I))
     spare_area = sum(masters[cells[name][0]].area for name in spares)
@@ -190,6 +218,7 @@ def check_filler(report, rows, height, components, masters):
 def main():
     parser = argparse.ArgumentParser(description="Layout targets that neither sign-off nor the floorplan check measures.")
     parser.add_argument("--def", dest="def_file", default="build/lapwing/6_final.def")
+    parser.add_argument("--run", default="build/signoff", help="whole sign-off run that gives the power")
     parser.add_argument("--spare-pattern", default=r"(^|[./])spare", help="instance names of spare cells")
     arguments = parser.parse_args()
     if not Path(arguments.def_file).is_file():
@@ -213,6 +242,8 @@ def main():
     print(f"layout {arguments.def_file}: core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um, "
           f"{len(rows)} rows, {len(components)} instances, site {step} um")
     report = Report()
+    check_cell_area(report, components, masters)
+    check_power(report, arguments.run)
     check_spares(report, arguments.spare_pattern, components, masters, connections, core)
     check_filler(report, rows, height, components, masters)
     print(f"{report.failures} failed")

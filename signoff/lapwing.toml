@@ -122,3 +122,14 @@ reason = "The failing macro mask is held while BIST is done and idle."
 # as in a release run, which the report prints.
 [decks]
 extra_rules = false
+
+# GOALS
+# Power over the workload's peak-load window at the typical corner, and the
+# area of every placed cell with spares, ties and the clock tree.
+[[goal]]
+figure = "power_mw"
+max = 50.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1180000
