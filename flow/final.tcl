@@ -34,15 +34,13 @@ proc final_limit_violations {} {
 # Repairs run on the routed database with the wires extracted at each corner.
 # Only cells that a repair added, resized or moved are placed again, and only
 # the nets whose pins changed lose their wires and are routed again.
-proc final_eco_round {round} {
+proc final_eco_round {round repairs} {
   global block build_dir route_signal_layers route_fillers route_diode final_eco_margin
   lassign [final_snapshot] cells_before nets_before
 
   remove_fillers
   global_route -start_incremental
-  repair_design -slew_margin [dict get $final_eco_margin slew] -cap_margin [dict get $final_eco_margin cap]
-  repair_timing -setup -skip_pin_swap -setup_margin [dict get $final_eco_margin setup]
-  repair_timing -hold -hold_margin [dict get $final_eco_margin hold]
+  uplevel #0 $repairs
 
   # Unchanged cells are locked while the new and resized ones are legalized.
   set locked {}
@@ -111,19 +109,38 @@ proc final_eco_round {round} {
   }
 }
 
-# PARASITICS AND ECO
+# PARASITICS
 flow_read_parasitics 6_final_routed
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 flow_report 6_final_routed
+
+# POWER RECOVERY
+# Repairs before routing size cells up against estimated wires that come out
+# shorter once extracted. Cells on paths with more slack than the recovery
+# margin go down in size again. Their nets, routed again, lose some of it,
+# which the rounds below repair.
+final_eco_round recovery {
+  repair_timing -recover_power $final_recover_paths -setup_margin $final_recover_margin
+}
+flow_read_parasitics 6_final_eco
+flow_report 6_final_recovered
+
+# ECO ROUNDS
 for {set round 1} {$round <= $final_eco_rounds} {incr round} {
   set violations [final_limit_violations]
   tee -quiet -variable text {report_worst_slack -max -digits 3}
   set setup [lindex $text end]
-  puts "eco round $round: $violations limit violations, worst setup slack $setup ns"
-  if {$violations == 0 && $setup >= [dict get $final_eco_margin setup]} {
+  tee -quiet -variable text {report_worst_slack -min -digits 3}
+  set hold [lindex $text end]
+  puts "eco round $round: $violations limit violations, worst setup slack $setup ns, worst hold slack $hold ns"
+  if {$violations == 0 && $setup >= [dict get $final_eco_margin setup] && $hold >= 0} {
     break
   }
-  final_eco_round $round
+  final_eco_round $round {
+    repair_design -slew_margin [dict get $final_eco_margin slew] -cap_margin [dict get $final_eco_margin cap]
+    repair_timing -setup -skip_pin_swap -setup_margin [dict get $final_eco_margin setup]
+    repair_timing -hold -hold_margin [dict get $final_eco_margin hold]
+  }
   flow_read_parasitics 6_final_eco
   flow_report 6_final_eco_$round
 }

@@ -188,7 +188,13 @@ set route_fillers {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # FINAL
 set final_fillers {sg13g2_fill_2 sg13g2_fill_1}
-# Rounds of repair on the extracted wires, and what they keep in hand: slew
-# and capacitance in percent of the limits, setup and hold in nanoseconds.
+# Power recovery on the extracted wires: share of the paths with slack that
+# may give it up, and the setup slack that they keep.
+set final_recover_paths 100
+set final_recover_margin 0.5
+# Rounds of repair after it, and what they keep in hand: slew and capacitance
+# in percent of the limits, setup and hold in nanoseconds. The setup margin
+# is the specification's 5% of the period (0.424 ns) and 45 ps for the
+# difference between the flow's extraction and the sign-off one.
 set final_eco_rounds 2
-set final_eco_margin {slew 10 cap 10 setup 0.05 hold 0.03}
+set final_eco_margin {slew 10 cap 10 setup 0.47 hold -0.001}
