@@ -24,7 +24,8 @@ RESET_PINS = {"RESET_B", "SET_B"}
 RESET_REPORT_LOADS = 200
 REPAIR_PREFIXES = ["rebuffer", "fanout", "load_slew", "max_cap"]
 STEP_ORDER = [
-    "synthesized logic", "scan replacement", "floorplan, other", "tie cells split by repair", "scan stitching",
+    "synthesized logic", "scan replacement", "floorplan, other", "tie cells by place", "tie cells split by repair",
+    "scan stitching", "reset tree",
     *(f"placement repair, {prefix}*" for prefix in REPAIR_PREFIXES), "placement repair, other names",
     "placement repair, resized", "placement repair, removed", "spare cells", "clock tree",
     "clock tree, macro clock buffers", "timing repair after the tree", "hold buffers after the tree",
@@ -358,6 +359,10 @@ def stage_row(stage, event, name, old, new):
     if stage == "placement":
         if name.startswith(("scan_enable_", "scan_in_gate_", "scan_out_gate_")):
             return "scan stitching"
+        if name.startswith("reset_tree_"):
+            return "reset tree"
+        if event == "added" and re.fullmatch(r"sg13g2_tie(hi|lo)_\d+", name):
+            return "tie cells by place"
         if event == "added" and new.startswith("sg13g2_tie"):
             return "tie cells split by repair"
         if event == "added":
@@ -489,6 +494,8 @@ def tie_report(netlist, stages):
             origin = "spare groups"
         elif first_seen.get(name) == "synthesis":
             origin = "synthesized"
+        elif re.fullmatch(r"sg13g2_tie(hi|lo)_\d+", name):
+            origin = f"grouped by place ({first_seen.get(name)})"
         else:
             origin = f"split by repair ({first_seen.get(name)})"
         direct = 0
