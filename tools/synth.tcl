@@ -51,7 +51,7 @@ if {[info exists ::env(KEEP_UNITS)]} {
   report_results
   write_netlist -flat -paths $out_dir/$::env(NETLIST)
 } else {
-  synthesize -stages $out_dir/stages
+  synthesize -effort high -stages $out_dir/stages
   report_results
   report_design_area
   report_cell_usage
