@@ -129,7 +129,7 @@ set tie_fanout 8
 # cells that the tree and repairs add later).
 set spare_pitch 350.0
 set spare_reach 250.0
-set spare_share 0.0215
+set spare_share 0.0205
 set spare_gates {
   sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_inv_4 2 sg13g2_buf_4 2 sg13g2_and2_2 1
   sg13g2_or2_2 1 sg13g2_xor2_1 1 sg13g2_mux2_2 1 sg13g2_a21oi_2 1 sg13g2_o21ai_1 1
