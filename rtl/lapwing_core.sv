@@ -621,6 +621,7 @@ module lapwing_core
   mbist u_mbist (
     .clk                  (clk),
     .rst_n                (mbist_rst_n),
+    .scan_en              (scan_en),
     .start_request        (bist_request),
     .start_acknowledge    (bist_acknowledge),
     .fail_mask            (bist_fail_mask),

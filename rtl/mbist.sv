@@ -2,6 +2,7 @@
 module mbist (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             start_request,          // ring_clk level
   output logic             start_acknowledge,
   output logic [8:0]       fail_mask,              // held while start_acknowledge is high
@@ -76,7 +77,18 @@ module mbist (
   assign march_active = (state == STATE_MARCH);
   assign march_done = operation_last && address_last && (element == LAST_ELEMENT) && pass;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // RUN CLOCK
+  // Outside BIST the registers on run_clk hold zero, and the captures go unread.
+  logic run_clk;
+
+  clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (scan_en),
+    .gated_clk   (run_clk)
+  );
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       pass <= 1'b0;
       element <= '0;
@@ -188,7 +200,7 @@ module mbist (
   logic issue_value;
   logic issue_pass;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_mem_enable <= 1'b0;
       bist_write_enable <= 1'b0;
@@ -225,7 +237,7 @@ module mbist (
   logic [MACROS-1:0] compare_value;  // one per macro
   logic [MACROS-1:0] compare_pass;   // one per macro
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       sampled_read <= 1'b0;
       sampled_value <= 1'b0;
@@ -247,7 +259,8 @@ module mbist (
   logic [3:0][31:0] fft_bank_capture;
   logic [31:0]      packet_ram_capture;
 
-  always_ff @(posedge clk) begin
+  // The captures hold outside BIST, where no compare reads them.
+  always_ff @(posedge run_clk) begin
     sample_ram_capture <= sample_ram_read_data;
     fft_bank_capture <= fft_bank_read_data;
     packet_ram_capture <= packet_ram_read_data;
@@ -271,7 +284,7 @@ module mbist (
     mismatch[8] = compare_read[8] && |(packet_ram_capture ^ expected[8][31:0]);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       mismatch_held <= '0;
     end else begin

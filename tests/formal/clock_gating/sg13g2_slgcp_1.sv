@@ -1,0 +1,19 @@
+// Formal model of the kit's clock gate: a latch open while the clock is low, and an AND.
+module sg13g2_slgcp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = GATE || SCE;
+    end
+  end
+
+  assign GCLK = CLK && enable_latched;
+
+endmodule
