@@ -562,6 +562,7 @@ module lapwing_core
   register_file u_register_file (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .scan_en               (scan_en),
     .core_request          (core_request),
     .core_write            (core_write),
     .core_address          (core_address),

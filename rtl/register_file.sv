@@ -2,6 +2,7 @@
 module register_file (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        core_request,           // ring_clk level
   input  logic        core_write,             // held with core_request
   input  logic [7:0]  core_address,           // held with core_request
@@ -142,7 +143,16 @@ module register_file (
 
   // Read data and the abort flag have no reset: they must stay valid for the
   // ring side when a core reset arrives just after the acknowledge.
-  always_ff @(posedge clk) begin
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (access_start || stale_request || (access_state == ACCESS_RECORD)),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (stale_request) begin
       core_aborted <= 1'b1;
     end else if (access_start) begin
@@ -178,8 +188,16 @@ module register_file (
 
   // CONFIGURATION
   logic [5:0] irq_mask;
+  logic       write_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_strobe),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       channel_enable <= 4'hF;
       sf_enable <= 4'hF;
@@ -216,6 +234,7 @@ module register_file (
   register_counter u_sample_overruns (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (clear_sample_overruns),
     .increment (sample_overrun),
     .count     (sample_overruns)
@@ -224,6 +243,7 @@ module register_file (
   register_counter u_detections_dropped (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (clear_detections_dropped),
     .increment (detection_dropped),
     .count     (detections_dropped)
@@ -232,6 +252,7 @@ module register_file (
   register_counter u_records_dropped (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (clear_records_dropped),
     .increment (record_dropped),
     .count     (records_dropped)
@@ -240,6 +261,7 @@ module register_file (
   register_counter u_crc_errors (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (clear_crc_errors),
     .increment (crc_error),
     .count     (crc_errors)
@@ -248,6 +270,7 @@ module register_file (
   register_counter u_header_errors (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (clear_header_errors),
     .increment (header_error),
     .count     (header_errors)
@@ -256,6 +279,7 @@ module register_file (
   register_counter u_packets_ok (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (clear_packets_ok),
     .increment (packet_ok),
     .count     (packets_ok)
@@ -264,14 +288,18 @@ module register_file (
   register_counter u_fft_busy_cycles (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (clear_fft_busy),
     .increment (fft_busy),
     .count     (fft_busy_cycles)
   );
 
-  register_counter u_cycle_count (
+  register_counter #(
+    .GATED (1'b0)
+  ) u_cycle_count (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (clear_fft_busy),
     .increment (1'b1),
     .count     (cycle_count)
@@ -284,16 +312,27 @@ module register_file (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       contexts_high_water <= '0;
+    end else if (clear_high_water) begin
+      contexts_high_water <= '0;
+    end else if (contexts_in_use > contexts_high_water) begin
+      contexts_high_water <= contexts_in_use;
+    end
+  end
+
+  logic capture_clk;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (fft_cycles_1024_valid),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
       fft_cycles_last <= '0;
-    end else begin
-      if (clear_high_water) begin
-        contexts_high_water <= '0;
-      end else if (contexts_in_use > contexts_high_water) begin
-        contexts_high_water <= contexts_in_use;
-      end
-      if (fft_cycles_1024_valid) begin
-        fft_cycles_last <= fft_cycles_1024;
-      end
+    end else if (fft_cycles_1024_valid) begin
+      fft_cycles_last <= fft_cycles_1024;
     end
   end
 

@@ -18,25 +18,31 @@ class Unit:
     missed_depth: int    # steps within which the missed load shows
     apart: str = ""      # registers whose contents may differ from the release, as a selection
     top: str = ""        # a view of the unit's ports, where one is compared only when used
+    cut: tuple = ()      # unchanged modules that stand as cut points, from stubs in the proof file
 
 
 UNITS = {
     "mbist": Unit(("synchronizer.sv", "clock_gate.sv", "mbist.sv"), 12,
                   (".enable      (busy),", ".enable      (busy && !bist_enable),"), 24,
                   " w:*_capture %d"),
+    "register_file": Unit(("synchronizer.sv", "clock_gate.sv", "register_counter.sv", "register_file.sv"), 4,
+                          (".enable      (write_strobe),",
+                           ".enable      (write_strobe && core_address == 8'h10),"), 24),
 }
 
 
 def read_copy(name, unit, spec):
     sources = " ".join(f"{name}/{file}" for file in spec.files)
     top = spec.top or unit
-    return f"""read_slang {sources} {' '.join(MODELS)} {unit}_proof.sv --top {top}
+    options = " --empty-blackboxes" if spec.cut else ""
+    cut = "".join(f" {top}/t:{module}" for module in spec.cut)
+    return f"""read_slang{options} {sources} {' '.join(MODELS)} {unit}_proof.sv --top {top}
 hierarchy -top {top}
 proc
 formalff -clk2ff w:*formal_clock %co
 setattr -unset replaced_by_gclk w:*
 flatten
-memory_map
+{f"expose -evert{cut}" + chr(10) if cut else ""}memory_map
 opt_clean
 chformal -assert -remove a:src={name}/*
 rename {top} {name}
@@ -83,6 +89,10 @@ def prove(tmp_path, unit, replace=None, depth=None):
             assert gated.count(replace[0]) == 1
             gated = gated.replace(*replace)
         (tmp_path / "gated" / file).write_text(gated)
+    for module in spec.cut:
+        release = subprocess.run(["git", "show", f"{RELEASE}:rtl/{module}.sv"], cwd=ROOT,
+                                 capture_output=True, text=True, check=True).stdout
+        assert (ROOT / "rtl" / f"{module}.sv").read_text() == release, f"{module} changed"
     for file in (*MODELS, f"{unit}_proof.sv"):
         (tmp_path / file).write_text((HERE / file).read_text())
     (tmp_path / f"{unit}.sby").write_text(job(unit, spec, depth or spec.depth))
