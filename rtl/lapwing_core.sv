@@ -523,6 +523,7 @@ module lapwing_core
   packet_buffer u_packet_buffer (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .reserve_request   (reserve_request),
     .reserve_blocks    (reserve_blocks),
     .reserve_done      (reserve_done),

@@ -2,6 +2,7 @@
 module packet_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Reservation from the symbol decoder
   input  logic        reserve_request,
@@ -122,12 +123,45 @@ module packet_buffer (
   end
 
   // FREE LIST AND CHAINS
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic free_list_clk;
+  logic link_clk;
+
+  clock_gate u_free_list_gate (
+    .clk         (clk),
+    .enable      (free_push),
+    .test_enable (scan_en),
+    .gated_clk   (free_list_clk)
+  );
+
+  clock_gate u_link_gate (
+    .clk         (clk),
+    .enable      (reserve_active),
+    .test_enable (scan_en),
+    .gated_clk   (link_clk)
+  );
+
+  always_ff @(posedge free_list_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int b = 0; b < BLOCKS; b++) begin
         free_list[b] <= 4'(b);
+      end
+    end else if (free_push) begin
+      free_list[free_tail] <= release_block;
+    end
+  end
+
+  always_ff @(posedge link_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int b = 0; b < BLOCKS; b++) begin
         link[b] <= '0;
       end
+    end else if (!reserve_request && reserve_active) begin
+      link[reserve_previous] <= popped_block;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       free_head <= '0;
       free_tail <= '0;
       free_count <= 5'(BLOCKS);
@@ -144,7 +178,6 @@ module packet_buffer (
       reserve_done <= 1'b0;
 
       if (free_push) begin
-        free_list[free_tail] <= release_block;
         free_tail <= free_tail + 4'd1;
       end
       if (free_pop) begin
@@ -168,7 +201,6 @@ module packet_buffer (
           reserve_done <= 1'b1;
         end
       end else if (reserve_active) begin
-        link[reserve_previous] <= popped_block;
         reserve_previous <= popped_block;
         reserve_remaining <= reserve_remaining - 2'd1;
         if (reserve_remaining == 2'd1) begin
@@ -193,17 +225,32 @@ module packet_buffer (
   end
 
   // CLOSED QUEUE
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic closed_list_clk;
+
+  clock_gate u_closed_list_gate (
+    .clk         (clk),
+    .enable      (closed_push),
+    .test_enable (scan_en),
+    .gated_clk   (closed_list_clk)
+  );
+
+  always_ff @(posedge closed_list_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int b = 0; b < BLOCKS; b++) begin
         closed_list[b] <= '0;
       end
+    end else if (closed_push) begin
+      closed_list[closed_tail] <= word_handle;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       closed_head <= '0;
       closed_tail <= '0;
       closed_count <= '0;
     end else begin
       if (closed_push) begin
-        closed_list[closed_tail] <= word_handle;
         closed_tail <= closed_tail + 4'd1;
       end
       if (closed_pop) begin
@@ -221,18 +268,44 @@ module packet_buffer (
       write_enable <= 1'b0;
       read_enable <= 1'b0;
       address <= '0;
-      write_data <= '0;
     end else begin
       mem_enable <= word_write || read_issue;
       write_enable <= word_write;
       read_enable <= read_issue;
       address <= word_write ? {write_block, word_index[4:0]} : {read_block, read_index[4:0]};
+    end
+  end
+
+  // The write data is held between writes, where the macro does not read it.
+  logic write_data_clk;
+
+  clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (word_write),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_data <= '0;
+    end else begin
       write_data <= word_data;
     end
   end
 
-  // The macro output is captured with no logic ahead of the flop
-  always_ff @(posedge clk) begin
+  // The macro output is captured with no logic ahead of the flop, and only
+  // in the cycle before the host read takes it.
+  logic read_capture_clk;
+
+  clock_gate u_read_capture_gate (
+    .clk         (clk),
+    .enable      (read_stage[1]),
+    .test_enable (scan_en),
+    .gated_clk   (read_capture_clk)
+  );
+
+  always_ff @(posedge read_capture_clk) begin
     read_capture <= read_data;
   end
 
@@ -245,7 +318,6 @@ module packet_buffer (
       read_words <= 7'd2;
       read_first <= 1'b0;
       read_stage <= '0;
-      record_read_data <= '0;
       record_read_valid <= 1'b0;
     end else begin
       record_read_valid <= 1'b0;
@@ -259,7 +331,6 @@ module packet_buffer (
             if (read_start) begin
               read_state <= READ_ISSUE;
             end else begin
-              record_read_data <= '0;
               record_read_valid <= 1'b1;
             end
           end
@@ -275,7 +346,6 @@ module packet_buffer (
 
         READ_WAIT: begin
           if (read_stage[2]) begin
-            record_read_data <= read_capture;
             record_read_valid <= 1'b1;
             if (read_first) begin
               read_words <= 7'd2 + 7'(({1'b0, read_capture[31:24]} + 9'd3) >> 2);
@@ -288,6 +358,26 @@ module packet_buffer (
           read_state <= READ_IDLE;
         end
       endcase
+    end
+  end
+
+  // HOST READ DATA
+  logic record_data_clk;
+
+  clock_gate u_record_data_gate (
+    .clk         (clk),
+    .enable      (read_stage[2] || read_pending != 2'd0),
+    .test_enable (scan_en),
+    .gated_clk   (record_data_clk)
+  );
+
+  always_ff @(posedge record_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_read_data <= '0;
+    end else if (read_state == READ_WAIT && read_stage[2]) begin
+      record_read_data <= read_capture;
+    end else if (read_state == READ_IDLE && read_pending != 2'd0 && !read_start) begin
+      record_read_data <= '0;
     end
   end
 

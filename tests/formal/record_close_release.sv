@@ -20,3 +20,5 @@ bind packet_buffer record_close_release u_record_close_release (
   .closed_push (closed_push),
   .closed_pop  (closed_pop)
 );
+
+bind packet_buffer clock_toggle u_clock_toggle (.clk (clk));

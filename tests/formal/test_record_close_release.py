@@ -10,8 +10,10 @@ READ_ISSUE = "read_issue = read_state == READ_ISSUE && !word_write;"
 def prove(tmp_path, rtl_text):
     (tmp_path / "rtl").mkdir()
     (tmp_path / "rtl" / "packet_buffer.sv").write_text(rtl_text)
-    (tmp_path / "tests" / "formal").mkdir(parents=True)
-    for name in ("record_close_release.sby", "record_close_release.sv"):
+    shutil.copy(RTL.parent / "clock_gate.sv", tmp_path / "rtl" / "clock_gate.sv")
+    (tmp_path / "tests" / "formal" / "clock_gating").mkdir(parents=True)
+    for name in ("record_close_release.sby", "record_close_release.sv", "clock_gating/sg13g2_slgcp_1.sv",
+                 "clock_gating/clock_toggle.sv"):
         shutil.copy(HERE / name, tmp_path / "tests" / "formal" / name)
     return subprocess.run(["sby", "-f", "-d", str(tmp_path / "run"), "record_close_release.sby"],
                           cwd=tmp_path / "tests" / "formal", capture_output=True, text=True)

@@ -19,6 +19,7 @@ class Unit:
     apart: str = ""      # registers whose contents may differ from the release, as a selection
     top: str = ""        # a view of the unit's ports, where one is compared only when used
     cut: tuple = ()      # unchanged modules that stand as cut points, from stubs in the proof file
+    parameters: str = "" # the unit's parameters as the core sets them
 
 
 UNITS = {
@@ -28,13 +29,17 @@ UNITS = {
     "register_file": Unit(("synchronizer.sv", "clock_gate.sv", "register_counter.sv", "register_file.sv"), 4,
                           (".enable      (write_strobe),",
                            ".enable      (write_strobe && core_address == 8'h10),"), 24),
+    "packet_buffer": Unit(("clock_gate.sv", "packet_buffer.sv"), 8,
+                          (".enable      (closed_push),",
+                           ".enable      (closed_push && closed_tail != 4'd0),"), 8,
+                          " w:*read_capture %d w:*write_data %d", "packet_buffer_view"),
 }
 
 
 def read_copy(name, unit, spec):
     sources = " ".join(f"{name}/{file}" for file in spec.files)
     top = spec.top or unit
-    options = " --empty-blackboxes" if spec.cut else ""
+    options = (" --empty-blackboxes" if spec.cut else "") + spec.parameters
     cut = "".join(f" {top}/t:{module}" for module in spec.cut)
     return f"""read_slang{options} {sources} {' '.join(MODELS)} {unit}_proof.sv --top {top}
 hierarchy -top {top}
