@@ -4,6 +4,7 @@ module fft_engine
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // LOAD FROM DECHIRP
   output logic             load_ready,
@@ -64,22 +65,34 @@ module fft_engine
   logic [9:0] load_index_q;
   point_t     load_point_0_q;
   point_t     load_point_1_q;
+  logic       load_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_valid_q <= 1'b0;
       load_last_q <= 1'b0;
-      load_index_q <= '0;
-      load_point_0_q <= '0;
-      load_point_1_q <= '0;
     end else begin
       load_valid_q <= load_valid;
       load_last_q <= load_valid && load_last;
-      if (load_valid) begin
-        load_index_q <= load_index;
-        load_point_0_q <= load_point_0;
-        load_point_1_q <= load_point_1;
-      end
+    end
+  end
+
+  clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (load_valid),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_index_q <= '0;
+      load_point_0_q <= '0;
+      load_point_1_q <= '0;
+    end else if (load_valid) begin
+      load_index_q <= load_index;
+      load_point_0_q <= load_point_0;
+      load_point_1_q <= load_point_1;
     end
   end
 
@@ -102,20 +115,35 @@ module fft_engine
   // It stays low during reset and in the first cycle after it.
   assign load_ready = out_of_reset && !loading && !queued && (state == IDLE || spectrum_started);
 
+  logic job_clk;
+
+  clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (load_start),
+    .test_enable (scan_en),
+    .gated_clk   (job_clk)
+  );
+
+  always_ff @(posedge job_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job <= '0;
+    end else if (load_start) begin
+      job <= load_job;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_of_reset <= 1'b0;
       loading <= 1'b0;
       queued <= 1'b0;
       load_pair <= 1'b0;
-      job <= '0;
     end else begin
       out_of_reset <= 1'b1;
 
       if (load_start) begin
         loading <= 1'b1;
         load_pair <= state == IDLE ? 1'b0 : !read_pair;
-        job <= load_job;
       end else if (load_last_q) begin
         loading <= 1'b0;
       end
@@ -334,6 +362,31 @@ module fft_engine
   assign load_side_1 = bank_side(load_point_index_1);
 
   // BANK PORTS
+  // Each pair has one gate for its addresses and one for its write data. The two points of a
+  // butterfly result or of a load always go to the two sides of one pair.
+  logic [1:0] address_clk;
+  logic [1:0] write_data_clk;
+
+  for (genvar pair = 0; pair < 2; pair++) begin : g_pair
+    logic pair_written;
+
+    assign pair_written = (write_valid && read_pair != 1'(pair)) || (load_valid_q && load_pair == 1'(pair));
+
+    clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      ((issue && read_pair == 1'(pair)) || pair_written),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk[pair])
+    );
+
+    clock_gate u_write_data_gate (
+      .clk         (clk),
+      .enable      (pair_written),
+      .test_enable (scan_en),
+      .gated_clk   (write_data_clk[pair])
+    );
+  end
+
   logic [3:0] read_a_hit;
   logic [3:0] read_b_hit;
   logic [3:0] write_a_hit;
@@ -380,18 +433,26 @@ module fft_engine
         bank_mem_enable[bank] <= 1'b0;
         bank_read_enable[bank] <= 1'b0;
         bank_write_enable[bank] <= 1'b0;
-        bank_address[bank] <= '0;
-        bank_write_data[bank] <= '0;
       end else begin
         bank_mem_enable[bank] <= read_hit || write_hit;
         bank_read_enable[bank] <= read_hit;
         bank_write_enable[bank] <= write_hit;
-        if (read_hit || write_hit) begin
-          bank_address[bank] <= next_address;
-        end
-        if (write_hit) begin
-          bank_write_data[bank] <= next_write_data;
-        end
+      end
+    end
+
+    always_ff @(posedge address_clk[PAIR] or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_address[bank] <= '0;
+      end else if (read_hit || write_hit) begin
+        bank_address[bank] <= next_address;
+      end
+    end
+
+    always_ff @(posedge write_data_clk[PAIR] or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_write_data[bank] <= '0;
+      end else if (write_hit) begin
+        bank_write_data[bank] <= next_write_data;
       end
     end
 
@@ -431,16 +492,34 @@ module fft_engine
   end
 
   // SPECTRUM OUTPUT
+  logic output_clk;
+
   assign out_job = job;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_valid),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_bin <= '0;
+      out_low <= '0;
+      out_high <= '0;
+    end else if (output_valid) begin
+      out_bin <= result_index;
+      out_low <= upper;
+      out_high <= lower;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_start <= 1'b0;
       spectrum_started <= 1'b0;
       out_valid <= 1'b0;
-      out_bin <= '0;
-      out_low <= '0;
-      out_high <= '0;
       out_last <= 1'b0;
     end else begin
       out_start <= valid_pipe[4] && first_pipe[4] && last_stage;
@@ -451,11 +530,6 @@ module fft_engine
       end
       out_valid <= output_valid;
       out_last <= final_output;
-      if (output_valid) begin
-        out_bin <= result_index;
-        out_low <= upper;
-        out_high <= lower;
-      end
     end
   end
 

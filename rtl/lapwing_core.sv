@@ -219,6 +219,7 @@ module lapwing_core
   fft_engine u_fft_engine (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .scan_en               (scan_en),
     .load_ready            (load_ready),
     .load_start            (load_start),
     .load_job              (load_job),

@@ -33,6 +33,9 @@ UNITS = {
                           (".enable      (closed_push),",
                            ".enable      (closed_push && closed_tail != 4'd0),"), 8,
                           " w:*read_capture %d w:*write_data %d", "packet_buffer_view"),
+    "fft_engine": Unit(("lapwing_pkg.sv", "clock_gate.sv", "fft_engine.sv"), 4,
+                       (".enable      (load_start),", ".enable      (load_start && load_job.sf_index != 2'd3),"),
+                       8, cut=("twiddle_rom", "complex_multiplier", "butterfly")),
 }
 
 
