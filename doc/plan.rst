@@ -129,8 +129,11 @@ Clocks, resets and test
 - The core and sample soft resets are ring-clock flops. Each is synchronized into every clock it acts on, for assertion as well as release, and the sample FIFO's sides are cleared synchronously. A soft reset that asserted asynchronously could leave a multi-bit register of a running domain half updated, because no timing check covers an asynchronous assertion.
 - While BIST runs, and for one guard cycle after it releases the macros, the core and sample domains are held in reset.
 - In ``test_mode`` a multiplexer after each synchronizer drives every domain reset straight from ``rst_n``, which is held high during shift. Otherwise a scanned soft-reset bit or synchronizer stage would fire a reset in mid-shift.
-- Full scan in four chains balanced within 2%, ordered by location after the first global placement. No chain ends on a synchronizer's first stage. The scan ports are in the RTL.
-- Spare-cell groups of tied gates and scan flops lie on a grid of about 350 um, with at least 2% of the cell area and no point of the core more than 250 um from a group.
+- The core reset drives the reset pins of 5,767 flops. It is distributed by a buffer tree that the placement stage builds after the first global placement, before timing-driven placement and repair. The loads are cut into groups of eight in serpentine order by location, in bands sized for the loads' density, and each group gets a ``sg13g2_buf_2`` at its centre. The buffers are grouped the same way level by level with ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``, and one ``sg13g2_buf_16`` at the root takes the tree. That makes 828 buffers in five levels from the synchronizer's bypass multiplexer to any flop, against the limit of eight. The tree's cells are kept from repair, which had made a chain of up to 29 buffers of this net in release 1.1. Any other domain reset with over 300 loads would get a tree the same way; the sample, ring and base resets have 33 to 159.
+- The tree hangs below the scan bypass multiplexer of the core reset synchronizer. In ``test_mode`` it therefore carries ``rst_n`` from the pad, which is held high during shift, and ``scan_en`` plays no part in it.
+- The constant inputs (the reset pins of the 4,091 flops without a reset, the SRAM bit masks and ``A_DLY``) are tied by one tie cell for each group of eight loads, placed at the group's centre after the first global placement. Synthesis gives one tie cell for the whole chip, and repair had put 974 buffers and inverters behind it.
+- Full scan in four chains balanced within 2%, ordered by location after the first global placement. No chain ends on a synchronizer's first stage. The scan ports are in the RTL. The scan-enable tree is built the same way as the reset tree, with ``sg13g2_buf_1`` at the leaves, since it switches only at the shift clock.
+- Spare-cell groups of tied gates and scan flops lie on a grid of about 350 um, with at least 2% of the cell area and no point of the core more than 250 um from a group. The groups are placed before the clock tree and repairs, which add about 7% to the cell area, so they take 2.05% of the cell area at that point. The copies of the kit list that this needs are spread evenly, one or two to a group.
 
 Ports and pads
 --------------
@@ -303,6 +306,51 @@ The cell count grows from synthesis to the routed layout as follows, counted in 
      - 66%
 
 From synthesis to the routed layout the count grows by 32%: 9,949 buffers (repair, the scan-enable tree and the clock trees), 2,926 inverters, 2,852 spare cells, 841 tie cells for the flops without a reset and 564 hold delay cells, most of them in front of the SRAMs.
+
+Area and power
+--------------
+
+Release 1.1 placed 1,245,166 um2 of cells and drew 55.84 mW over the workload's peak-load window at the typical corner (whole run of commit d319e16, census in ``runs/14_census_release_1_1.rst``). Release 1.2 must come down to 1,180,000 um2 and 50.0 mW on the same die, pads, macros, clock and function. The census shows where the area and the power went:
+
+- Scan replacement adds 148,302 um2 to the 908,612 um2 of synthesized cells. This is the price of full scan and stays.
+- Repair before the clock tree added 63,056 um2 of buffers. Of these, 974 buffers and inverters (6,891 um2) sat behind the single tie-high cell of the synthesized netlist and 1,412 (11,781 um2) made the core reset a chain of up to 29 levels. Another 841 tie cells (6,104 um2) each held one SRAM mask pin.
+- The scan-enable tree took 1,482 ``sg13g2_buf_4`` (21,519 um2), the spare cells 46,238 um2 (3.7%), the clock tree 39,238 um2, hold buffers 12,024 um2, and repair after global routing 12,688 um2.
+- Flops draw 32.67 mW and the clock network 15.46 mW, so the clock reaches 86% of the power. 7,205 of the 10,493 flops have no clock gate and draw 32.65 mW, about 5 uW each whether they load or hold. The 276 spare flops alone draw 1.36 mW. Combinational logic draws 3.08 mW and the macros 4.53 mW.
+
+The fixes follow from these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Derivation
+     - Expected saving
+   * - Tie cells by place
+     - 4,941 constant loads in groups of eight give 618 tie cells (4,487 um2), against 843 ties and 974 buffers (13,009 um2)
+     - 8,500 um2
+   * - Core reset tree
+     - 5,770 loads give 722, 91, 12 and 2 buffers and a root, 828 in five levels (8,290 um2), against 1,412 (11,781 um2)
+     - 3,500 um2
+   * - Scan-enable leaves
+     - 1,277 leaves go from ``sg13g2_buf_4`` to ``sg13g2_buf_1`` and 178 from ``sg13g2_buf_4`` to ``sg13g2_buf_2``
+     - 10,237 um2
+   * - Spare share
+     - 2.05% of the cell area at placement for at least 2% at the end, one or two kit copies a group, against two or three, so about 40% fewer spare flops
+     - 20,000 um2 and about 0.6 mW of spare flops
+   * - Synthesis buffers
+     - The 2,419 fanout buffers of synthesis (21,000 um2) are removed before placement, and repair buffers the placed nets
+     - judged by run
+   * - Hold padding
+     - Hold repair pads ends that meet hold narrowly against crosstalk, which no limit asks for; the 0.05 ns hold uncertainty of the constraints stays
+     - judged by run
+   * - Power recovery
+     - After routing, cells on paths with over 0.5 ns of setup slack are sized down, and the rounds after it repair to 0.47 ns
+     - about 9,000 um2
+   * - Clock gates in the RTL
+     - Registers that hold most cycles get a gate on their load enable, which also removes the enable multiplexer of each bit
+     - see below
+
+Clock gates go only where the power report gives the reason. Each gate uses the ``clock_gate`` wrapper with ``scan_en`` on its test enable, takes exactly the register's old load condition as its enable, and keeps the register names, so the changed units can be proved equal to release 1.1 at their ports.
 
 Floorplan
 ---------
