@@ -29,7 +29,9 @@ foreach net [$block getNets] {
 # RESET TREES
 # Leaf groups are about square for the density of the net's loads, and the
 # tree ends in one buffer, so that the synchronizer's bypass mux drives a
-# single short wire.
+# single short wire. The tree's cells and the nets between them are kept
+# from repair, which else buffers the longer nets of the upper levels again
+# and adds levels; the buffer sizes grow with the levels for those wires.
 set index 0
 foreach net $reset_nets {
   set sinks {}
@@ -39,7 +41,7 @@ foreach net $reset_nets {
     }
   }
   set band [expr {round(sqrt($reset_tree_fanout * double([$core dx]) * [$core dy] / [llength $sinks]))}]
-  lassign [flow_buffer_tree $net $sinks $reset_tree_buffers reset_tree_$index $reset_tree_fanout $band] tree_cells levels
+  lassign [flow_buffer_tree $net $sinks $reset_tree_buffers reset_tree_$index $reset_tree_fanout $band] tree_cells levels tree_nets
   set root [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $reset_tree_buffers end]] reset_tree_${index}_root]
   set root_net [odb::dbNet_create $block reset_tree_${index}_root_net]
   [$root findITerm X] connect $root_net
@@ -61,8 +63,10 @@ foreach net $reset_nets {
   flow_place_new $root [expr {$sum_x / [llength $tops]}] [expr {$sum_y / [llength $tops]}]
   [$root findITerm A] connect $net
   lappend tree_cells [$root getName]
+  lappend tree_nets [$root_net getName]
   incr levels
   set_dont_touch $tree_cells
+  set_dont_touch [get_nets $tree_nets]
   puts [format "reset tree %s: %d loads, %d buffers in %d levels" [$net getName] [llength $sinks] [llength $tree_cells] $levels]
   incr index
 }

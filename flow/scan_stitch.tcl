@@ -136,6 +136,7 @@ foreach iterm [$enable_net getITerms] {
     lappend sinks [flow_sink $iterm]
   }
 }
-lassign [flow_buffer_tree $enable_net $sinks $scan_buffer_masters scan_enable $scan_fanout $band] tree_cells levels
+lassign [flow_buffer_tree $enable_net $sinks $scan_buffer_masters scan_enable $scan_fanout $band] tree_cells levels tree_nets
 set_dont_touch $tree_cells
+set_dont_touch [get_nets $tree_nets]
 puts "scan enable tree: [llength $tree_cells] buffers in $levels levels"

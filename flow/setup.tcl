@@ -315,13 +315,14 @@ proc flow_sink {iterm} {
 # order, each group driven by a new buffer at its centre, level by level
 # until the net drives no more than the fanout. Each level takes the next
 # master of the list, the last one repeating, and the band grows by the
-# square root of the fanout from level to level. Returns the buffers and the
-# number of levels.
+# square root of the fanout from level to level. Returns the buffers, the
+# number of levels and the nets between the buffers.
 proc flow_buffer_tree {root_net sinks masters prefix fanout band} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set level 0
   set cells {}
+  set nets {}
   while {[llength $sinks] > $fanout} {
     set master [$db findMaster [lindex $masters [expr {min($level, [llength $masters] - 1)}]]]
     set ordered [flow_snake $sinks $band 1]
@@ -331,6 +332,7 @@ proc flow_buffer_tree {root_net sinks masters prefix fanout band} {
       set name ${prefix}_${level}_[expr {$start / $fanout}]
       set buffer [odb::dbInst_create $block $master ${name}_buffer]
       set net [odb::dbNet_create $block $name]
+      lappend nets $name
       [$buffer findITerm X] connect $net
       set sum_x 0
       set sum_y 0
@@ -352,5 +354,5 @@ proc flow_buffer_tree {root_net sinks masters prefix fanout band} {
     set band [expr {round($band * sqrt($fanout))}]
     incr level
   }
-  return [list $cells $level]
+  return [list $cells $level $nets]
 }
