@@ -7,8 +7,8 @@ CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 KIT_MODELS := $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v
 CELL_FILES := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v
 
-BUFFER_RTL := $(ROOT)/rtl/packet_buffer.sv $(ROOT)/rtl/sram_512x32.sv
-DECODER_RTL := $(ROOT)/rtl/hamming_decoder.sv $(ROOT)/rtl/symbol_decoder.sv $(ROOT)/rtl/clock_gate.sv $(BUFFER_RTL)
+BUFFER_RTL := $(ROOT)/rtl/packet_buffer.sv $(ROOT)/rtl/sram_512x32.sv $(ROOT)/rtl/clock_gate.sv
+DECODER_RTL := $(ROOT)/rtl/hamming_decoder.sv $(ROOT)/rtl/symbol_decoder.sv $(BUFFER_RTL)
 
 VERILATOR_FLAGS := --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL
 
@@ -34,7 +34,7 @@ $(DECODER_BENCH): $(DECODER_RTL) $(HERE)/tb_symbol_decoder.sv
 $(BUILD)/sim/tb_packet_buffer/tb_packet_buffer: $(BUFFER_RTL) $(HERE)/tb_packet_buffer.sv
 	mkdir -p $(dir $@)
 	verilator $(VERILATOR_FLAGS) --top-module tb_packet_buffer -Mdir $(dir $@) -o tb_packet_buffer \
-	  $(BUFFER_RTL) $(HERE)/tb_packet_buffer.sv $(KIT_MODELS)
+	  $(BUFFER_RTL) $(HERE)/tb_packet_buffer.sv $(KIT_MODELS) $(CELL_FILES)
 
 cases: $(HERE)/make_cases.py $(HERE)/decoder_model.py
 	for seed in $(SEEDS); do \

@@ -1,7 +1,10 @@
 module tb_packet_buffer;
 
   logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
+
+  // The reset falls just after the start, so that registers behind a closed clock gate see its edge.
+  initial #1ps rst_n = 1'b0;
 
   logic        reserve_request = 1'b0;
   logic [1:0]  reserve_blocks = '0;
@@ -31,6 +34,7 @@ module tb_packet_buffer;
   packet_buffer u_packet_buffer (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (1'b0),
     .reserve_request   (reserve_request),
     .reserve_blocks    (reserve_blocks),
     .reserve_done      (reserve_done),

@@ -3,7 +3,7 @@ BUILD ?= $(ROOT)/build/fft
 SEED ?= 1
 KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-PACKAGE := $(ROOT)/rtl/lapwing_pkg.sv
+PACKAGE := $(ROOT)/rtl/lapwing_pkg.sv $(ROOT)/rtl/clock_gate.sv $(ROOT)/tests/unit/receiver/sg13g2_slgcp_1.sv
 DATAPATH := $(ROOT)/rtl/twiddle_rom.sv $(ROOT)/rtl/complex_multiplier.sv $(ROOT)/rtl/butterfly.sv
 ENGINE := $(ROOT)/rtl/fft_engine.sv
 BANKS := $(ROOT)/rtl/sram_512x32.sv $(KIT_SRAM)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \

@@ -8,7 +8,11 @@ module fft_engine_tb;
 
   // CLOCK AND RESET
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
+
+  // The reset falls just after the start, so that registers behind a closed clock gate see its edge.
+  initial #1ps rst_n = 1'b0;
+
   longint cycle = 0;
 
   always #5 clk = !clk;
@@ -46,6 +50,7 @@ module fft_engine_tb;
   fft_engine u_fft_engine (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .scan_en               (1'b0),
     .load_ready            (load_ready),
     .load_start            (load_start),
     .load_job              (load_job),

@@ -12,7 +12,7 @@ VERILATOR := verilator --binary --timing -j 4 --assert --x-initial unique --x-as
 RUN_FLAGS = +verilator+rand+reset+2 +verilator+seed+$(seed) +seed=$(seed)
 
 RESET_RTL := $(RTL)/synchronizer.sv $(RTL)/reset_mux.sv $(RTL)/reset_sync.sv $(RTL)/reset_control.sv
-HOST_RTL := $(RESET_RTL) $(RTL)/register_counter.sv $(RTL)/register_file.sv $(RTL)/ring_interface.sv
+HOST_RTL := $(RESET_RTL) $(RTL)/clock_gate.sv $(RTL)/register_counter.sv $(RTL)/register_file.sv $(RTL)/ring_interface.sv
 BIST_RTL := $(HOST_RTL) $(RTL)/mbist.sv $(RTL)/sram_512x32.sv $(RTL)/sram_512x64.sv $(RTL)/sram_enable_checker.sv
 FAULT_MODELS := stuck_bit_memory.sv stuck_bit_sram_512x32.sv stuck_bit_sram_512x64.sv
 
@@ -28,7 +28,7 @@ $(BUILD)/ring_tb/Vring_tb: ring_tb.sv ring_host.sv $(HOST_RTL) | $(BUILD)
 
 $(BUILD)/register_file_tb/Vregister_file_tb: register_file_tb.sv $(HOST_RTL) | $(BUILD)
 	$(VERILATOR) --top-module register_file_tb -Mdir $(BUILD)/register_file_tb $(RTL)/synchronizer.sv \
-		$(RTL)/register_counter.sv $(RTL)/register_file.sv register_file_tb.sv
+		$(RTL)/clock_gate.sv $(CELLS) $(RTL)/register_counter.sv $(RTL)/register_file.sv register_file_tb.sv
 
 $(BUILD)/reset_control_tb/Vreset_control_tb: reset_control_tb.sv $(RESET_RTL) | $(BUILD)
 	$(VERILATOR) --top-module reset_control_tb -Mdir $(BUILD)/reset_control_tb $(RESET_RTL) $(CELLS) reset_control_tb.sv

@@ -117,6 +117,7 @@ module mbist_tb;
   register_file u_register_file (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .scan_en               (1'b0),
     .core_request          (core_request),
     .core_write            (core_write),
     .core_address          (core_address),
@@ -167,6 +168,7 @@ module mbist_tb;
   mbist u_mbist (
     .clk                  (clk),
     .rst_n                (mbist_rst_n),
+    .scan_en              (1'b0),
     .start_request        (bist_request),
     .start_acknowledge    (bist_acknowledge),
     .fail_mask            (bist_fail_mask),
@@ -386,6 +388,12 @@ module mbist_tb;
     string fault;
     if ($value$plusargs("fault=%s", fault)) ignore_core_reset = 1;
     void'($value$plusargs("stuck_mask=%h", expected_mask));
+    // The synchronized resets rise once and fall again, so that registers behind
+    // a closed clock gate see their edge.
+    #500ns;
+    rst_n = 1'b1;
+    #1us;
+    rst_n = 1'b0;
     #500ns;
     enable_rises = 0;
     rst_n = 1'b1;

@@ -5,7 +5,10 @@ module register_file_tb;
   timeprecision 1ps;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
+
+  // The reset falls just after the start, so that registers behind a closed clock gate see its edge.
+  initial #1ps rst_n = 1'b0;
 
   initial begin
     int unsigned seed;
@@ -45,6 +48,7 @@ module register_file_tb;
   register_file u_dut (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .scan_en               (1'b0),
     .core_request          (core_request),
     .core_write            (core_write),
     .core_address          (core_address),

@@ -130,6 +130,7 @@ module ring_tb;
   register_file u_register_file (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .scan_en               (1'b0),
     .core_request          (core_request),
     .core_write            (core_write),
     .core_address          (core_address),
@@ -837,6 +838,12 @@ module ring_tb;
     if ($value$plusargs("fault=%s", fault)) begin
       force u_ring_interface.next_is_response = 1'b0;
     end
+    // The synchronized resets rise once and fall again, so that registers behind
+    // a closed clock gate see their edge.
+    #500ns;
+    rst_n = 1'b1;
+    #1us;
+    rst_n = 1'b0;
     #500ns;
     rst_n = 1'b1;
     u_host.mute = 0;
