@@ -89,7 +89,7 @@ module fft_engine
       load_index_q <= '0;
       load_point_0_q <= '0;
       load_point_1_q <= '0;
-    end else begin
+    end else if (load_valid) begin
       load_index_q <= load_index;
       load_point_0_q <= load_point_0;
       load_point_1_q <= load_point_1;
@@ -127,7 +127,7 @@ module fft_engine
   always_ff @(posedge job_clk or negedge rst_n) begin
     if (!rst_n) begin
       job <= '0;
-    end else begin
+    end else if (load_start) begin
       job <= load_job;
     end
   end
@@ -508,7 +508,7 @@ module fft_engine
       out_bin <= '0;
       out_low <= '0;
       out_high <= '0;
-    end else begin
+    end else if (output_valid) begin
       out_bin <= result_index;
       out_low <= upper;
       out_high <= lower;

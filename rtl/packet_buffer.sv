@@ -145,7 +145,7 @@ module packet_buffer (
       for (int b = 0; b < BLOCKS; b++) begin
         free_list[b] <= 4'(b);
       end
-    end else begin
+    end else if (free_push) begin
       free_list[free_tail] <= release_block;
     end
   end
@@ -239,7 +239,7 @@ module packet_buffer (
       for (int b = 0; b < BLOCKS; b++) begin
         closed_list[b] <= '0;
       end
-    end else begin
+    end else if (closed_push) begin
       closed_list[closed_tail] <= word_handle;
     end
   end

@@ -11,35 +11,26 @@ module register_counter #(
   output logic [WIDTH-1:0] count
 );
 
-  // The gated counter has no load condition, as its gate opens only on a clear or an event.
-  if (GATED) begin : g_gate
-    logic count_clk;
+  logic count_clk;
 
+  if (GATED) begin : g_gate
     clock_gate u_count_gate (
       .clk         (clk),
       .enable      (clear || increment),
       .test_enable (scan_en),
       .gated_clk   (count_clk)
     );
-
-    always_ff @(posedge count_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        count <= '0;
-      end else if (clear) begin
-        count <= WIDTH'(increment);
-      end else begin
-        count <= count + WIDTH'(1);
-      end
-    end
   end else begin : g_free
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        count <= '0;
-      end else if (clear) begin
-        count <= WIDTH'(increment);
-      end else if (increment) begin
-        count <= count + WIDTH'(1);
-      end
+    assign count_clk = clk;
+  end
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else if (clear) begin
+      count <= WIDTH'(increment);
+    end else if (increment) begin
+      count <= count + WIDTH'(1);
     end
   end
 

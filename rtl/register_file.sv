@@ -203,7 +203,7 @@ module register_file (
       sf_enable <= 4'hF;
       sync_word <= 8'h12;
       irq_mask <= '0;
-    end else begin
+    end else if (write_strobe) begin
       case (core_address)
         ADDRESS_CHANNEL_ENABLE: begin
           channel_enable <= core_write_data[3:0];
@@ -331,7 +331,7 @@ module register_file (
   always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       fft_cycles_last <= '0;
-    end else begin
+    end else if (fft_cycles_1024_valid) begin
       fft_cycles_last <= fft_cycles_1024;
     end
   end
