@@ -118,9 +118,13 @@ flow_report 6_final_routed
 # Repairs before routing size cells up against estimated wires that come out
 # shorter once extracted. Cells on paths with more slack than the recovery
 # margin go down in size again. Their nets, routed again, lose some of it,
-# which the rounds below repair.
+# which the rounds below repair. The recovery is taken back whole when it
+# ends a few picoseconds under its margin, so it runs at falling margins, each
+# from where the one before left the design.
 final_eco_round recovery {
-  repair_timing -recover_power $final_recover_paths -setup_margin $final_recover_margin
+  foreach margin $final_recover_margins {
+    repair_timing -recover_power $final_recover_paths -setup_margin $margin
+  }
 }
 flow_read_parasitics 6_final_eco
 flow_report 6_final_recovered

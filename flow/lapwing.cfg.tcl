@@ -120,7 +120,7 @@ set scan_fanout 8
 set reset_tree_pin RESET_B
 set reset_tree_min_loads 300
 set reset_tree_fanout 8
-set reset_tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_tree_buffers {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tie_fanout 8
 
 # SPARE CELLS
@@ -129,7 +129,7 @@ set tie_fanout 8
 # cells that the tree and repairs add later).
 set spare_pitch 350.0
 set spare_reach 250.0
-set spare_share 0.0205
+set spare_share 0.020
 set spare_gates {
   sg13g2_nand2_2 2 sg13g2_nor2_2 2 sg13g2_inv_4 2 sg13g2_buf_4 2 sg13g2_and2_2 1
   sg13g2_or2_2 1 sg13g2_xor2_1 1 sg13g2_mux2_2 1 sg13g2_a21oi_2 1 sg13g2_o21ai_1 1
@@ -189,9 +189,9 @@ set route_fillers {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 # FINAL
 set final_fillers {sg13g2_fill_2 sg13g2_fill_1}
 # Power recovery on the extracted wires: share of the paths with slack that
-# may give it up, and the setup slack that they keep.
+# may give it up, and the setup slack that they keep, in falling steps.
 set final_recover_paths 100
-set final_recover_margin 0.5
+set final_recover_margins {0.65 0.58 0.52}
 # Rounds of repair after it, and what they keep in hand: slew and capacitance
 # in percent of the limits, setup and hold in nanoseconds. The setup margin
 # is the specification's 5% of the period (0.424 ns) and 45 ps for the
