@@ -153,7 +153,7 @@ $(HANDOFF_DIR)/ir_report.txt: $(SIGNOFF_REPORT) scripts/ir_report.py scripts/sig
 	python3 scripts/ir_report.py --run $(SIGNOFF_RUN) $(RUN_COMMIT_OPTION) --out $@
 
 $(HANDOFF_DIR)/checklist.csv: $(SIGNOFF_REPORT) $(OWN_CHECK_OUTPUTS) $(HANDOFF_DIR)/pinout.csv scripts/checklist.py \
-                              scripts/signoff_run.py signoff/lapwing.limits.toml signoff/pending
+                              scripts/signoff_run.py signoff/lapwing.limits.toml signoff/lapwing.toml signoff/pending
 	python3 scripts/checklist.py --run $(SIGNOFF_RUN) --checks $(CHECKS_DIR) --pinout $(HANDOFF_DIR)/pinout.csv \
 	    $(RUN_COMMIT_OPTION) --out $@
 

@@ -59,7 +59,7 @@ class Sources:
         for goal in self.limits.get("goal", []):
             if goal["figure"] == name:
                 return goal
-        raise ReportError(f"the limits give no goal for {name}")
+        raise ReportError(f"neither the limits nor the sign-off configuration give a goal for {name}")
 
     # OWN CHECKS
     def own_lines(self, kind):
@@ -222,11 +222,11 @@ def placed_and_routed(sources):
             placement == "pass" and not failing, [f"{DESIGN}:placement"] + [f"{DESIGN}:routing:{entry['name']}" for entry in failing])
 
 
-def goal(sources, name, label):
+def goal(sources, name, label, digits=0):
     bounds = sources.goal(name)
     value = sources.figure(name)
     passed = ("min" not in bounds or value >= bounds["min"]) and ("max" not in bounds or value <= bounds["max"])
-    return f"{label} {value:,.0f}", passed, [f"{DESIGN}:goals:{name}"]
+    return f"{label} {value:,.{digits}f}", passed, [f"{DESIGN}:goals:{name}"]
 
 
 # The specification's 32,000 cells is an estimate until trial synthesis, which
@@ -311,6 +311,10 @@ TARGETS = [
     ("Packets in flight", "as many as contexts", lambda s: goal(s, "packets_short_of_contexts", "packets short of contexts"), "signoff"),
     ("Sample overruns at peak load", "0", lambda s: goal(s, "bench_sample_overruns", "overruns"), "signoff"),
     ("Macro area", "nine macros, at least the goal's area", lambda s: goal(s, "macro_area_um2", "um2"), "signoff"),
+    ("Power", "at most 50.0 mW over the workload's peak-load window at the typical corner",
+     lambda s: goal(s, "power_mw", "mW", 2), "signoff"),
+    ("Cell area", "at most 1,180,000 um2 of placed cells, spares, ties and clock tree included",
+     lambda s: goal(s, "cell_area_um2", "um2"), "signoff"),
     ("Size", "about 32,000 cells as first estimated, corrected by trial synthesis at the fewest contexts to the planned size", size, "signoff"),
     ("Floorplan", "macro placement, halos, channels and scan settings of the plan", floorplan, "own"),
     ("Scan", "four chains within 2%, shift through every chain on the final netlist", scan, "own"),
@@ -349,6 +353,7 @@ def main():
     parser.add_argument("--checks", default="build/checks", help="folder with the outputs of the project's own checks")
     parser.add_argument("--pinout", default="build/lapwing/handoff/pinout.csv")
     parser.add_argument("--limits", default="signoff/lapwing.limits.toml")
+    parser.add_argument("--config", default="signoff/lapwing.toml", help="sign-off configuration with the project's own goals")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--commit", help="commit of a run made in another checkout")
     parser.add_argument("--out", required=True)
@@ -358,6 +363,8 @@ def main():
         report = load_report(arguments.run)
         commit = run_commit(report, arguments.commit)
         limits = tomllib.loads((PROJECT / arguments.limits).read_text())
+        config = tomllib.loads((PROJECT / arguments.config).read_text())
+        limits["goal"] = limits.get("goal", []) + config.get("goal", [])
         pending = read_pending(PROJECT / arguments.pending)
     except (ReportError, OSError) as error:
         print(f"FAIL {error}")

@@ -69,6 +69,9 @@ def test_checklist_rows(tmp_path):
     assert rows["Core clock"].endswith(",pass")
     assert rows["Sign-off check record"].endswith(",miss")
     assert rows["Scan"].endswith(",pass")
+    # The run of the cases drew 55.8 mW on 1,245,166 um2 of cells, over both goals of the configuration.
+    assert "mW 55.84" in rows["Power"] and rows["Power"].endswith(",miss")
+    assert rows["Cell area"].endswith(",miss")
 
 
 def test_checklist_fails_on_a_missing_figure(tmp_path):
