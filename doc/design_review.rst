@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements by readers who had no part in it, each working concrete cases through it step by step. A second reading followed once the first fixes were in. Every finding below has the test or run that covers it. Rows DR-1 to DR-14 come from the first reading, R2-1 to R2-5 from the second, and L-1 onwards from our own work since.
+The plan was read against the requirements by readers who had no part in it, each working concrete cases through it step by step. A second reading followed once the first fixes were in. Every finding below has the test or run that covers it. Rows DR-1 to DR-14 come from the first reading, R2-1 to R2-5 from the second, and L-1 onwards from our own work since. Rows R3-1 to R3-3 come from a reading of the release 1.2 changes to the plan (clock gates, reset tree, tie cells, spare share, repair and recovery settings) by a reader who had no part in them.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,18 @@ The plan was read against the requirements by readers who had no part in it, eac
      - Minor
      - The specification now states the RTL's behaviour. The read takes a whole, just closed record in order, so a host loses nothing. A host that follows the integration notes reads RECORD_DATA only after RECORD_COUNT is nonzero and never meets the case.
      - Record race run, whose calibration reads on an empty buffer returned the first word of records 2 and 5 in those cycles and 0 otherwise.
+   * - R3-1
+     - A gate in front of many flops sits above two levels of buffers, so its clock pin runs about 1.0 ns ahead of the register leaves. With about 0.22 ns of enable setup, a load condition that drove a multiplexer before now loses about 0.52 ns (0.57 ns with 5% OCV), so one that had under about 1.0 ns of slack in release 1.1 misses the 0.43 ns target.
+     - Moderate
+     - Gates go only where the load condition comes from registers or a gate or two (BIST busy, the register file's strobes, the packet buffer's list operations, the FFT engine's load, job, pair and output strobes). The gating checks are timed and repaired with every other path at both corners from the clock tree on.
+     - Gating and setup items of the sign-off slack check in both modes at all three corners (runs/15_release_1_2.rst).
+   * - R3-2
+     - Hold is repaired without margin before power recovery and the setup rounds size cells again. Sizing down a buffer on another branch of an SRAM address flop's output makes the flop about 18 ps faster, and the SRAM pin's hold slack, repaired to 0 ns, goes to about -18 ps.
+     - Moderate
+     - After power recovery the wires are extracted again, and a repair round with hold repair at both corners and in both modes runs whenever the worst hold slack is below zero. SRAM clock pins keep their further 0.1 ns of hold uncertainty during the repairs after the clock tree.
+     - Hold items of the sign-off slack check at the slow and the fast corner (runs/15_release_1_2.rst).
+   * - R3-3
+     - The plan's quantified savings add up to 51,300 um2, which leaves 1,193,866 um2 against the 1,180,000 um2 target, and it gives no figure for the clock gates. The spare flops' saving was given as 0.9 mW, where 43% fewer spare flops save about 0.59 mW.
+     - Moderate
+     - The plan gives the measured area and power of each step and the gated registers with their power, and the spare figure is corrected. Tying the spare flops' clock pins off was considered and not done, since an ECO that uses a spare flop would then change the clock tree.
+     - Goals check of the sign-off run (cell area and power) and the target check (runs/15_release_1_2.rst).

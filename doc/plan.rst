@@ -129,11 +129,12 @@ Clocks, resets and test
 - The core and sample soft resets are ring-clock flops. Each is synchronized into every clock it acts on, for assertion as well as release, and the sample FIFO's sides are cleared synchronously. A soft reset that asserted asynchronously could leave a multi-bit register of a running domain half updated, because no timing check covers an asynchronous assertion.
 - While BIST runs, and for one guard cycle after it releases the macros, the core and sample domains are held in reset.
 - In ``test_mode`` a multiplexer after each synchronizer drives every domain reset straight from ``rst_n``, which is held high during shift. Otherwise a scanned soft-reset bit or synchronizer stage would fire a reset in mid-shift.
-- The core reset drives the reset pins of 5,767 flops. It is distributed by a buffer tree that the placement stage builds after the first global placement, before timing-driven placement and repair. The loads are cut into groups of eight in serpentine order by location, in bands sized for the loads' density, and each group gets a ``sg13g2_buf_2`` at its centre. The buffers are grouped the same way level by level with ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``, and one ``sg13g2_buf_16`` at the root takes the tree. That makes 828 buffers in five levels from the synchronizer's bypass multiplexer to any flop, against the limit of eight. The tree's cells are kept from repair, which had made a chain of up to 29 buffers of this net in release 1.1. Any other domain reset with over 300 loads would get a tree the same way; the sample, ring and base resets have 33 to 159.
+- The core reset drives the reset pins of 5,767 flops. It is distributed by a buffer tree that the placement stage builds after the first global placement, before timing-driven placement and repair. The loads are cut into groups of eight in serpentine order by location, in bands sized for the loads' density, and each group gets a ``sg13g2_buf_1`` at its centre, which drives the eight reset pins of its group within the slew limit. The buffers are grouped the same way level by level with ``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``, for the longer wires of each level, and one ``sg13g2_buf_16`` at the root takes the tree. That makes 828 buffers in five levels from the synchronizer's bypass multiplexer to any flop, against the limit of eight. The tree's cells are kept from repair, which had made a chain of up to 29 buffers of this net in release 1.1. Any other domain reset with over 300 loads would get a tree the same way. The sample, ring and base resets have 33 to 159 loads.
+- The nets inside the tree are kept from repair as well, since repair had buffered the long nets of the upper levels again and left up to 18 levels.
 - The tree hangs below the scan bypass multiplexer of the core reset synchronizer. In ``test_mode`` it therefore carries ``rst_n`` from the pad, which is held high during shift, and ``scan_en`` plays no part in it.
 - The constant inputs (the reset pins of the 4,091 flops without a reset, the SRAM bit masks and ``A_DLY``) are tied by one tie cell for each group of eight loads, placed at the group's centre after the first global placement. Synthesis gives one tie cell for the whole chip, and repair had put 974 buffers and inverters behind it.
 - Full scan in four chains balanced within 2%, ordered by location after the first global placement. No chain ends on a synchronizer's first stage. The scan ports are in the RTL. The scan-enable tree is built the same way as the reset tree, with ``sg13g2_buf_1`` at the leaves, since it switches only at the shift clock.
-- Spare-cell groups of tied gates and scan flops lie on a grid of about 350 um, with at least 2% of the cell area and no point of the core more than 250 um from a group. The groups are placed before the clock tree and repairs, which add about 7% to the cell area, so they take 2.05% of the cell area at that point. The copies of the kit list that this needs are spread evenly, one or two to a group.
+- Spare-cell groups of tied gates and scan flops lie on a grid of about 350 um, with at least 2% of the cell area and no point of the core more than 250 um from a group. The groups are placed before the clock tree and repairs, which add about 7% to the cell area, so they take 2.0% of the cell area at that point. The copies of the kit list that this needs are spread evenly, one or two to a group.
 
 Ports and pads
 --------------
@@ -305,7 +306,7 @@ The cell count grows from synthesis to the routed layout as follows, counted in 
      - 70,837
      - 66%
 
-From synthesis to the routed layout the count grows by 32%: 9,949 buffers (repair, the scan-enable tree and the clock trees), 2,926 inverters, 2,852 spare cells, 841 tie cells for the flops without a reset and 564 hold delay cells, most of them in front of the SRAMs.
+From synthesis to the routed layout the count grows by 32%: 9,949 buffers (repair, the scan-enable tree and the clock trees), 2,926 inverters, 2,852 spare cells, 841 tie cells for the flops without a reset and 564 hold delay cells, most of them in front of the SRAMs. In release 1.2 the synthesized netlist holds 52,521 standard cells, and the routed layout 64,655 placed cells, 23% more (``runs/15_release_1_2.rst``).
 
 Area and power
 --------------
@@ -335,7 +336,7 @@ The fixes follow from these figures:
      - 1,277 leaves go from ``sg13g2_buf_4`` to ``sg13g2_buf_1`` and 178 from ``sg13g2_buf_4`` to ``sg13g2_buf_2``
      - 10,237 um2
    * - Spare share
-     - 2.05% of the cell area at placement for at least 2% at the end, one or two kit copies a group, against two or three, so about 40% fewer spare flops
+     - 2.0% of the cell area at placement for at least 2% at the end, one or two kit copies a group, against two or three, so about 40% fewer spare flops
      - 20,000 um2 and about 0.6 mW of spare flops
    * - Synthesis buffers
      - The 2,419 fanout buffers of synthesis (21,000 um2) are removed before placement, and repair buffers the placed nets
@@ -344,13 +345,41 @@ The fixes follow from these figures:
      - Hold repair pads ends that meet hold narrowly against crosstalk, which no limit asks for; the 0.05 ns hold uncertainty of the constraints stays
      - judged by run
    * - Power recovery
-     - After routing, cells on paths with over 0.5 ns of setup slack are sized down, and the rounds after it repair to 0.47 ns
+     - After routing, cells on paths with setup slack to spare are sized down, keeping 0.65, 0.58 and then 0.52 ns, and the rounds after it repair to 0.47 ns
      - about 9,000 um2
    * - Clock gates in the RTL
      - Registers that hold most cycles get a gate on their load enable, which also removes the enable multiplexer of each bit
      - see below
 
-Clock gates go only where the power report gives the reason. Each gate uses the ``clock_gate`` wrapper with ``scan_en`` on its test enable, takes exactly the register's old load condition as its enable, and keeps the register names, so the changed units can be proved equal to release 1.1 at their ports.
+The measured effect of each fix, from the census of the final layout of release 1.2 against that of release 1.1, is given in ``runs/15_release_1_2.rst``. In short, the placed cell area fell from 1,245,166 to 1,173,111 um2. Ties took 8,509 um2 less, the scan-enable tree 10,257 um2, the spare cells 21,798 um2, the core reset's buffers 4,801 um2 and the hold buffers 2,751 um2. The power recovery took 6,809 um2 off the routed layout, and the synthesized cells, with the clock gates and synthesis at high effort, came out 6,813 um2 smaller. The clock tree grew by 3,224 um2 with the subtrees behind the new gates.
+
+Clock gates go only where the power report gives the reason. Each gate uses the ``clock_gate`` wrapper with ``scan_en`` on its test enable, opens exactly when the registers behind it loaded in release 1.1, and keeps the register names, so the changed units can be proved equal to release 1.1 at their ports. The registers keep their load conditions behind the gates. Dropping the conditions where a gate's enable equals them saved 7,775 um2 of synthesized cells, but it moved the mutant draw to 25 of 30 caught, under the bar, so it was not taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Ungated flops in release 1.1 (mW)
+     - Gates
+     - Flops behind them
+   * - ``mbist``
+     - 568 (2.57)
+     - 1, on ``busy``
+     - 548
+   * - ``register_file``
+     - 356 (1.78)
+     - 10, on each counter's clear or increment, the read data, the configuration write and the FFT cycle capture
+     - 295
+   * - ``packet_buffer``
+     - 369 (1.85)
+     - 6, on the list operations, the SRAM write, the read capture and the host read
+     - 288
+   * - ``fft_engine``
+     - 1,117 (6.23)
+     - 7, on the load, the job, each bank pair's addresses and write data, and the spectrum output
+     - 426
+
+Gates in six more units (``context_table``, ``peak_search``, ``sample_ring``, ``fine_sync``, ``job_scheduler`` and ``dechirp``) were written and proved as well, but not taken: power was met without them, and every gate adds its cell and a clock subtree to the cell area, which is the binding target. The BIST captures and the packet buffer's SRAM write data and read capture now hold where release 1.1 loaded them in every cycle. Nothing reads them in those cycles, and the proofs compare them only where they are read.
 
 Floorplan
 ---------

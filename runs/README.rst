@@ -216,3 +216,43 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - 0
      - 1,245,166
      - 13_release_1_1.rst
+   * - Census rebuild of release 1.1
+     - 09ad252
+     - routed, flow timing
+     - +0.689 (flow)
+     - 0
+     - +0.060 (flow)
+     - 1,404 tracks over the adjusted capacity in 1,089 global-routing cells
+     - 0
+     - 1,245,166
+     - 14_census_release_1_1.rst
+   * - Placement trees, ties, spares, hold and power recovery on the release 1.1 netlist
+     - b182df8
+     - routed, sign-off timing and power subsets
+     - +0.871 (flow +0.483)
+     - 0
+     - +0.029
+     - \-
+     - 0
+     - 1,192,859
+     - 15_release_1_2.rst
+   * - Four gated units, synthesis at high effort
+     - 0075243
+     - routed, sign-off power subset, function sign-off
+     - +0.554 (flow)
+     - 0
+     - +0.031 (flow)
+     - \-
+     - 0
+     - 1,187,637
+     - 15_release_1_2.rst
+   * - Load conditions dropped behind the gates (taken back)
+     - 8af5ee9
+     - routed, function sign-off FAIL (mutants 25 of 30)
+     - +0.567 (flow)
+     - 0
+     - +0.008 (flow)
+     - 49 tracks over the adjusted capacity in 40 global-routing cells
+     - 0
+     - 1,170,865
+     - 15_release_1_2.rst

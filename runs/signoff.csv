@@ -7,17 +7,17 @@ lapwing,bench_fft1024_cycles,5180
 lapwing,bench_fft_busy_pct,56
 lapwing,bench_packets_in_flight,12
 lapwing,bench_sample_overruns,0
-lapwing,cell_area_um2,1.24517e+06
+lapwing,cell_area_um2,1.17311e+06
 lapwing,core_area_um2,3.41588e+06
 lapwing,die_area_um2,6.6049e+06
-lapwing,excepted_endpoints,1020
+lapwing,excepted_endpoints,1102
 lapwing,exceptions,19
-lapwing,hold_slack_ns,0.076261
+lapwing,hold_slack_ns,0.027447
 lapwing,max_delays_ns,8.474
 lapwing,packets_short_of_contexts,0
 lapwing,period_ns,8.474
-lapwing,power_mw,55.8445
-lapwing,setup_slack_ns,0.697366
-lapwing,synth_cells,53734
-lapwing,timed_endpoints,59709
-lapwing,wire_length_um,4.92791e+06
+lapwing,power_mw,45.3279
+lapwing,setup_slack_ns,0.92529
+lapwing,synth_cells,52558
+lapwing,timed_endpoints,59781
+lapwing,wire_length_um,4.49691e+06
