@@ -98,14 +98,16 @@ proc final_eco_round {round repairs} {
   filler_placement $route_fillers
   global_connect
   check_placement -verbose
-  detailed_route -output_drc $build_dir/6_final_drc.rpt \
-    -bottom_routing_layer Metal1 -top_routing_layer [lindex $route_signal_layers end]
-  set antennas [check_antennas -report_file $build_dir/6_final_antenna.rpt]
-  if {$antennas > 0} {
-    repair_antennas $route_diode
-    check_placement -verbose
+  flow_with_halos {
     detailed_route -output_drc $build_dir/6_final_drc.rpt \
       -bottom_routing_layer Metal1 -top_routing_layer [lindex $route_signal_layers end]
+    set antennas [check_antennas -report_file $build_dir/6_final_antenna.rpt]
+    if {$antennas > 0} {
+      repair_antennas $route_diode
+      check_placement -verbose
+      detailed_route -output_drc $build_dir/6_final_drc.rpt \
+        -bottom_routing_layer Metal1 -top_routing_layer [lindex $route_signal_layers end]
+    }
   }
 }
 

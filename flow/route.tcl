@@ -36,14 +36,16 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
-detailed_route -output_drc $build_dir/5_route_drc.rpt \
-  -bottom_routing_layer Metal1 -top_routing_layer [lindex $route_signal_layers end]
-set antennas [check_antennas -report_file $build_dir/5_route_antenna.rpt]
-if {$antennas > 0} {
-  repair_antennas $route_diode
+flow_with_halos {
   detailed_route -output_drc $build_dir/5_route_drc.rpt \
     -bottom_routing_layer Metal1 -top_routing_layer [lindex $route_signal_layers end]
   set antennas [check_antennas -report_file $build_dir/5_route_antenna.rpt]
+  if {$antennas > 0} {
+    repair_antennas $route_diode
+    detailed_route -output_drc $build_dir/5_route_drc.rpt \
+      -bottom_routing_layer Metal1 -top_routing_layer [lindex $route_signal_layers end]
+    set antennas [check_antennas -report_file $build_dir/5_route_antenna.rpt]
+  }
 }
 puts "antenna violations: $antennas"
 

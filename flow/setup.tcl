@@ -356,3 +356,16 @@ proc flow_buffer_tree {root_net sinks masters prefix fanout band} {
   }
   return [list $cells $level $nets]
 }
+
+# Runs a script with the macros' hard halos in place as placement blockages,
+# and takes them away again after it. Detailed routing and the antenna repair
+# after it place diodes once fill has taken the halos' blockages away; with
+# the halos back, no diode lands in a halo, where only fill and decap stand.
+proc flow_with_halos {script} {
+  set keepouts [flow_macro_keepouts 0]
+  set code [catch {uplevel 1 $script} result options]
+  foreach blockage $keepouts {
+    odb::dbBlockage_destroy $blockage
+  }
+  return -options $options $result
+}
