@@ -211,7 +211,7 @@ Each timing view is written in a session of its own with only its corner's libra
 Last hand-off
 -------------
 
-The views of release 1.0 were built by ``make handoff`` on the build folder of the whole ``make signoff`` run of commit 2f167c5, without redoing any layout step. That run gives SIGNOFF OPEN: every check passes except the routing top layer, which is listed, and every own check passes.
+The views of release 1.2 were built by ``make handoff`` on the build folder of the whole ``make signoff`` run of commit 84986fe, from a fresh clone with an empty build folder, without redoing any layout step. That run gives SIGNOFF OPEN: every check passes except the routing top layer, which is listed, and every own check passes.
 
 .. list-table::
    :header-rows: 1
@@ -219,19 +219,22 @@ The views of release 1.0 were built by ``make handoff`` on the build folder of t
    * - Result
      - Figure
    * - Static IR drop, VDD
-     - 3.87 mV, 0.32% (limit 1.6% at the measured power), worst at (1046.4, 1746.8) um
+     - 3.18 mV, 0.27% (limit 1.6% at the measured power), worst at (1153.9, 868.9) um
    * - Static IR drop, VSS
-     - 3.31 mV, 0.28%, worst at (1428.2, 729.2) um
+     - 2.90 mV, 0.24%, worst at (1361.7, 858.4) um
    * - Power for the IR drop
-     - 55.84 mW, peak-load window of the workload bench run, typical corner
+     - 45.33 mW, peak-load window of the workload bench run, typical corner
    * - Setup slack at slow, hold slack over all corners
-     - +0.697 ns, +0.076 ns (fast corner)
+     - +0.925 ns, +0.027 ns (fast corner, shift mode)
+   * - Cell area
+     - 1,173,111 um2 in 64,655 placed cells, spares, ties and clock tree included
    * - Checklist
-     - 53 rows: 51 pass, 2 listed (signal routing layers and the sign-off verdict, both by the routing top-layer row), 0 miss
+     - 55 rows: 53 pass, 2 listed (signal routing layers and the sign-off verdict, both by the routing top-layer row), 0 miss
 
 Known limits
 ------------
 
+- The BIST controller, the register file, the packet buffer and the FFT engine have registers behind 24 clock gates. In a two-state simulation of the RTL, a register behind a closed gate takes its asynchronous reset only from a falling edge of the reset, so a testbench that holds the reset low from time zero leaves them unreset. Give every reset a falling edge after time zero, as the chip's own testbench does, and tie ``scan_en`` low.
 - The kit's fast SRAM view is characterized at -55 C, while the cells and pads use -40 C. Hold into the SRAMs at the fast corner rests on that view.
 - The sign-off command's routing top-layer check counts the TopMetal2 bond-pad terminals of the 37 signal ports as signal routing above Metal5. The signal wiring itself stays on Metal1 to Metal5, which the project's floorplan check confirms on the final DEF. This stands in ``signoff/pending`` as a fault of the command.
 - The sign-off antenna check reads no antenna gate area for the inputs of the bond pads and of ``sg13g2_IOPadOut16mA``, so nets into them are not checked. DRC leaves out the kit's extra rules, which the sign-off configuration turns off for a design of this size, and takes the kit's pads and SRAMs as black boxes.

@@ -256,3 +256,23 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - 0
      - 1,170,865
      - 15_release_1_2.rst
+   * - Release 1.2 first whole run (floorplan check failed: a diode in a macro halo)
+     - 266208a
+     - GDS, whole run, SIGNOFF OPEN
+     - +0.925
+     - 0
+     - +0.027
+     - 64 tracks over the adjusted capacity in 58 gcell edges, none over the real one
+     - 0
+     - 1,173,111
+     - 15_release_1_2.rst
+   * - Release 1.2 whole run
+     - 84986fe
+     - GDS, whole run, SIGNOFF OPEN
+     - +0.925
+     - 0
+     - +0.027
+     - 64 tracks over the adjusted capacity in 58 gcell edges, none over the real one
+     - 0
+     - 1,173,111
+     - 15_release_1_2.rst
