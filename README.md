@@ -60,7 +60,7 @@ The first estimate of 32,000 placed cells was made before trial synthesis. At th
 - Layout flow: the core reset gets a five-level buffer tree by place after the first global placement, and the nets inside it and the scan-enable tree are kept from repair. Constants take one tie cell for every eight loads, by place. Scan-enable leaves are `sg13g2_buf_1`. The synthesized fanout buffers go before placement. Spares take 2.0% of the cell area at placement. Hold is repaired without the crosstalk padding. After routing, a power recovery round sizes down cells with setup slack to spare, and repair rounds keep 0.47 ns. Synthesis runs at high effort.
 - RTL: 24 clock gates in `mbist`, `register_file`, `packet_buffer` and `fft_engine`, each open in every cycle in which a register behind it loaded in release 1.1, with `scan_en` on its test enable. Each changed unit is proved equal to its release 1.1 RTL by k-induction in `tests/formal/clock_gating`, run in CI. Gates in six more units were proved but not taken, since power was met and area was the binding target. Dropping the load conditions behind the gates was tried and taken back, since it left the mutant draw one under its bar.
 - Detailed routing, and the antenna repair after it, run with the macros' hard halos in place as placement blockages. The first whole run of this release (commit 266208a) gave the same sign-off verdict, but the router's antenna repair had put one diode into the top halo of an FFT bank after fill, and the project's floorplan check failed on it. The diode now lands one row above the halo, with cell area and timing unchanged.
-- The hand-off checklist and the target check hold the new power and cell-area goals, which also stand as goals of the sign-off configuration. CI runs the function sign-off beside the flow steps.
+- The hand-off checklist and the target check hold the new power and cell-area goals, which also stand as goals of the sign-off configuration. CI runs the function sign-off beside the flow steps: `.ci/run` of commit 60e7466 passed its 11 steps in 498 s from a fresh clone with an empty HOME, and that of commit 266208a in 1,144 s on the earlier, slower host (release 1.1: 1,290 s).
 - Design review rows R3-1 to R3-3 cover a reading of these changes.
 
 ## Closed
