@@ -118,10 +118,7 @@ from = ["u_core.u_mbist.fail_mask"]
 reason = "The failing macro mask is held while BIST is done and idle."
 
 # DECKS
-# Over 10,000 cells the kit's extra rules run on one core for more than an hour; they are left out
-# as in a release run, which the report prints.
-[decks]
-extra_rules = false
+# The kit's main, density and extra rules all run, as the limits set them under [decks].
 
 # GOALS
 # Power over the workload's peak-load window at the typical corner, and the
