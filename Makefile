@@ -15,7 +15,7 @@ FLOW_SHARED = $(filter-out $(addprefix $(FLOW_DIR)/,$(addsuffix .tcl,$(STAGE_SCR
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: gds handoff cases function check-targets clock-report census reset-report picture all synth units floorplan place cts route final equivalence early bench placed ci signoff clean FORCE
+.PHONY: gds handoff cases function check-targets clock-report antenna-nets census reset-report picture all synth units floorplan place cts route final equivalence early bench placed ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: final equivalence units
@@ -137,7 +137,7 @@ $(HANDOFF_DIR)/pinout.csv: $(BUILD_DIR)/6_final.odb scripts/write_pinout.py $(FL
 SIGNOFF_RUN ?= build/signoff
 SIGNOFF_RUN_COMMIT ?=
 SIGNOFF_REPORT := $(SIGNOFF_RUN)/report.json
-OWN_CHECK_OUTPUTS := $(addprefix $(CHECKS_DIR)/,scan.out bist.out reset.out floorplan.out targets.out)
+OWN_CHECK_OUTPUTS := $(addprefix $(CHECKS_DIR)/,scan.out bist.out reset.out floorplan.out targets.out antenna_nets.out)
 RUN_COMMIT_OPTION = $(if $(SIGNOFF_RUN_COMMIT),--commit $(SIGNOFF_RUN_COMMIT))
 
 $(SIGNOFF_REPORT):
@@ -198,6 +198,13 @@ check-targets: $(BUILD_DIR)/6_final.odb
 	cat $(CHECKS_DIR)/floorplan.out $(CHECKS_DIR)/targets.out; \
 	exit $$status
 
+# Antenna figures of the nets at the pad cells' core-side pins, extracted from the final GDS.
+antenna-nets: $(BUILD_DIR)/6_final.gds
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/antenna_nets.py --gds $(BUILD_DIR)/6_final.gds --def $(BUILD_DIR)/6_final.def \
+	    --threads $(THREADS) > $(CHECKS_DIR)/antenna_nets.out 2>&1; \
+	status=$$?; cat $(CHECKS_DIR)/antenna_nets.out; exit $$status
+
 # Insertion delay and skew by clock and corner, from the arrivals at the sinks.
 clock-report: $(BUILD_DIR)/6_final.odb
 	python3 scripts/clock_report.py --def $(BUILD_DIR)/6_final.def --spef-prefix $(BUILD_DIR)/6_final \
@@ -231,7 +238,7 @@ signoff: gds cases
 	rm -f $(OWN_CHECK_OUTPUTS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff || status=1; \
-	$(MAKE) -k checks check-targets clock-report || status=1; \
+	$(MAKE) -k checks check-targets clock-report antenna-nets || status=1; \
 	exit $$status
 
 ci: place

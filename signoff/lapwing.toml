@@ -118,7 +118,10 @@ from = ["u_core.u_mbist.fail_mask"]
 reason = "The failing macro mask is held while BIST is done and idle."
 
 # DECKS
-# The kit's main, density and extra rules all run, as the limits set them under [decks].
+# The kit's main, density and extra rules all run, as the limits set them under [decks]. The kit's
+# antenna deck runs beside them on the final GDS, loaded from the kit by signoff/antenna.drc.
+[decks]
+own = ["signoff/antenna.drc"]
 
 # GOALS
 # Power over the workload's peak-load window at the typical corner, and the
