@@ -65,6 +65,8 @@
   "bench": {
     "top": "lapwing_tb",
     "files": [
+      "tests/netlist/stuck_sram_512x64.v",
+      "tests/netlist/stuck_sram_512x32.v",
       "tb/scoreboard.sv",
       "tb/record_checker.sv",
       "tb/sample_driver.sv",
@@ -87,6 +89,7 @@
       "+test=resets +seed=2",
       "+test=core_reset",
       "+test=bist",
+      "+test=bist_stuck +stuck_macro=u_sample_ram_1 +stuck_address=1c3 +stuck_bit=41 +stuck_value=0",
       "+test=pin_reset",
       "+test=record_race"
     ]
