@@ -51,7 +51,7 @@ The plan was read against the requirements by readers who had no part in it, eac
      - The macro wants its enables low for a cycle around each edge of the BIST enable. A start at peak load finds the banks busy, and after BIST the rings and buffer hold the march pattern while pointers still point into them.
      - Serious
      - A start is accepted only under both soft resets, the BIST controller is reset by the pin alone, both enables are held low around each edge, and contents are undefined afterwards.
-     - Assertion on the enable rule at every macro, bench run with BIST refused in mid-traffic and passing under soft reset, BIST simulation on the final netlist that must also fail on a memory with a stuck bit.
+     - Assertion on the enable rule at every macro, bench run with BIST refused in mid-traffic and passing under soft reset, bench run with a stuck cell in one sample memory in which BIST must fail that macro alone, BIST simulation on the final netlist that must also fail on a memory with a stuck bit.
    * - DR-9
      - A context that times out after its header keeps its reserved record, and the buffer fills.
      - Moderate
