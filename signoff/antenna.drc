@@ -7,6 +7,6 @@ raise "kit antenna deck not found: #{deck}" unless File.file?(deck)
 raise 'no input GDS given' unless $input
 
 $topcell = $top_cell
-$threads = 8
+$threads ||= '4'
 $run_mode = 'deep'
 instance_eval(File.read(deck), deck)
