@@ -206,9 +206,9 @@ antenna-nets: $(BUILD_DIR)/6_final.gds
 	status=$$?; cat $(CHECKS_DIR)/antenna_nets.out; exit $$status
 
 # The kit's DRC deck on its own pad cells and bond pad, to tell the markers that they bring with them.
-kit-pad-drc:
+kit-pad-drc: $(BUILD_DIR)/6_final.odb
 	mkdir -p $(CHECKS_DIR)
-	python3 scripts/kit_pad_drc.py --out $(CHECKS_DIR)/kit_pad_drc --threads $(THREADS) > $(CHECKS_DIR)/kit_pad_drc.out 2>&1; \
+	python3 scripts/kit_pad_drc.py --out $(CHECKS_DIR)/kit_pad_drc --threads $(THREADS) --def $(BUILD_DIR)/6_final.def > $(CHECKS_DIR)/kit_pad_drc.out 2>&1; \
 	status=$$?; cat $(CHECKS_DIR)/kit_pad_drc.out; exit $$status
 
 # Insertion delay and skew by clock and corner, from the arrivals at the sinks.

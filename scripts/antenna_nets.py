@@ -1,4 +1,4 @@
-"""Antenna figures of the nets at the pad cells' core-side pins, extracted from the final GDS."""
+"""The nets at the pad cells' core-side pins as the final GDS connects them: the gate, diffusion and metal on each."""
 
 import argparse
 import re
@@ -29,11 +29,6 @@ STACK = ["Cont", "Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4",
          "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 METALS = [name for name in STACK if "Metal" in name]
 
-# Ratio limits of the kit's antenna rules (cumulative metal over gate area)
-LIMIT_NO_DIODE = 200.0
-LIMIT_DIODE = 20000.0
-DIODE_MIN_AREA = 0.16
-
 # Core-side pins of the pad cells, probed on Metal2 at the middle of the pin, and the cells' outline
 PAD_OUTLINE = kdb.DBox(0.0, 0.0, 80.0, 180.0)
 PAD_PINS = {
@@ -47,7 +42,7 @@ def read_pads(def_path):
     text = open(def_path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     pads = {}
-    component = re.compile(r"^\s*- (\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", re.M)
+    component = re.compile(r"^\s*- (\S+) (\S+)[^;]*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", re.M)
     for name, master, x, y, orient in component.findall(text):
         if master in PAD_PINS:
             pads[name] = {"master": master, "x": int(x) / units, "y": int(y) / units,
@@ -93,6 +88,11 @@ def main():
         if master in PAD_PINS:
             box = instance.dcplx_trans * PAD_OUTLINE
             placed[(master, round(box.left, 3), round(box.bottom, 3))] = instance.dcplx_trans
+    for master in PAD_PINS:
+        in_gds = sum(1 for key in placed if key[0] == master)
+        in_def = sum(1 for pad in pads.values() if pad["master"] == master)
+        if in_gds != in_def:
+            sys.exit(f"FAIL {in_gds} {master} cells in the GDS against {in_def} in the DEF")
 
     # EXTRACTION
     l2n = kdb.LayoutToNetlist(kdb.RecursiveShapeIterator(layout, top, []))
@@ -115,10 +115,10 @@ def main():
     print(f"extracted nets in the top cell: {sum(1 for _ in top_circuit.each_net())}")
 
     # PAD NETS
-    header = f"{'pad':24} {'net':36} {'gate um2':>9} {'diode um2':>10} {'metal um2':>10} {'ratio':>9} {'limit':>7}"
-    print(header)
+    # A net counts only where it belongs to the top cell and its metal leaves the pad cell, so that
+    # a pin with no wire on it never reads as the pad's own inner net.
+    print(f"{'pad':24} {'net':36} {'gate um2':>9} {'diffusion um2':>14} {'metal um2':>10} {'outside um2':>12}")
     failures = 0
-    worst = 0.0
     for name in sorted(pads):
         pad = pads[name]
         pin, point = PAD_PINS[pad["master"]]
@@ -129,29 +129,33 @@ def main():
             continue
         probe = placed[key] * kdb.DPoint(*point)
         net = l2n.probe_net(regions["Metal2"], probe)
-        if net is None:
-            print(f"FAIL no Metal2 net at {name} {pin} ({probe})")
+        if net is None or net.circuit().name != args.top:
+            print(f"FAIL no net of the top cell at {name} {pin} ({probe})")
             failures += 1
             continue
 
-        def area(layer):
-            return l2n.shapes_of_net(net, layer, True).area() * dbu * dbu
+        def area(layer, outside=None):
+            shapes = l2n.shapes_of_net(net, layer, True)
+            if outside is not None:
+                shapes -= outside
+            return shapes.area() * dbu * dbu
 
+        outline = kdb.Region((placed[key] * PAD_OUTLINE).to_itype(dbu))
         gate_area = area(l2n.layer_by_name("gate"))
-        diode_area = area(l2n.layer_by_name("diffusion"))
+        diffusion_area = area(l2n.layer_by_name("diffusion"))
         metal_area = sum(area(regions[layer]) for layer in METALS)
+        outside_area = sum(area(regions[layer], outline) for layer in METALS)
+        print(f"{name:24} {pad['net']:36} {gate_area:9.3f} {diffusion_area:14.3f} {metal_area:10.1f} {outside_area:12.1f}")
         if gate_area <= 0:
             print(f"FAIL {name} {pin} reaches no gate")
             failures += 1
-            continue
-        ratio = metal_area / gate_area
-        limit = LIMIT_DIODE if diode_area > DIODE_MIN_AREA else LIMIT_NO_DIODE
-        worst = max(worst, ratio / limit)
-        print(f"{name:24} {pad['net']:36} {gate_area:9.3f} {diode_area:10.3f} {metal_area:10.1f} {ratio:9.1f} {limit:7.0f}")
+        elif outside_area <= 0:
+            print(f"FAIL {name} {pin} has no wire outside the pad cell")
+            failures += 1
 
     judged = len(pads) - failures
     verdict = "FAIL" if failures else "PASS"
-    print(f"{verdict} pad nets extracted with a gate: {judged} of {len(pads)}, highest share of the limit {worst:.1%}")
+    print(f"{verdict} pad nets extracted with a gate and a wire to the core: {judged} of {len(pads)}")
     if failures:
         sys.exit(1)
 

@@ -1,7 +1,9 @@
 """The kit's DRC deck, density rules aside, on its pad cells and bond pad, alone and abutted as the pad ring places them."""
 
 import argparse
+import collections
 import os
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -57,11 +59,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--def", dest="def_path")
     args = parser.parse_args()
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
 
     failed = False
+    markers = {}
     for name, placements in CASES.items():
         gds = out / f"{name}.gds"
         run_dir = out / name
@@ -70,17 +74,37 @@ def main():
                                  f"--run_dir={run_dir}", f"--mp={args.threads}", "--no_density"],
                                 capture_output=True, text=True, timeout=3600)
         (out / f"{name}.log").write_text(result.stdout + result.stderr)
-        # The kit's script exits 1 where it finds markers, and with any other code where it fails.
-        if result.returncode not in (0, 1):
+        # The kit's script exits 1 both where it finds markers and where a part of it fails.
+        found = result.returncode == 1 and "Violations were detected" in result.stdout + result.stderr
+        if result.returncode != 0 and not found:
             print(f"FAIL {name}: the deck exited with {result.returncode}")
             failed = True
             continue
         counts = count_markers(run_dir)
+        if found != bool(counts):
+            print(f"FAIL {name}: the deck's exit code does not match its reports")
+            failed = True
+            continue
+        markers[name] = counts
         listed = ", ".join(f"{rule} {count}" for rule, count in sorted(counts.items())) or "none"
         print(f"{name}: markers {sum(counts.values())} ({listed})")
 
     if failed:
         sys.exit(1)
+
+    # CHIP-WIDE SUMS
+    # Every pad of the ring stands on its own bond pad, so each pair's markers repeat once a pad.
+    if args.def_path:
+        text = open(args.def_path).read()
+        placed = collections.Counter(re.findall(r"^\s*- \S+ (sg13g2_IOPad\w+) ", text, re.M))
+        totals = collections.Counter()
+        for pad, count in placed.items():
+            if pad not in PADS:
+                sys.exit(f"FAIL {pad} in the DEF has no case")
+            for rule, found_here in markers[f"{pad}_with_bondpad"].items():
+                totals[rule] += count * found_here
+        print(f"pads in {args.def_path}: " + ", ".join(f"{pad} {count}" for pad, count in sorted(placed.items())))
+        print("markers over the ring: " + ", ".join(f"{rule} {count}" for rule, count in sorted(totals.items())))
     print("PASS the kit's deck ran on every case")
 
 

@@ -8,6 +8,12 @@ import klayout.rdb as rdb
 ROOT = Path(__file__).resolve().parents[2]
 DECK = ROOT / "signoff" / "antenna.drc"
 
+# Every rule of the kit's antenna deck, which each run must report
+METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+VIAS = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
+RULES = ({"Ant.a", "Ant.c", "Ant.g", "Ant.h", "Ant.i"} | {f"Ant.{rule}_{metal}" for rule in "be" for metal in METALS}
+         | {f"Ant.{rule}_{via}" for rule in "df" for via in VIAS})
+
 ACTIV = (1, 0)
 GATPOLY = (5, 0)
 CONT = (6, 0)
@@ -42,6 +48,7 @@ def run_deck(tmp_path, wire_length_um):
                    env={**os.environ, "PDK_ROOT": os.environ.get("PDK_ROOT", "/opt/pdk")})
     database = rdb.ReportDatabase("")
     database.load(str(report))
+    assert {category.name() for category in database.each_category()} == RULES
     counts = {}
     for item in database.each_item():
         name = database.category_by_id(item.category_id()).name()
