@@ -15,7 +15,7 @@ FLOW_SHARED = $(filter-out $(addprefix $(FLOW_DIR)/,$(addsuffix .tcl,$(STAGE_SCR
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: gds handoff cases function check-targets clock-report antenna-nets kit-pad-drc census reset-report picture all synth units floorplan place cts route final equivalence early bench placed ci signoff clean FORCE
+.PHONY: gds handoff cases function check-targets clock-report antenna-nets kit-cell-drc census reset-report picture all synth units floorplan place cts route final equivalence early bench placed ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: final equivalence units
@@ -205,11 +205,11 @@ antenna-nets: $(BUILD_DIR)/6_final.gds
 	    --threads $(THREADS) > $(CHECKS_DIR)/antenna_nets.out 2>&1; \
 	status=$$?; cat $(CHECKS_DIR)/antenna_nets.out; exit $$status
 
-# The kit's DRC deck on its own pad cells and bond pad, to tell the markers that they bring with them.
-kit-pad-drc: $(BUILD_DIR)/6_final.odb
+# The kit's DRC deck on its own SRAMs, pad cells and bond pad, to tell the markers that they bring with them.
+kit-cell-drc: $(BUILD_DIR)/6_final.odb
 	mkdir -p $(CHECKS_DIR)
-	python3 scripts/kit_pad_drc.py --out $(CHECKS_DIR)/kit_pad_drc --threads $(THREADS) --def $(BUILD_DIR)/6_final.def > $(CHECKS_DIR)/kit_pad_drc.out 2>&1; \
-	status=$$?; cat $(CHECKS_DIR)/kit_pad_drc.out; exit $$status
+	python3 scripts/kit_cell_drc.py --out $(CHECKS_DIR)/kit_cell_drc --threads $(THREADS) --def $(BUILD_DIR)/6_final.def > $(CHECKS_DIR)/kit_cell_drc.out 2>&1; \
+	status=$$?; cat $(CHECKS_DIR)/kit_cell_drc.out; exit $$status
 
 # Insertion delay and skew by clock and corner, from the arrivals at the sinks.
 clock-report: $(BUILD_DIR)/6_final.odb

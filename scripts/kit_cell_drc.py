@@ -1,4 +1,4 @@
-"""The kit's DRC deck, density rules aside, on its pad cells and bond pad, alone and abutted as the pad ring places them."""
+"""The kit's DRC deck, density rules aside, on its SRAMs, pad cells and bond pad, alone and abutted as the pad ring places them."""
 
 import argparse
 import collections
@@ -15,13 +15,16 @@ PDK = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2"
 FLOW = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 IO_GDS = PDK / "libs.ref" / "sg13g2_io" / "gds" / "sg13g2_io.gds"
 BONDPAD_GDS = FLOW / "platforms" / "ihp-sg13g2" / "gds" / "bondpad_70x70.gds"
+SRAM_GDS = PDK / "libs.ref" / "sg13g2_sram" / "gds"
 RUN_DRC = PDK / "libs.tech" / "klayout" / "tech" / "drc" / "run_drc.py"
 
 # The ring puts the bond pad's lower left corner 5 um in from the pad cell's, and abuts it on the
 # cell's outer edge (pad cell at y = 70 um, bond pad from y = 0 to 70 um).
 PADS = ["sg13g2_IOPadIn", "sg13g2_IOPadOut16mA", "sg13g2_IOPadVdd", "sg13g2_IOPadVss",
         "sg13g2_IOPadIOVdd", "sg13g2_IOPadIOVss"]
-CASES = {"bondpad_70x70": [("bondpad_70x70", 5.0, 0.0)]}
+SRAMS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"]
+CASES = {sram: [(sram, 0.0, 0.0)] for sram in SRAMS}
+CASES["bondpad_70x70"] = [("bondpad_70x70", 5.0, 0.0)]
 CASES.update({pad: [(pad, 0.0, 70.0)] for pad in PADS})
 CASES.update({f"{pad}_with_bondpad": [(pad, 0.0, 70.0), ("bondpad_70x70", 5.0, 0.0)] for pad in PADS})
 
@@ -30,6 +33,8 @@ def write_case(name, placements, path):
     layout = kdb.Layout()
     layout.read(str(IO_GDS))
     layout.read(str(BONDPAD_GDS))
+    for sram in SRAMS:
+        layout.read(str(SRAM_GDS / f"{sram}.gds"))
     top = layout.create_cell(name)
     for master, x, y in placements:
         cell = layout.cell(master)
