@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements by readers who had no part in it, each working concrete cases through it step by step. A second reading followed once the first fixes were in. Every finding below has the test or run that covers it. Rows DR-1 to DR-14 come from the first reading, R2-1 to R2-5 from the second, and L-1 onwards from our own work since. Rows R3-1 to R3-3 come from a reading of the release 1.2 changes to the plan (clock gates, reset tree, tie cells, spare share, repair and recovery settings) by a reader who had no part in them.
+The plan was read against the requirements by readers who had no part in it, each working concrete cases through it step by step. A second reading followed once the first fixes were in. Every finding below has the test or run that covers it. Rows DR-1 to DR-14 come from the first reading, R2-1 to R2-5 from the second, and L-1 onwards from our own work since. Rows R3-1 to R3-3 come from a reading of the release 1.2 changes to the plan (clock gates, reset tree, tie cells, spare share, repair and recovery settings) by a reader who had no part in them. Rows R4-1 to R4-5 come from a reading of the release 1.3 changes (the antenna deck, the pad-net and kit-cell reports, the stuck-cell bench run) by a reader who had no part in them.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,28 @@ The plan was read against the requirements by readers who had no part in it, eac
      - Moderate
      - The plan gives the measured area and power of each step and the gated registers with their power, and the spare figure is corrected. Tying the spare flops' clock pins off was considered and not done, since an ECO that uses a spare flop would then change the clock tree.
      - Goals check of the sign-off run (cell area and power) and the target check (runs/15_release_1_2.rst).
+   * - R4-1
+     - The pad-net report divided all metal of a finished net by all its gate area. The kit's deck joins the layers one at a time, so a 0.13 um2 gate with a 200 um Metal1 wire, joined through Via1 and Metal2 to a 20 um2 gate, reads 2.2 in the report while the deck flags Ant.b on every metal.
+     - Moderate
+     - The report gives each pad net's gate, diffusion and metal area and no ratio of its own. The kit's deck alone judges the ratios.
+     - The kit's deck in the drc check (own/antenna items) and ``tests/layout/test_antenna_deck.py`` (runs/16_release_1_3.rst).
+   * - R4-2
+     - Probing an output pad's pin with no wire on it returned the pad's own inner net (1.0 um2 of predriver gate, 146 um2 of the pad's metal), which the report passed under the DEF's net name.
+     - Moderate
+     - A net counts only where it belongs to the top cell and has metal outside the pad cell, and the pad counts of the GDS and the DEF must agree.
+     - ``tests/layout/test_antenna_nets.py``, in which an unwired output pin fails.
+   * - R4-3
+     - The command asks an own deck for one rule in its report, so a kit update that put some antenna rules behind a switch would pass with fewer rules.
+     - Low
+     - The deck's test requires all 31 rules of the kit's antenna deck in every report.
+     - ``tests/layout/test_antenna_deck.py``, run in CI.
+   * - R4-4
+     - The kit's script exits 1 both where it finds markers and where a part of it fails, and the pad runs printed PASS either way. The Pad.kR and Pad.d1R markers that the pairs showed were not stated.
+     - Moderate
+     - ``make kit-cell-drc`` fails where the script ends without its markers message or its reports disagree with its exit code, and sums each pair's markers over the pads of the final DEF. The integration notes list Pad.kR and Pad.d1R.
+     - ``make kit-cell-drc`` on the release build (runs/16_release_1_3.rst).
+   * - R4-5
+     - The stuck-cell SRAM models stand in for the kit's models in every bench and gate-level run, and keep only the kit's functional branch. Only sample memory 1 has a stuck cell in the RTL bench.
+     - Low
+     - Listed as open. With the kit's models back the other ten runs pass, and the netlist BIST check puts a stuck cell in each of the nine memories.
+     - ``bist_stuck`` in the bench and the netlist BIST check (runs/16_release_1_3.rst).

@@ -211,7 +211,7 @@ Each timing view is written in a session of its own with only its corner's libra
 Last hand-off
 -------------
 
-The views of release 1.2 were built by ``make handoff`` on the build folder of the whole ``make signoff`` run of commit 84986fe, from a fresh clone with an empty build folder, without redoing any layout step. That run gives SIGNOFF OPEN: every check passes except the routing top layer, which is listed, and every own check passes.
+The views of release 1.3 were built by ``make handoff`` on the build folder of the whole ``make signoff`` run of commit ca5d6da, from a fresh clone with an empty build folder, without redoing any layout step. That run gives SIGNOFF OPEN: every check passes except the routing top layer, which is listed, and every own check passes. Its DRC ran the kit's main, density and extra rules and the kit's antenna deck. The layout is that of release 1.2, and so are the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -237,4 +237,5 @@ Known limits
 - The BIST controller, the register file, the packet buffer and the FFT engine have registers behind 24 clock gates. In a two-state simulation of the RTL, a register behind a closed gate takes its asynchronous reset only from a falling edge of the reset, so a testbench that holds the reset low from time zero leaves them unreset. Give every reset a falling edge after time zero, as the chip's own testbench does, and tie ``scan_en`` low.
 - The kit's fast SRAM view is characterized at -55 C, while the cells and pads use -40 C. Hold into the SRAMs at the fast corner rests on that view.
 - The sign-off command's routing top-layer check counts the TopMetal2 bond-pad terminals of the 37 signal ports as signal routing above Metal5. The signal wiring itself stays on Metal1 to Metal5, which the project's floorplan check confirms on the final DEF. This stands in ``signoff/pending`` as a fault of the command.
-- The sign-off antenna check reads no antenna gate area for the inputs of the bond pads and of ``sg13g2_IOPadOut16mA``, so nets into them are not checked. DRC leaves out the kit's extra rules, which the sign-off configuration turns off for a design of this size, and takes the kit's pads and SRAMs as black boxes.
+- The sign-off antenna check reads antenna gate areas from the LEF views, which give none for the inputs of the bond pads and of ``sg13g2_IOPadOut16mA``. The kit's own antenna deck runs on the GDS beside it and judges those nets too, with no marker.
+- DRC runs the kit's main, density and extra rules, but takes the kit's pads, bond pads and SRAMs as black boxes. The kit's deck on the merged GDS also reports markers inside those cells, which come with the cells themselves: Pad.fR on Metal2 to TopMetal2 where each bond pad meets its pad cell (891 over the ring), Pad.kR (144 a bond pad), Pad.d1R (one a pad) and metal1_pin_Offgrid on the SRAMs' pins (1,024 in each 512x64 macro and 512 in each 512x32 macro). ``make kit-cell-drc`` shows each of them on the kit's cell or pair alone. None is waived.

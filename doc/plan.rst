@@ -418,6 +418,13 @@ The IR drop limit is 2% of the supply at 1.25 times the peak-load power. Static 
 
 Hold is repaired at the slow and the fast corner, because the macros' hold times are largest at the slow one (1.38 ns against 0.64 ns). The kit's fast SRAM view is characterized at -55 C.
 
+Design rule decks
+-----------------
+
+The final GDS is checked with the kit's whole KLayout rule set: the main rules, the density rules and the extra rules, which the sign-off command leaves out over 10,000 cells unless the limits ask for them. The extra rules add 272 rules to the 591 of the main and density decks. They cover well, buried-layer and thick-oxide spacing, source and drain implants, salicide block, contact bars, the kit's devices (bipolar transistors, resistors, Schottky diodes, MIM capacitors), pads, the seal ring, latch-up distances to the well ties, wide-metal spacing, metal slits and further fill rules.
+
+The extra rules run as six single-core parts beside the main and density decks. On this die the longest part takes about 49 minutes, so the kit's rules take 51 to 53 minutes against about 28 without the extra ones. The kit's antenna deck runs as the configuration's own deck before the others, for 41 to 44 minutes on one core, so the drc check takes about 95 minutes and the whole ``make signoff`` about two hours on 15 cores (``runs/16_release_1_3.rst``).
+
 RTL freeze
 ----------
 

@@ -276,3 +276,23 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - 0
      - 1,173,111
      - 15_release_1_2.rst
+   * - DRC with the kit's extra rules, alone, on the release 1.2 GDS (0 markers counted)
+     - 52a84d0
+     - drc check alone
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 16_release_1_3.rst
+   * - Release 1.3 whole run, with the kit's extra rules and antenna deck
+     - ca5d6da
+     - GDS, whole run, SIGNOFF OPEN
+     - +0.925
+     - 0
+     - +0.027
+     - 64 tracks over the adjusted capacity in 58 gcell edges, none over the real one
+     - 0
+     - 1,173,111
+     - 16_release_1_3.rst
