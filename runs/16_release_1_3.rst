@@ -82,7 +82,7 @@ The kit's own script (``run_drc.py``, with its default rule set and the extra ru
      - 891 (529, 64, 64, 64, 64, 106)
      - where each bond pad meets its pad cell, as in the runs on each pair
 
-The extra rules of that run (274 rules in one process, in the kit's deep mode) had not ended after 80 minutes, when this record was written. The command's own run of them above, in six parts with the kit's cells as black boxes, found no marker. Pad.kR and Pad.d1R belong to the extra rules, so the run on the whole GDS is expected to show them as the pairs do.
+The extra rules of that run (274 rules in one process, in the kit's deep mode) had not ended after 145 minutes on one core, and the run was stopped, so the kit's extra rules have not been run on the whole GDS with the kit's cells drawn inside. The command's own run of them, in six parts with the kit's cells as black boxes, found no marker. Pad.kR and Pad.d1R belong to the extra rules and are known only from the runs on each pair.
 
 The kit's antenna deck
 ----------------------
@@ -204,7 +204,7 @@ The bench time of this run includes the new run (1.4 s). The machine was running
 What was not checked
 --------------------
 
-- The command's drc and lvs checks take the kit's pads, bond pads and SRAMs as black boxes. Their inner shapes are checked only by ``make kit-cell-drc`` and by the run of the kit's script on the whole GDS above, and neither is part of ``make signoff``. The kit's script ran by hand, once, on the release GDS.
+- The command's drc and lvs checks take the kit's pads, bond pads and SRAMs as black boxes. Their inner shapes are checked only by ``make kit-cell-drc`` and by the run of the kit's script on the whole GDS above, and neither is part of ``make signoff``. The kit's script ran by hand, once, on the release GDS, and its extra rules were stopped unfinished after 145 minutes.
 - The stricter copy of the antenna deck that treats a diode joined only by a higher metal as no diode was not run. It is meant for nets that cross a hardened block's edge, and this chip is flat. Over the whole net, with no diode counted, the output pads' nets have at most 114 times their gate area in metal (``irq``, 445 um2 on 3.89 um2), under the kit's 200, but that is not the deck's layer-by-layer figure. The input pads' nets carry up to 211 um2 of metal on 0.109 um2 of core gate, and rest on the pad driver's diffusion as the kit's deck counts it.
 - The pad-net figures quoted above come from ``make antenna-nets`` at commit 73bdddf, run on the release build. The release commit's own version of that report, which ran in ``make signoff``, printed a whole-net ratio against the kit's limits. The kit's deck works layer by layer, so that ratio is not the deck's, and the report no longer gives it.
 - The bench's stuck-cell models stand in for the kit's SRAM models in every bench and gate-level run. They keep the kit's functional model inside, but leave out its timing branch, which the command does not compile. Only sample memory 1 has a stuck cell in the RTL bench. The other eight memories are covered by the netlist BIST check.

@@ -76,7 +76,7 @@ The first estimate of 32,000 placed cells was made before trial synthesis. At th
 ## Open items
 
 - **Routing top layer (tool).** The sign-off routing check counts the 37 signal ports, whose terminals lie on the TopMetal2 bond pads of the pad ring, as nets above Metal5 (tried again with command 1.6d in the whole run of commit ca5d6da, unchanged). The router's wiring stays on Metal2 to Metal5. The project's floorplan check stands in: it reads the final DEF after ECO and fill, finds no signal wire or via above Metal5 and no signal port shape above Metal5 away from a pad, and is seen to fail on a DEF with a signal wire on TopMetal1 (`tests/layout`). This stands in `signoff/pending`.
-- **Markers in the kit's own cells.** The command takes the kit's pads, bond pads and SRAMs as black boxes. Inside them the kit's deck finds markers that come with the kit's cells: Pad.fR on Metal2 to TopMetal2 (891) where each bond pad meets its pad cell, which the command notes and does not count, Pad.kR (144 a bond pad) and Pad.d1R (one a pad), and metal1_pin_Offgrid on the SRAMs' pins (6,656 in the whole GDS). Each is shown by a run of the deck on the kit's cell or pair alone (`runs/16_release_1_3.rst`). None is waived. An integrator who runs the kit's whole deck on the merged GDS will see them.
+- **Markers in the kit's own cells.** The command takes the kit's pads, bond pads and SRAMs as black boxes. Inside them the kit's deck finds markers that come with the kit's cells: Pad.fR on Metal2 to TopMetal2 (891) where each bond pad meets its pad cell, which the command notes and does not count, Pad.kR (144 a bond pad) and Pad.d1R (one a pad), and metal1_pin_Offgrid on the SRAMs' pins (6,656 in the whole GDS). Each is shown by a run of the deck on the kit's cell or pair alone (`runs/16_release_1_3.rst`). None is waived. An integrator who runs the kit's whole deck on the merged GDS will see them. A run of the kit's script on the whole release GDS showed the Pad.fR and metal1_pin_Offgrid markers and nothing else in its main tables, but its extra rules, in one process, were stopped unfinished after 145 minutes.
 - **Bench time.** The eleven bench runs took 117 s in the whole run of commit ca5d6da (formats 42.4 s, workload 22.3 s, the new `bist_stuck` 1.4 s), against the 40 s aimed at, with the machine running the DRC decks beside them. The formats run needs 24.7 ms of chip time for the context timeouts. This stands in `signoff/pending`.
 - **Mutants.** The bars are met with four survivors, listed with their reasons in `runs/15_release_1_2.rst`: 4, 10 and 23 over all modules and 101 in control logic. None is shown by a legal stimulus at the ports.
 - **Bench memories.** The bench compiles stuck-cell SRAM models in place of the kit's, in every run. They keep the kit's functional model and leave out its timing branch, which the command does not compile. Only sample memory 1 has a stuck cell in the RTL bench.
