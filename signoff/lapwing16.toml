@@ -1,0 +1,12 @@
+include = ["signoff/lapwing16.limits.toml", "signoff/chip.toml"]
+design = "designs/lapwing16.json"
+
+# A placed database is judged by -D stage=3_place, for the checks that need no routing, and
+# another build folder by -D build=FOLDER.
+[vars]
+stage = "6_final"
+build = "build/lapwing16"
+
+# GOALS
+# The derivative's power and cell area are reported, not bounded; its outline goal is
+# locked once its die is fixed.
