@@ -1,16 +1,30 @@
-TOP := lapwing
-BUILD_DIR := build/lapwing
+# LEVELS
+# One flow builds each chip of the family: LEVEL=lapwing (the default, 12 contexts) or
+# LEVEL=lapwing16 (16 contexts). A level has its sign-off configuration signoff/LEVEL.toml,
+# whose design description lists the RTL, and its layout settings flow/levels/LEVEL.tcl.
+# lapwing keeps the folders of its first releases; another level's names end in _LEVEL.
+LEVEL := lapwing
+LEVELS := lapwing lapwing16
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL=$(LEVEL) is none of $(LEVELS))
+endif
+LEVEL_SUFFIX := $(if $(filter lapwing,$(LEVEL)),,_$(LEVEL))
+TOP := $(LEVEL)
+BUILD_DIR := build/$(LEVEL)
 FLOW_DIR := flow
+LEVEL_SETTINGS := $(FLOW_DIR)/levels/$(LEVEL).tcl
 THREADS := 4
 LOG_DIR := $(BUILD_DIR)/logs
 REPORT_DIR := $(BUILD_DIR)/reports
-SIGNOFF_CONFIG := signoff/lapwing.toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+SIGNOFF_LIMITS := signoff/$(LEVEL).limits.toml
+DESIGN_JSON := $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["design"])' 2>/dev/null)
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 
 STAGE_SCRIPTS := floorplan place cts route final handoff
-FLOW_SHARED = $(filter-out $(addprefix $(FLOW_DIR)/,$(addsuffix .tcl,$(STAGE_SCRIPTS))),$(sort $(shell find $(FLOW_DIR) -type f 2>/dev/null)))
+FLOW_SHARED = $(filter-out $(addprefix $(FLOW_DIR)/,$(addsuffix .tcl,$(STAGE_SCRIPTS))),$(sort $(shell find $(FLOW_DIR) -path $(FLOW_DIR)/levels -prune -o -type f -print 2>/dev/null))) $(LEVEL_SETTINGS)
 
 include tools/tools.mk
 include tools/checks.mk
@@ -108,10 +122,10 @@ gds: $(BUILD_DIR)/6_final.gds
 # that make signoff leaves behind, so make handoff stops at once where the run's report is missing.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,lapwing.lef lapwing.v lapwing_power.v lapwing_func.sdc lapwing_shift.sdc)
-HANDOFF_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lapwing_$(corner).lib $(HANDOFF_DIR)/lapwing_$(corner).spef)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(TOP).lef $(TOP).v $(TOP)_power.v $(TOP)_func.sdc $(TOP)_shift.sdc)
+HANDOFF_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef)
 
-$(HANDOFF_DIR)/lapwing_%.lib: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/handoff.tcl $(SDC_FILES)
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/handoff.tcl $(SDC_FILES)
 	$(call run_layout_views,handoff_$*,HANDOFF_VIEW=$*)
 	test -s $@
 
@@ -120,11 +134,11 @@ $(HANDOFF_VIEWS) &: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/handoff.tcl $(SDC_FILES
 	for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "$$view not written"; exit 1; }; done
 
 # The final stage writes its parasitics for each corner beside its database.
-$(HANDOFF_DIR)/lapwing_%.spef: $(BUILD_DIR)/6_final.odb
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(BUILD_DIR)/6_final.odb
 	mkdir -p $(HANDOFF_DIR)
 	cp $(BUILD_DIR)/6_final_$(firstword $(subst _, ,$*)).spef $@
 
-$(HANDOFF_DIR)/lapwing.gds: $(BUILD_DIR)/6_final.gds
+$(HANDOFF_DIR)/$(TOP).gds: $(BUILD_DIR)/6_final.gds
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
@@ -134,7 +148,7 @@ $(HANDOFF_DIR)/pinout.csv: $(BUILD_DIR)/6_final.odb scripts/write_pinout.py $(FL
 
 # REPORTS
 # A run made in another checkout is named by SIGNOFF_RUN, with its commit in SIGNOFF_RUN_COMMIT.
-SIGNOFF_RUN ?= build/signoff
+SIGNOFF_RUN ?= build/signoff$(LEVEL_SUFFIX)
 SIGNOFF_RUN_COMMIT ?=
 SIGNOFF_REPORT := $(SIGNOFF_RUN)/report.json
 OWN_CHECK_OUTPUTS := $(addprefix $(CHECKS_DIR)/,scan.out bist.out reset.out floorplan.out targets.out antenna_nets.out)
@@ -148,22 +162,22 @@ $(OWN_CHECK_OUTPUTS):
 	@echo "$@ missing: make signoff keeps the output of each of the project's own checks there"
 	@exit 1
 
-$(HANDOFF_DIR)/ir_report.txt: $(SIGNOFF_REPORT) scripts/ir_report.py scripts/signoff_run.py signoff/lapwing.limits.toml
+$(HANDOFF_DIR)/ir_report.txt: $(SIGNOFF_REPORT) scripts/ir_report.py scripts/signoff_run.py $(SIGNOFF_LIMITS)
 	mkdir -p $(HANDOFF_DIR)
 	python3 scripts/ir_report.py --run $(SIGNOFF_RUN) $(RUN_COMMIT_OPTION) --out $@
 
 $(HANDOFF_DIR)/checklist.csv: $(SIGNOFF_REPORT) $(OWN_CHECK_OUTPUTS) $(HANDOFF_DIR)/pinout.csv scripts/checklist.py \
-                              scripts/signoff_run.py signoff/lapwing.limits.toml signoff/lapwing.toml signoff/pending
+                              scripts/signoff_run.py $(SIGNOFF_LIMITS) $(SIGNOFF_CONFIG) signoff/pending
 	python3 scripts/checklist.py --run $(SIGNOFF_RUN) --checks $(CHECKS_DIR) --pinout $(HANDOFF_DIR)/pinout.csv \
 	    $(RUN_COMMIT_OPTION) --out $@
 
-handoff: $(SIGNOFF_REPORT) $(HANDOFF_TIMING) $(HANDOFF_VIEWS) $(HANDOFF_DIR)/lapwing.gds $(HANDOFF_DIR)/pinout.csv \
+handoff: $(SIGNOFF_REPORT) $(HANDOFF_TIMING) $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/pinout.csv \
          $(HANDOFF_DIR)/ir_report.txt $(HANDOFF_DIR)/checklist.csv
 	ls -l $(HANDOFF_DIR)
 
 # SIGN-OFF
 early: $(BUILD_DIR)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/signoff_early$(LEVEL_SUFFIX)
 
 # Bench stimulus and expected records, made by the reference model from tests/cases.
 CASE_FILES := $(sort $(wildcard tests/cases/*.json))
@@ -178,15 +192,15 @@ build/cases/done: build/cases/inputs.stamp
 cases: build/cases/done
 
 bench: cases
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench$(LEVEL_SUFFIX)
 
 # What CI judges of the function: the bench, its coverage and the mutants.
 function: cases
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function$(LEVEL_SUFFIX)
 
 # Checks of the placed netlist that need no routing.
 placed: $(BUILD_DIR)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) -D stage=3_place --only size,structure,crossings --out build/signoff_placed
+	signoff run $(SIGNOFF_CONFIG) -D stage=3_place --only size,structure,crossings --out build/signoff_placed$(LEVEL_SUFFIX)
 
 # Targets that the sign-off command does not measure.
 # Both run even where the first fails, and their outputs stay in build/checks for the checklist.
@@ -243,7 +257,7 @@ picture: $(BUILD_DIR)/6_final.odb
 signoff: gds cases
 	rm -f $(OWN_CHECK_OUTPUTS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff$(LEVEL_SUFFIX) || status=1; \
 	$(MAKE) -k checks check-targets clock-report antenna-nets || status=1; \
 	exit $$status
 
@@ -254,4 +268,4 @@ ci: place
 	$(MAKE) bench
 
 clean:
-	rm -rf $(BUILD_DIR) build/signoff build/signoff_early build/signoff_bench build/signoff_placed
+	rm -rf $(BUILD_DIR) $(addprefix build/,$(addsuffix $(LEVEL_SUFFIX),signoff signoff_early signoff_bench signoff_function signoff_placed checks))

@@ -17,13 +17,13 @@ set view $::env(HANDOFF_VIEW)
 if {$view eq "constraints"} {
   set kit_corners [list slow]
   flow_load 6_final {func shift} 1
-  write_sdc -mode func $out/lapwing_func.sdc
-  write_sdc -mode shift $out/lapwing_shift.sdc
-  write_abstract_lef -bloat_occupied_layers $out/lapwing.lef
+  write_sdc -mode func $out/${design_top}_func.sdc
+  write_sdc -mode shift $out/${design_top}_shift.sdc
+  write_abstract_lef -bloat_occupied_layers $out/$design_top.lef
   # Bond pads, pad fillers and corner cells have neither function nor timing view.
   set physical_only {bondpad_70x70 sg13g2_Filler* sg13g2_Corner}
-  write_verilog -remove_cells $physical_only $out/lapwing.v
-  write_verilog -include_pwr_gnd -remove_cells $physical_only $out/lapwing_power.v
+  write_verilog -remove_cells $physical_only $out/$design_top.v
+  write_verilog -include_pwr_gnd -remove_cells $physical_only $out/${design_top}_power.v
   exit
 }
 
@@ -55,4 +55,4 @@ set ::env(FLOW_SDC) $view_sdc_dir/func.sdc
 flow_load 6_final func 1
 read_spef -corner func_$corner $build_dir/6_final_$corner.spef
 
-write_timing_model -scene func_$corner -library_name lapwing_$view $out/lapwing_$view.lib
+write_timing_model -scene func_$corner -library_name ${design_top}_$view $out/${design_top}_$view.lib

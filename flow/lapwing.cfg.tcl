@@ -1,5 +1,8 @@
+# SETTINGS SHARED BY EVERY LEVEL
+# What differs between the chips of the family is in flow/levels/LEVEL.tcl,
+# which setup.tcl reads after this file.
+
 # DESIGN
-set design_top lapwing
 set design_netlist 1_synth.v
 # Constraints by mode; the layout is placed in the functional mode and
 # repaired in both from the clock tree on.
@@ -30,9 +33,6 @@ set kit_dont_use [list sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
 
 # FLOORPLAN
 set floorplan_utilization 0.56
-# Core side in microns, frozen with the RTL: 56% of the synthesized cell
-# area plus the macros gave 1,848.0 um. Empty computes it from the netlist.
-set floorplan_core_side 1848.0
 set floorplan_core_to_pads 40.0
 set floorplan_seal_ring_space 70.0
 set floorplan_track_pitch_x 0.48
@@ -71,10 +71,6 @@ set macro_channel_density 75 ;# percent, for global placement
 set macro_row_gap 20.0
 set macro_bank_gap 40.0
 set macro_packet_clearance 60.0
-# Gap between the FFT rows: the engine's cells at half density over the row
-# width. Synthesis by unit gave 127,807 um2 for the engine, so 293 um, on the
-# row grid 294.84 um. Empty recomputes it from the report by unit.
-set macro_fft_gap 294.84
 set macro_fft_unit {^u_fft_engine$}
 set macro_fft_density 0.5
 set macro_fft_gap_min 120.0

@@ -2,6 +2,12 @@ set flow_dir $::env(FLOW_DIR)
 set build_dir $::env(BUILD_DIR)
 set project_dir [file normalize $flow_dir/..]
 source $flow_dir/lapwing.cfg.tcl
+# The chip's own settings, named by the level that make passes in.
+if {![info exists ::env(LEVEL)] || ![file exists $flow_dir/levels/$::env(LEVEL).tcl]} {
+  puts "FLOW-ERROR no settings for level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : {(unset)}}] in $flow_dir/levels"
+  exit 1
+}
+source $flow_dir/levels/$::env(LEVEL).tcl
 
 # Runs must repeat exactly, so the thread count is always given.
 if {![info exists ::env(THREADS)]} {
