@@ -2,7 +2,7 @@
 # Scan shift, memory BIST and the four-state reset run simulate a netlist
 # written from a layout stage's database. CHECK_STAGE=3_place runs them on
 # the placed design before the final one exists.
-CHECKS_DIR := build/checks
+CHECKS_DIR := build/checks$(LEVEL_SUFFIX)
 CHECK_STAGE ?= 6_final
 CHECK_NETLIST := $(CHECKS_DIR)/netlist/$(CHECK_STAGE).v
 

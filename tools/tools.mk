@@ -36,7 +36,7 @@ LAYOUT_SETTINGS = $(LAYOUT_VERSION) threads=$(THREADS) sdc=$(LAYOUT_SDC)
 
 define run_layout
 	mkdir -p $(LOG_DIR)
-	env BUILD_DIR=$(BUILD_DIR) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) FLOW_SDC=$(LAYOUT_SDC) \
+	env LEVEL=$(LEVEL) BUILD_DIR=$(BUILD_DIR) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) FLOW_SDC=$(LAYOUT_SDC) \
 	    laypnr -exit -no_splash -threads $(THREADS) $(2) > $(LOG_DIR)/$(1).log 2>&1 \
 	  || { tail -n 40 $(LOG_DIR)/$(1).log; exit 1; }
 	test -s $(BUILD_DIR)/$(1).odb
@@ -84,7 +84,7 @@ endef
 # $(2) adds settings to the environment.
 define run_layout_views
 	mkdir -p $(LOG_DIR)
-	env BUILD_DIR=$(BUILD_DIR) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) FLOW_SDC=$(LAYOUT_SDC) $(2) \
+	env LEVEL=$(LEVEL) BUILD_DIR=$(BUILD_DIR) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) FLOW_SDC=$(LAYOUT_SDC) $(2) \
 	    laypnr -exit -no_splash -threads $(THREADS) $(FLOW_DIR)/handoff.tcl > $(LOG_DIR)/$(1).log 2>&1 \
 	  || { tail -n 40 $(LOG_DIR)/$(1).log; exit 1; }
 endef
