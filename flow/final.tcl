@@ -20,14 +20,39 @@ proc final_snapshot {} {
 # Counts of slew and capacitance violators over every scene, only
 # on cell pins; ports and the pads' own pins keep the board's load and slew.
 proc final_limit_violations {} {
+  return [llength [final_limit_violators]]
+}
+
+proc final_limit_violators {} {
   tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
-  set count 0
+  set pins {}
   foreach line [split $text \n] {
     if {[regexp {^(\S+/\S+)\s.*\(VIOLATED\)} $line -> pin] && ![string match u_pad_* $pin]} {
-      incr count
+      lappend pins $pin
     }
   }
-  return $count
+  return $pins
+}
+
+# The scan enable, reset and tie trees are kept from the repairs while they are
+# built. A tree driver still over its limit here is given back to the repair,
+# with its output net, since the tree's shape no longer matters.
+proc final_release_violators {} {
+  global block
+  foreach pin [lsort -unique [final_limit_violators]] {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL" || ![$inst isDoNotTouch]} {
+      continue
+    }
+    unset_dont_touch [get_cells [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net isDoNotTouch]} {
+        unset_dont_touch [get_nets [$net getName]]
+      }
+    }
+    puts "released from dont_touch for repair: [$inst getName]"
+  }
 }
 
 # ECO ROUND
@@ -142,6 +167,7 @@ for {set round 1} {$round <= $final_eco_rounds} {incr round} {
   if {$violations == 0 && $setup >= [dict get $final_eco_margin setup] && $hold >= 0} {
     break
   }
+  final_release_violators
   final_eco_round $round {
     repair_design -slew_margin [dict get $final_eco_margin slew] -cap_margin [dict get $final_eco_margin cap]
     repair_timing -setup -skip_pin_swap -setup_margin [dict get $final_eco_margin setup]
