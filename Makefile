@@ -142,9 +142,10 @@ $(HANDOFF_DIR)/$(TOP).gds: $(BUILD_DIR)/6_final.gds
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/pinout.csv: $(BUILD_DIR)/6_final.odb scripts/write_pinout.py $(FLOW_DIR)/lapwing.cfg.tcl
+$(HANDOFF_DIR)/pinout.csv: $(BUILD_DIR)/6_final.odb scripts/write_pinout.py $(FLOW_DIR)/lapwing.cfg.tcl $(LEVEL_SETTINGS)
 	mkdir -p $(HANDOFF_DIR)
-	python3 scripts/write_pinout.py --def $(BUILD_DIR)/6_final.def --settings $(FLOW_DIR)/lapwing.cfg.tcl --out $@
+	python3 scripts/write_pinout.py --def $(BUILD_DIR)/6_final.def --settings $(FLOW_DIR)/lapwing.cfg.tcl \
+	    --level-settings $(LEVEL_SETTINGS) --out $@
 
 # REPORTS
 # A run made in another checkout is named by SIGNOFF_RUN, with its commit in SIGNOFF_RUN_COMMIT.
@@ -164,12 +165,12 @@ $(OWN_CHECK_OUTPUTS):
 
 $(HANDOFF_DIR)/ir_report.txt: $(SIGNOFF_REPORT) scripts/ir_report.py scripts/signoff_run.py $(SIGNOFF_LIMITS)
 	mkdir -p $(HANDOFF_DIR)
-	python3 scripts/ir_report.py --run $(SIGNOFF_RUN) $(RUN_COMMIT_OPTION) --out $@
+	python3 scripts/ir_report.py --level $(LEVEL) --run $(SIGNOFF_RUN) --limits $(SIGNOFF_LIMITS) $(RUN_COMMIT_OPTION) --out $@
 
 $(HANDOFF_DIR)/checklist.csv: $(SIGNOFF_REPORT) $(OWN_CHECK_OUTPUTS) $(HANDOFF_DIR)/pinout.csv scripts/checklist.py \
                               scripts/signoff_run.py $(SIGNOFF_LIMITS) $(SIGNOFF_CONFIG) signoff/pending
-	python3 scripts/checklist.py --run $(SIGNOFF_RUN) --checks $(CHECKS_DIR) --pinout $(HANDOFF_DIR)/pinout.csv \
-	    $(RUN_COMMIT_OPTION) --out $@
+	python3 scripts/checklist.py --level $(LEVEL) --run $(SIGNOFF_RUN) --checks $(CHECKS_DIR) --pinout $(HANDOFF_DIR)/pinout.csv \
+	    --limits $(SIGNOFF_LIMITS) --config $(SIGNOFF_CONFIG) $(RUN_COMMIT_OPTION) --out $@
 
 handoff: $(SIGNOFF_REPORT) $(HANDOFF_TIMING) $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/pinout.csv \
          $(HANDOFF_DIR)/ir_report.txt $(HANDOFF_DIR)/checklist.csv
@@ -207,15 +208,17 @@ placed: $(BUILD_DIR)/3_place.odb
 check-targets: $(BUILD_DIR)/6_final.odb
 	mkdir -p $(CHECKS_DIR)
 	status=0; \
-	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/6_final.def > $(CHECKS_DIR)/floorplan.out 2>&1 || status=1; \
-	python3 scripts/check_targets.py --def $(BUILD_DIR)/6_final.def --run $(SIGNOFF_RUN) > $(CHECKS_DIR)/targets.out 2>&1 || status=1; \
+	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/6_final.def --netlist $(BUILD_DIR)/1_synth.v \
+	    --level-settings $(LEVEL_SETTINGS) > $(CHECKS_DIR)/floorplan.out 2>&1 || status=1; \
+	python3 scripts/check_targets.py --def $(BUILD_DIR)/6_final.def --config $(SIGNOFF_CONFIG) --run $(SIGNOFF_RUN) \
+	    > $(CHECKS_DIR)/targets.out 2>&1 || status=1; \
 	cat $(CHECKS_DIR)/floorplan.out $(CHECKS_DIR)/targets.out; \
 	exit $$status
 
 # Antenna figures of the nets at the pad cells' core-side pins, extracted from the final GDS.
 antenna-nets: $(BUILD_DIR)/6_final.gds
 	mkdir -p $(CHECKS_DIR)
-	python3 scripts/antenna_nets.py --gds $(BUILD_DIR)/6_final.gds --def $(BUILD_DIR)/6_final.def \
+	python3 scripts/antenna_nets.py --gds $(BUILD_DIR)/6_final.gds --def $(BUILD_DIR)/6_final.def --top $(TOP) \
 	    --threads $(THREADS) > $(CHECKS_DIR)/antenna_nets.out 2>&1; \
 	status=$$?; cat $(CHECKS_DIR)/antenna_nets.out; exit $$status
 
@@ -247,7 +250,7 @@ reset-report: $(BUILD_DIR)/6_final.odb
 
 # The README's picture of the final layout.
 picture: $(BUILD_DIR)/6_final.odb
-	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD_DIR)/6_final.def IMAGE_FILE=doc/layout.png \
+	env QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD_DIR)/6_final.def IMAGE_FILE=doc/layout$(LEVEL_SUFFIX).png \
 	    openroad -exit -no_splash scripts/layout_picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(LOG_DIR)/picture.log; exit 1; }
 
