@@ -2,7 +2,7 @@ import argparse
 import re
 from pathlib import Path
 
-from simulation import PROJECT, fail, model_files, require, rtl_files, run_main, simulate
+from simulation import PROJECT, chip_define, fail, model_files, require, require_module, rtl_files, run_main, simulate
 
 BENCH = [PROJECT / "tests/netlist/bist_tb.sv", PROJECT / "tests/netlist/ring_driver.sv"]
 STUCK_MODELS = {
@@ -48,7 +48,7 @@ def run(arguments, design, name, fault):
                     f"+stuck_value={value}"]
         expected = 1 << index
     log = simulate(arguments.out, name, "bist_tb", BENCH + design + model_files(models), plusargs,
-                   seed=arguments.seed, timeout=arguments.timeout)
+                   seed=arguments.seed, timeout=arguments.timeout, defines=chip_define(arguments.top))
 
     if fault and not re.search(rf"^STUCK CELL \S*{fault[0]}\.u_macro ", log, re.M):
         fail(f"{name}: the stuck model did not take the instance {fault[0]}")
@@ -80,13 +80,18 @@ def run(arguments, design, name, fault):
 def main():
     parser = argparse.ArgumentParser(description="Memory BIST through the register ring on a netlist.")
     parser.add_argument("--netlist", help="netlist to test; without it the RTL")
+    parser.add_argument("--top", default="lapwing", help="chip module in the netlist or the RTL")
+    parser.add_argument("--design", default="design.json", help="design description that lists the chip's RTL")
     parser.add_argument("--fault", action="append", help="MACRO:ADDRESS:BIT:VALUE of a stuck cell (repeatable)")
     parser.add_argument("--out", default="build/checks/bist")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1200)
     arguments = parser.parse_args()
 
-    design = [require(arguments.netlist, "netlist")] if arguments.netlist else rtl_files()
+    if arguments.netlist:
+        design = [require_module(arguments.netlist, arguments.top)]
+    else:
+        design = rtl_files(arguments.design, arguments.top)
     view = Path(arguments.netlist).stem if arguments.netlist else "rtl"
     arguments.out = Path(arguments.out) / view
     faults = [parse_fault(text) for text in (arguments.fault or DEFAULT_FAULTS)]
@@ -97,7 +102,7 @@ def main():
         problems += [f"{name}: {problem}" for problem in run(arguments, design, name, fault)]
     if problems:
         fail("; ".join(problems))
-    print(f"PASS memory BIST on {view}: clean macros pass, and each stuck cell fails its own macro alone")
+    print(f"PASS memory BIST on {view} of {arguments.top}: clean macros pass, and each stuck cell fails its own macro alone")
     return 0
 
 

@@ -1,6 +1,7 @@
 """Holds a placed or routed layout and the flow's settings to the floorplan and scan targets of the plan."""
 
 import argparse
+import math
 import os
 import re
 import subprocess
@@ -13,7 +14,6 @@ PORT_SIDES = [
     (r"ring_|irq$|rst_n$", "east"),
     (r"clk$|scan_|test_mode$", "south"),
 ]
-SIDE_PADS = {"west": 17, "east": 17, "south": 15, "north": 15}
 SUPPLY_PADS = {"sg13g2_IOPadVdd": "vdd", "sg13g2_IOPadVss": "vss", "sg13g2_IOPadIOVdd": "iovdd", "sg13g2_IOPadIOVss": "iovss"}
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 UTILIZATION_TOLERANCE = 0.01
@@ -31,12 +31,13 @@ class Report:
             self.failures += 1
 
 
-def read_settings(path):
+def read_settings(path, level_settings=None):
+    """Settings of the flow, with a level's own settings read after them as the flow does."""
     env = dict(os.environ)
     env.setdefault("PDK_ROOT", "/opt/pdk")
     env.setdefault("FLOW_HOME", "/opt/orfs/flow")
-    script = (
-        f"source {{{path}}}\n"
+    sources = "".join(f"source {{{name}}}\n" for name in (path, level_settings) if name)
+    script = sources + (
         "foreach name [info vars] {\n"
         "  if {[array exists $name]} {\n"
         "    foreach key [array names $name] { puts \"${name}(${key})\\t[string map {\\n { }} [set ${name}($key)]]\" }\n"
@@ -46,7 +47,7 @@ def read_settings(path):
     )
     output = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, env=env, check=True).stdout
     if not output.rstrip().endswith("settings_end"):
-        raise SystemExit(f"FAIL {path} does not read: {output[-300:]}")
+        raise SystemExit(f"FAIL {path} {level_settings or ''} does not read: {output[-300:]}")
     return dict(line.split("\t", 1) for line in output.splitlines() if "\t" in line)
 
 
@@ -270,18 +271,60 @@ def routing_findings(text, units, order, vias, top_layer, pad_boxes):
             "routed": sum(1 for net in signal if layers.get(net))}
 
 
+# OUTLINE OF THE LEVEL
+def snap_up(value, step):
+    return round(math.ceil(value / step - 1e-9) * step * 1000) / 1000
+
+
+def outline_findings(settings, masters, cell_area, macro_area):
+    """Core and die that the level's frozen core side gives, as the floorplan derives them."""
+    target = float(settings["floorplan_utilization"])
+    frozen = settings.get("floorplan_core_side", "").strip()
+    side = float(frozen) if frozen else math.sqrt((cell_area + macro_area) / target)
+    core = (snap_up(side, float(settings["floorplan_track_pitch_x"])), snap_up(side, float(settings["kit_row_height"])))
+    ring = (float(settings["floorplan_core_to_pads"]) + masters["sg13g2_IOPadIn"]["height"]
+            + float(settings["floorplan_seal_ring_space"]) + masters[settings["pad_bond_master"]]["height"])
+    return {"side": side, "frozen": bool(frozen), "core": core, "ring": ring,
+            "die": snap_up(max(core) + 2 * ring, 2.0), "utilization": (cell_area + macro_area) / side ** 2}
+
+
+def design_names(def_text, netlist_text):
+    """Design named by the DEF and the modules that the netlist defines."""
+    design = re.search(r"^DESIGN\s+(\S+)\s*;", def_text, re.M)
+    return design[1] if design else None, re.findall(r"^\s*module\s+([\w$]+)\s*\(", netlist_text, re.M)
+
+
+def fft_gap_bounds(settings):
+    """Least and greatest gap between the FFT rows: the level's gap on the row grid, each row edge snapped apart."""
+    row_height = float(settings["kit_row_height"])
+    planned = settings.get("macro_fft_gap", "").strip()
+    least = snap_up(float(planned), row_height) if planned else float(settings["macro_fft_gap_min"])
+    return least, (least + 2 * row_height if planned else None)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", default="build/lapwing/3_place.def")
-    parser.add_argument("--netlist", default="build/lapwing/1_synth.v")
+    parser.add_argument("--def", dest="def_file", help="layout; build/TOP/3_place.def of the level's top by default")
+    parser.add_argument("--netlist", help="synthesized netlist; build/TOP/1_synth.v by default")
     parser.add_argument("--settings", default="flow/lapwing.cfg.tcl")
+    parser.add_argument("--level-settings", default="flow/levels/lapwing.tcl", help="the chip's own layout settings")
     arguments = parser.parse_args()
-    for path in (arguments.def_file, arguments.netlist, arguments.settings):
+    for path in (arguments.settings, arguments.level_settings):
+        if not os.path.exists(path):
+            print(f"FAIL {path} missing")
+            return 1
+    settings = read_settings(arguments.settings, arguments.level_settings)
+    top = settings.get("design_top")
+    if not top:
+        print(f"FAIL {arguments.level_settings} gives no design_top")
+        return 1
+    arguments.def_file = arguments.def_file or f"build/{top}/3_place.def"
+    arguments.netlist = arguments.netlist or f"build/{top}/1_synth.v"
+    for path in (arguments.def_file, arguments.netlist):
         if not os.path.exists(path):
             print(f"FAIL {path} missing")
             return 1
 
-    settings = read_settings(arguments.settings)
     lefs = [settings["kit_cell_lef"], settings["kit_io_lef"], settings["kit_bondpad_lef"]]
     lefs += [f"{settings['kit_dir']}/sg13g2_sram/lef/{sram}.lef" for sram in settings["kit_srams"].split()]
     masters = read_lef_masters(lefs)
@@ -315,6 +358,20 @@ def main():
     placed_area = sum(area(c["master"]) for c in placed_cells) + macro_area
     report.check(placed_area / core_area <= PLACED_UTILIZATION_LIMIT,
                  f"utilization as placed {100 * placed_area / core_area:.1f}% (limit {100 * PLACED_UTILIZATION_LIMIT:.0f}%)")
+    design, modules = design_names(text, open(arguments.netlist, errors="replace").read())
+    report.check(design == top and top in modules, f"layout and netlist of {top}, the top of {arguments.level_settings} "
+                 f"(DEF design {design or 'none'}, netlist modules {', '.join(modules) or 'none'})")
+    frozen = outline_findings(settings, masters, cell_area, macro_area)
+    core_size = (core[2] - core[0], core[3] - core[1])
+    report.check(all(abs(a - b) < 0.005 for a, b in zip(core_size, frozen["core"]))
+                 and abs(frozen["utilization"] - target) <= UTILIZATION_TOLERANCE,
+                 f"core of the {'frozen ' if frozen['frozen'] else ''}side {frozen['side']:.1f} um"
+                 f"{' of ' + arguments.level_settings if frozen['frozen'] else ' from the netlist'}: "
+                 f"{core_size[0]:.2f} x {core_size[1]:.2f} um (grid gives {frozen['core'][0]:.2f} x {frozen['core'][1]:.2f}), "
+                 f"{100 * frozen['utilization']:.1f}% of the side squared")
+    report.check(abs((die[2] - die[0]) - frozen["die"]) < 0.001 and abs((die[3] - die[1]) - frozen["die"]) < 0.001,
+                 f"die {die[2] - die[0]:.1f} um as the core and pad ring give "
+                 f"({max(frozen['core']):.2f} + 2 x {frozen['ring']:.1f} um on a 2 um grid, {frozen['die']:.1f} um)")
     unplaced = [name for name, c in components.items() if c["status"] == "UNPLACED"]
     report.check(not unplaced, f"every instance placed ({len(unplaced)} not)")
 
@@ -350,6 +407,10 @@ def main():
         facing = facing and min(boxes[banks[0]][1], boxes[banks[1]][1]) > max(boxes[banks[2]][3], boxes[banks[3]][3])
         gap = min(boxes[banks[0]][1], boxes[banks[1]][1]) - max(boxes[banks[2]][3], boxes[banks[3]][3])
         report.check(facing, f"FFT banks in two facing rows, {gap:.1f} um apart")
+        least, most = fft_gap_bounds(settings)
+        report.check(least - 0.01 <= gap and (most is None or gap <= most + 0.01),
+                     f"FFT row gap {gap:.1f} um within the level's {least:.2f} um"
+                     + (f" and two rows more ({most:.2f} um)" if most is not None else " and up"))
     else:
         report.check(False, "four FFT banks")
     if packet:
@@ -385,7 +446,8 @@ def main():
     # PADS
     pads = {name: c for name, c in components.items() if masters.get(c["master"], {}).get("class") == "PAD"
             and c["master"].startswith("sg13g2_IOPad")}
-    report.check(len(pads) == 64, f"64 pads ({len(pads)})")
+    side_pads = {side: len(settings[f"pad_order({side})"].split()) for side in ("west", "east", "south", "north")}
+    report.check(len(pads) == sum(side_pads.values()), f"{sum(side_pads.values())} pads ({len(pads)})")
 
     def side_of(component):
         box = box_of(component, masters)
@@ -398,7 +460,7 @@ def main():
         return "north"
 
     sides = {name: side_of(c) for name, c in pads.items()}
-    for side, count in SIDE_PADS.items():
+    for side, count in side_pads.items():
         on_side = [n for n, s in sides.items() if s == side]
         kinds = [SUPPLY_PADS.get(pads[n]["master"]) for n in on_side]
         report.check(len(on_side) == count, f"{count} pads on the {side} side ({len(on_side)})")

@@ -2,7 +2,7 @@ import argparse
 import re
 from pathlib import Path
 
-from simulation import PROJECT, escaped, fail, model_files, require, rtl_files, run_main, simulate
+from simulation import PROJECT, chip_define, escaped, fail, model_files, require_module, rtl_files, run_main, simulate
 
 BENCH = [PROJECT / "tests/netlist/reset_states_tb.sv", PROJECT / "tests/netlist/ring_driver.sv"]
 MACROS = ["u_sample_ram_0", "u_sample_ram_1", "u_sample_ram_2", "u_sample_ram_3",
@@ -34,19 +34,22 @@ def write_probes(folder, netlist):
 def main():
     parser = argparse.ArgumentParser(description="Four-state run from an unknown state: no control output unknown after reset.")
     parser.add_argument("--netlist", help="netlist to simulate; without it the RTL")
+    parser.add_argument("--top", default="lapwing", help="chip module in the netlist or the RTL")
+    parser.add_argument("--design", default="design.json", help="design description that lists the chip's RTL")
     parser.add_argument("--out", default="build/checks/reset_states")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900)
     arguments = parser.parse_args()
 
-    netlist = require(arguments.netlist, "netlist") if arguments.netlist else None
+    netlist = require_module(arguments.netlist, arguments.top) if arguments.netlist else None
     view = netlist.stem if netlist else "rtl"
     folder = Path(arguments.out) / view
     folder.mkdir(parents=True, exist_ok=True)
     write_probes(folder, netlist)
-    design = [netlist] if netlist else rtl_files()
+    design = [netlist] if netlist else rtl_files(arguments.design, arguments.top)
     log = simulate(folder, "reset_states", "reset_states_tb", BENCH + design + model_files(),
-                   include_dirs=[folder], seed=arguments.seed, timeout=arguments.timeout)
+                   include_dirs=[folder], seed=arguments.seed, timeout=arguments.timeout,
+                   defines=chip_define(arguments.top))
 
     for line in log.splitlines():
         if line.startswith(("UNKNOWN", "RESET STATES")):

@@ -4,7 +4,7 @@ import re
 from pathlib import Path
 
 from kit_views import read_lef
-from simulation import PROJECT, escaped, fail, model_files, require, run_main, simulate
+from simulation import PROJECT, chip_define, escaped, fail, model_files, require, run_main, simulate
 
 CHAINS = 4
 BALANCE = 0.02
@@ -415,7 +415,8 @@ def main():
     rows, checked = chain_streams(chains, cycles, longest, arguments.seed)
     write_setup(folder, rows, monitored)
     log = simulate(folder, "scan_shift", "scan_shift_tb", [SHIFT_BENCH, netlist_path] + model_files(),
-                   include_dirs=[folder], seed=arguments.seed, timeout=arguments.timeout)
+                   include_dirs=[folder], seed=arguments.seed, timeout=arguments.timeout,
+                   defines=chip_define(arguments.top))
     for line in log.splitlines():
         if line.startswith(("MISMATCH", "RESET FIRED")):
             print(line)

@@ -3,14 +3,15 @@ import bisect
 import json
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 import numpy
 
 from kit_views import read_lef
 
-CELL_AREA_LIMIT = 1180000.0
-POWER_LIMIT_MW = 50.0
+PROJECT = Path(__file__).resolve().parent.parent
+
 SPARE_SHARE = 0.02
 SPARE_REACH = 250.0
 SPARE_GROUP_LINK = 50.0
@@ -94,16 +95,29 @@ def placed_cells(components, masters):
 
 
 # AREA AND POWER
-def check_cell_area(report, components, masters):
+# The bounds are the goals of the level's sign-off configuration and the files that it includes.
+# A level may report a figure without a bound, and then only its absence fails.
+def level_goals(config):
+    goals = {}
+    found = tomllib.loads(Path(config).read_text())
+    for name in found.get("include", []):
+        goals.update(level_goals(PROJECT / name))
+    for goal in found.get("goal", []):
+        goals[goal["figure"]] = goal
+    return goals
+
+
+def check_cell_area(report, components, masters, limit):
     cells = placed_cells(components, masters)
     cell_area = sum(masters[c[0]].area for c in cells.values())
-    report.line(cell_area <= CELL_AREA_LIMIT, f"cell area at most {CELL_AREA_LIMIT:,.0f} um2",
-                f"{cell_area:,.0f} um2 in {len(cells)} placed cells")
+    target = f"cell area at most {limit:,.0f} um2" if limit is not None else "cell area, not bounded for this level"
+    report.line(limit is None or cell_area <= limit, target, f"{cell_area:,.0f} um2 in {len(cells)} placed cells")
 
 
-def check_power(report, run):
+def check_power(report, run, limit):
     path = Path(run) / "report.json"
-    target = f"power at most {POWER_LIMIT_MW} mW over the peak-load window"
+    target = f"power at most {limit} mW" if limit is not None else "power, not bounded for this level,"
+    target += " over the peak-load window"
     if not path.is_file():
         report.line(False, target, f"sign-off report {path} missing")
         return
@@ -111,7 +125,7 @@ def check_power(report, run):
     if not isinstance(power, (int, float)):
         report.line(False, target, f"no power_mw figure in {path}")
         return
-    report.line(power <= POWER_LIMIT_MW, target, f"{power:.2f} mW in the sign-off run {run}")
+    report.line(limit is None or power <= limit, target, f"{power:.2f} mW in the sign-off run {run}")
 
 
 def check_spares(report, pattern, components, masters, connections, core):
@@ -217,10 +231,19 @@ def check_filler(report, rows, height, components, masters):
 
 def main():
     parser = argparse.ArgumentParser(description="Layout targets that neither sign-off nor the floorplan check measures.")
-    parser.add_argument("--def", dest="def_file", default="build/lapwing/6_final.def")
-    parser.add_argument("--run", default="build/signoff", help="whole sign-off run that gives the power")
+    parser.add_argument("--config", default="signoff/lapwing.toml", help="the level's sign-off configuration, with its goals")
+    parser.add_argument("--def", dest="def_file", help="layout; build/LEVEL/6_final.def by default")
+    parser.add_argument("--run", help="whole sign-off run that gives the power; build/signoff of the level by default")
     parser.add_argument("--spare-pattern", default=r"(^|[./])spare", help="instance names of spare cells")
     arguments = parser.parse_args()
+    level = Path(arguments.config).stem
+    arguments.def_file = arguments.def_file or f"build/{level}/6_final.def"
+    arguments.run = arguments.run or ("build/signoff" if level == "lapwing" else f"build/signoff_{level}")
+    try:
+        goals = level_goals(arguments.config)
+    except (OSError, tomllib.TOMLDecodeError, KeyError) as error:
+        print(f"FAIL the goals of {arguments.config} do not read: {error}")
+        return 1
     if not Path(arguments.def_file).is_file():
         print(f"FAIL layout {arguments.def_file} missing")
         return 1
@@ -242,8 +265,8 @@ def main():
     print(f"layout {arguments.def_file}: core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um, "
           f"{len(rows)} rows, {len(components)} instances, site {step} um")
     report = Report()
-    check_cell_area(report, components, masters)
-    check_power(report, arguments.run)
+    check_cell_area(report, components, masters, goals.get("cell_area_um2", {}).get("max"))
+    check_power(report, arguments.run, goals.get("power_mw", {}).get("max"))
     check_spares(report, arguments.spare_pattern, components, masters, connections, core)
     check_filler(report, rows, height, components, masters)
     print(f"{report.failures} failed")

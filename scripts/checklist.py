@@ -10,7 +10,6 @@ from pathlib import Path
 
 from signoff_run import PROJECT, ReportError, check, figure, item, load_report, run_commit
 
-DESIGN = "lapwing"
 OWN_OUTPUTS = {
     "scan": "scan.out",
     "bist": "bist.out",
@@ -22,7 +21,8 @@ SIDES = ("west", "south", "east", "north")
 
 
 class Sources:
-    def __init__(self, report, run, commit, checks_dir, pinout, limits, pending):
+    def __init__(self, design, report, run, commit, checks_dir, pinout, limits, pending):
+        self.design = design
         self.report = report
         self.run = run
         self.commit = commit
@@ -55,11 +55,13 @@ class Sources:
             raise ReportError(f"the sign-off report's {check_name} check has no item {prefix}*")
         return found
 
-    def goal(self, name):
+    def goal(self, name, required=True):
         for goal in self.limits.get("goal", []):
             if goal["figure"] == name:
                 return goal
-        raise ReportError(f"neither the limits nor the sign-off configuration give a goal for {name}")
+        if not required:
+            return None
+        raise ReportError(f"neither the limits nor the sign-off configuration of {self.design} give a goal for {name}")
 
     # OWN CHECKS
     def own_lines(self, kind):
@@ -87,7 +89,7 @@ def sign_off_check(sources, name):
     status = sources.status(name)
     failing = [entry for entry in check(sources.report, name)["items"] if entry["status"] != "pass"]
     text = f"{name} {status}" + (": " + "; ".join(entry["name"] + " " + entry["text"] for entry in failing[:2]) if failing else "")
-    keys = [f"{DESIGN}:{name}:{entry['name']}" for entry in failing] or [f"{DESIGN}:{name}"]
+    keys = [f"{sources.design}:{name}:{entry['name']}" for entry in failing] or [f"{sources.design}:{name}"]
     return text[:300], status in ("pass", "n/a"), keys
 
 
@@ -96,7 +98,7 @@ def core_clock(sources):
     slack = sources.figure("setup_slack_func_slow_1p08V_125C_ns")
     entry = sources.item("slack", "setup/func/slow_1p08V_125C")
     return (f"period {period} ns, setup slack {slack:+.3f} ns ({entry['text'][:120]})",
-            period <= 8.474 and slack >= 0, [f"{DESIGN}:slack:setup/func/slow_1p08V_125C"])
+            period <= 8.474 and slack >= 0, [f"{sources.design}:slack:setup/func/slow_1p08V_125C"])
 
 
 def hold(sources):
@@ -106,7 +108,7 @@ def hold(sources):
         raise ReportError("the sign-off report has no hold slack at the fast corner")
     worst = min(figures, key=figures.get)
     return (f"worst {figures[worst]:+.3f} ns ({worst[len('hold_slack_'):-3]}), {len(figures)} modes and corners",
-            figures[worst] >= 0, [f"{DESIGN}:slack:hold/*"])
+            figures[worst] >= 0, [f"{sources.design}:slack:hold/*"])
 
 
 def other_clocks(sources):
@@ -114,7 +116,7 @@ def other_clocks(sources):
     ring = sources.figure("period_ring_clk_ns")
     targets = [sources.item("sdc", f"target/{clock}") for clock in ("smp_clk", "ring_clk")]
     return (f"smp_clk {sample} ns, ring_clk {ring} ns",
-            sample == 62.5 and ring == 100.0 and all(entry["status"] == "pass" for entry in targets), [f"{DESIGN}:sdc"])
+            sample == 62.5 and ring == 100.0 and all(entry["status"] == "pass" for entry in targets), [f"{sources.design}:sdc"])
 
 
 def asynchronous(sources):
@@ -122,7 +124,7 @@ def asynchronous(sources):
     bounded = [sources.item("constrained", f"crossings/{mode}") for mode in ("func", "shift")]
     count = sources.figure("crossings")
     return (f"{count:.0f} crossings, crossings check {status}, paths between clocks: {bounded[0]['text']}",
-            status == "pass" and all(entry["status"] == "pass" for entry in bounded), [f"{DESIGN}:crossings"])
+            status == "pass" and all(entry["status"] == "pass" for entry in bounded), [f"{sources.design}:crossings"])
 
 
 def modes(sources):
@@ -130,7 +132,7 @@ def modes(sources):
     period = sources.item("sdc", "period/shift")
     slack = sources.figure("setup_slack_shift_slow_1p08V_125C_ns")
     return (f"func and shift timed at {len(sources.items('slack', 'setup/'))} mode and corner pairs, shift setup {slack:+.2f} ns",
-            all(entry["status"] == "pass" for entry in items) and period["status"] == "pass", [f"{DESIGN}:slack:*/shift/*"])
+            all(entry["status"] == "pass" for entry in items) and period["status"] == "pass", [f"{sources.design}:slack:*/shift/*"])
 
 
 def port_budget(sources, checks, slack_item):
@@ -141,14 +143,14 @@ def port_budget(sources, checks, slack_item):
         slack = sources.item("slack", slack_item)
         text += f", {slack_item} {slack['text'][:80]}"
         passed = passed and slack["status"] == "pass"
-    return text, passed, [f"{DESIGN}:{name}:{entry}" for name, entry in checks]
+    return text, passed, [f"{sources.design}:{name}:{entry}" for name, entry in checks]
 
 
 def port_skew(sources):
     items = sources.items("clocks", "port_skew/")
     worst = sources.figure("port_skew_ns")
     return (f"worst {worst:.3f} ns over {len(items)} clock, mode and corner sets",
-            all(entry["status"] == "pass" for entry in items), [f"{DESIGN}:clocks:port_skew/*"])
+            all(entry["status"] == "pass" for entry in items), [f"{sources.design}:clocks:port_skew/*"])
 
 
 def outline(sources):
@@ -158,7 +160,7 @@ def outline(sources):
     square, _ = sources.own_line("floorplan", "die is square")
     utilization, text = sources.own_line("floorplan", "utilization of the synthesized netlist")
     return (f"{width:.1f} x {height:.1f} um, {area:,.0f} um2 (at most {bound:,}); {text}",
-            width == height and area <= bound and square and utilization, [f"{DESIGN}:goals:die_area_um2"])
+            width == height and area <= bound and square and utilization, [f"{sources.design}:goals:die_area_um2"])
 
 
 def pads(sources):
@@ -186,7 +188,7 @@ def ir_drop(sources):
     power = sources.figure("power_mw")
     limit = sources.limits["limits"]["ir_drop_pct"]
     return (f"VDD {entries[0]['text'].split(' (')[0]}, VSS {entries[1]['text'].split(' (')[0]} at {power:.1f} mW, limit {limit}% at that power",
-            all(entry["status"] == "pass" for entry in entries), [f"{DESIGN}:ir", f"{DESIGN}:power"])
+            all(entry["status"] == "pass" for entry in entries), [f"{sources.design}:ir", f"{sources.design}:power"])
 
 
 def density_fill(sources):
@@ -196,7 +198,7 @@ def density_fill(sources):
     ran = "density" in deck["text"]
     return (f"density deck {'run' if ran else 'not run'}, {len(rules)} density rules broken"
             + (f" ({', '.join(entry['name'][5:] for entry in rules)})" if rules else ""),
-            ran and not rules, [f"{DESIGN}:drc:{entry['name']}" for entry in rules] or [f"{DESIGN}:drc"])
+            ran and not rules, [f"{sources.design}:drc:{entry['name']}" for entry in rules] or [f"{sources.design}:drc"])
 
 
 def own_target(sources, kind, patterns, keys):
@@ -209,7 +211,7 @@ def routing_layers(sources):
     layers, layers_text = sources.own_line("floorplan", "signal routing layers")
     above, above_text = sources.own_line("floorplan", "no signal wire or via above")
     return (f"sign-off: {top['text'][:120]}; own check: {layers_text}, {above_text}",
-            top["status"] == "pass" and layers and above, [f"{DESIGN}:routing:top_layer"])
+            top["status"] == "pass" and layers and above, [f"{sources.design}:routing:top_layer"])
 
 
 def placed_and_routed(sources):
@@ -219,14 +221,31 @@ def placed_and_routed(sources):
     violations = sources.figure("router_violations")
     return (f"placement {placement}, routing items {len(routing) - len(failing)} of {len(routing)} pass, "
             f"{violations} router violations" + "".join(f"; {entry['name']} {entry['text'][:100]}" for entry in failing),
-            placement == "pass" and not failing, [f"{DESIGN}:placement"] + [f"{DESIGN}:routing:{entry['name']}" for entry in failing])
+            placement == "pass" and not failing, [f"{sources.design}:placement"] + [f"{sources.design}:routing:{entry['name']}" for entry in failing])
 
 
-def goal(sources, name, label, digits=0):
-    bounds = sources.goal(name)
+# Power and cell area are the project's own goals, which a level may report without a bound.
+def goal(sources, name, label, digits=0, required=True):
+    bounds = sources.goal(name, required)
     value = sources.figure(name)
+    if bounds is None:
+        return f"{label} {value:,.{digits}f}, not bounded for {sources.design}", None, [f"{sources.design}:goals:{name}"]
     passed = ("min" not in bounds or value >= bounds["min"]) and ("max" not in bounds or value <= bounds["max"])
-    return f"{label} {value:,.{digits}f}", passed, [f"{DESIGN}:goals:{name}"]
+    return f"{label} {value:,.{digits}f}", passed, [f"{sources.design}:goals:{name}"]
+
+
+def goal_limit(sources, name, unit, text="", digits=0):
+    bounds = sources.goal(name, required=False)
+    if bounds is None:
+        return f"reported, no bound for {sources.design}"
+    low, high = bounds.get("min"), bounds.get("max")
+    if low is not None and low == high:
+        bound = f"exactly {low:,.{digits}f}"
+    elif low is not None and high is not None:
+        bound = f"{low:,.{digits}f} to {high:,.{digits}f}"
+    else:
+        bound = f"at least {low:,.{digits}f}" if high is None else f"at most {high:,.{digits}f}"
+    return " ".join(word for word in (bound, unit, text) if word)
 
 
 # The specification's 32,000 cells is an estimate until trial synthesis, which
@@ -237,7 +256,7 @@ def size(sources):
     synthesized = sources.figure("synth_cells")
     placed = sources.figure("placed_cells")
     return (f"{synthesized:,.0f} synthesized, {placed:,.0f} placed; sign-off size check {status} ({cells['text']})",
-            status == "pass", [f"{DESIGN}:size"])
+            status == "pass", [f"{sources.design}:size"])
 
 
 def scan(sources):
@@ -307,14 +326,14 @@ TARGETS = [
     ("Signal routing layers", "Metal1 to Metal5", routing_layers, "both"),
     ("Placement and routing", "legal placement, no opens, shorts or rule violations", placed_and_routed, "signoff"),
     ("FFT, 1,024 points", "at most the goal's cycles", lambda s: goal(s, "bench_fft1024_cycles", "cycles"), "signoff"),
-    ("Contexts", "12 to 24", lambda s: goal(s, "bench_contexts", "contexts"), "signoff"),
+    ("Contexts", lambda s: goal_limit(s, "bench_contexts", ""), lambda s: goal(s, "bench_contexts", "contexts"), "signoff"),
     ("Packets in flight", "as many as contexts", lambda s: goal(s, "packets_short_of_contexts", "packets short of contexts"), "signoff"),
     ("Sample overruns at peak load", "0", lambda s: goal(s, "bench_sample_overruns", "overruns"), "signoff"),
     ("Macro area", "nine macros, at least the goal's area", lambda s: goal(s, "macro_area_um2", "um2"), "signoff"),
-    ("Power", "at most 50.0 mW over the workload's peak-load window at the typical corner",
-     lambda s: goal(s, "power_mw", "mW", 2), "signoff"),
-    ("Cell area", "at most 1,180,000 um2 of placed cells, spares, ties and clock tree included",
-     lambda s: goal(s, "cell_area_um2", "um2"), "signoff"),
+    ("Power", lambda s: goal_limit(s, "power_mw", "mW", "over the workload's peak-load window at the typical corner", 1),
+     lambda s: goal(s, "power_mw", "mW", 2, required=False), "signoff"),
+    ("Cell area", lambda s: goal_limit(s, "cell_area_um2", "um2", "of placed cells, spares, ties and clock tree included"),
+     lambda s: goal(s, "cell_area_um2", "um2", required=False), "signoff"),
     ("Size", "about 32,000 cells as first estimated, corrected by trial synthesis at the fewest contexts to the planned size", size, "signoff"),
     ("Floorplan", "macro placement, halos, channels and scan settings of the plan", floorplan, "own"),
     ("Scan", "four chains within 2%, shift through every chain on the final netlist", scan, "own"),
@@ -349,18 +368,28 @@ def listed_by(pending, keys):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--run", default="build/signoff", help="folder of a whole sign-off run")
-    parser.add_argument("--checks", default="build/checks", help="folder with the outputs of the project's own checks")
-    parser.add_argument("--pinout", default="build/lapwing/handoff/pinout.csv")
-    parser.add_argument("--limits", default="signoff/lapwing.limits.toml")
-    parser.add_argument("--config", default="signoff/lapwing.toml", help="sign-off configuration with the project's own goals")
+    parser.add_argument("--level", default="lapwing", help="chip of the family, which names the defaults below")
+    parser.add_argument("--run", help="folder of a whole sign-off run; build/signoff of the level by default")
+    parser.add_argument("--checks", help="folder with the outputs of the project's own checks; build/checks of the level by default")
+    parser.add_argument("--pinout", help="build/LEVEL/handoff/pinout.csv by default")
+    parser.add_argument("--limits", help="signoff/LEVEL.limits.toml by default")
+    parser.add_argument("--config", help="sign-off configuration with the project's own goals; signoff/LEVEL.toml by default")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--commit", help="commit of a run made in another checkout")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
+    level = arguments.level
+    suffix = "" if level == "lapwing" else f"_{level}"
+    arguments.run = arguments.run or f"build/signoff{suffix}"
+    arguments.checks = arguments.checks or f"build/checks{suffix}"
+    arguments.pinout = arguments.pinout or f"build/{level}/handoff/pinout.csv"
+    arguments.limits = arguments.limits or f"signoff/{level}.limits.toml"
+    arguments.config = arguments.config or f"signoff/{level}.toml"
 
     try:
         report = load_report(arguments.run)
+        if report.get("name") != level:
+            raise ReportError(f"the sign-off run {arguments.run} is of {report.get('name')}, not of {level}")
         commit = run_commit(report, arguments.commit)
         limits = tomllib.loads((PROJECT / arguments.limits).read_text())
         config = tomllib.loads((PROJECT / arguments.config).read_text())
@@ -369,7 +398,7 @@ def main():
     except (ReportError, OSError) as error:
         print(f"FAIL {error}")
         return 1
-    sources = Sources(report, Path(arguments.run), commit, Path(arguments.checks), Path(arguments.pinout), limits, pending)
+    sources = Sources(level, report, Path(arguments.run), commit, Path(arguments.checks), Path(arguments.pinout), limits, pending)
 
     rows = []
     failures = []
@@ -379,12 +408,14 @@ def main():
         target, limit, measure, source = measures[index]
         index += 1
         try:
+            if callable(limit):
+                limit = limit(sources)
             text, passed, keys = measure(sources)
         except (ReportError, KeyError, TypeError, ValueError) as error:
             failures.append(f"{target}: {error}")
             continue
-        listed = None if passed else listed_by(pending, keys)
-        result = "pass" if passed else ("listed" if listed else "miss")
+        listed = None if passed in (True, None) else listed_by(pending, keys)
+        result = "report" if passed is None else "pass" if passed else ("listed" if listed else "miss")
         if listed:
             text += f" [signoff/pending {listed[0]}]"
         origin = {"signoff": f"sign-off run {arguments.run}", "own": f"own checks in {arguments.checks}",
@@ -406,8 +437,9 @@ def main():
         writer.writerows(rows)
     for row in rows:
         print(f"{row[5]:<7} {row[0]}: {row[2]}")
-    counts = {result: sum(row[5] == result for row in rows) for result in ("pass", "listed", "miss")}
-    print(f"{len(rows)} targets: {counts['pass']} pass, {counts['listed']} listed, {counts['miss']} miss; written to {arguments.out}")
+    counts = {result: sum(row[5] == result for row in rows) for result in ("pass", "listed", "miss", "report")}
+    print(f"{len(rows)} targets of {level}: {counts['pass']} pass, {counts['listed']} listed, {counts['miss']} miss"
+          + (f", {counts['report']} reported without a bound" if counts["report"] else "") + f"; written to {arguments.out}")
     return 0
 
 

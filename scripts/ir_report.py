@@ -39,15 +39,21 @@ def drops(path, rail, supply):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--run", default="build/signoff", help="folder of a whole sign-off run")
-    parser.add_argument("--limits", default="signoff/lapwing.limits.toml")
+    parser.add_argument("--level", default="lapwing", help="chip of the family, which names the defaults below")
+    parser.add_argument("--run", help="folder of a whole sign-off run; build/signoff of the level by default")
+    parser.add_argument("--limits", help="signoff/LEVEL.limits.toml by default")
     parser.add_argument("--commit", help="commit of a run made in another checkout")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
+    level = arguments.level
+    arguments.run = arguments.run or ("build/signoff" if level == "lapwing" else f"build/signoff_{level}")
+    arguments.limits = arguments.limits or f"signoff/{level}.limits.toml"
 
     run = Path(arguments.run)
     try:
         report = load_report(run)
+        if report.get("name") != level:
+            raise ReportError(f"the sign-off run {run} is of {report.get('name')}, not of {level}")
         commit = run_commit(report, arguments.commit)
 
         # LIMIT
@@ -101,7 +107,7 @@ def main():
         return 1
 
     lines = [
-        "Static IR drop of the core rails",
+        f"Static IR drop of the core rails of {level}",
         "",
         f"Sign-off run: {run} (verdict {report['verdict']}), commit {commit}",
         f"Power: {power_mw:.2f} mW, the total of the {workload} bench run ({workload_ms:.0f} ms of chip time at peak load), mode {mode}, corner {corner}",

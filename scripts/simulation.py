@@ -1,5 +1,6 @@
 import json
 import os
+import re
 import shlex
 import signal
 import subprocess
@@ -20,6 +21,11 @@ SRAM_MODELS = {
 }
 # The kit's SRAM models are zero-delay only with this define.
 MODEL_DEFINES = ["FUNCTIONAL"]
+
+
+def chip_define(top):
+    """The benches instantiate the chip that LAPWING_TOP names, lapwing where it is not defined."""
+    return [f"LAPWING_TOP={top}"]
 
 
 class CheckFailed(Exception):
@@ -45,12 +51,22 @@ def require(path, what):
     return path
 
 
-def rtl_files():
-    design = require(PROJECT / "design.json", "design description")
-    files = json.loads(design.read_text()).get("files") or []
+def rtl_files(description="design.json", top=None):
+    design = require(PROJECT / description, "design description")
+    found = json.loads(design.read_text())
+    files = found.get("files") or []
     if not files:
-        fail("design.json lists no RTL files")
+        fail(f"{description} lists no RTL files")
+    if top and found.get("top") != top:
+        fail(f"{description} describes the top {found.get('top')}, not {top}")
     return [require(PROJECT / name, "RTL file") for name in files]
+
+
+def require_module(path, top):
+    path = require(path, "netlist")
+    if not re.search(rf"^\s*module\s+{re.escape(top)}\s*\(", path.read_text(errors="replace"), re.M):
+        fail(f"module {top} not found in {path}")
+    return path
 
 
 def model_files(sram_models=None):
@@ -72,11 +88,11 @@ def simulator_command(top, seed, file_list):
     return [word.format(top=top, seed=seed, files=file_list) for word in words]
 
 
-def simulate(folder, name, top, sources, plusargs=(), include_dirs=(), seed=1, timeout=900):
+def simulate(folder, name, top, sources, plusargs=(), include_dirs=(), seed=1, timeout=900, defines=()):
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
     file_list = folder / f"{name}.f"
-    lines = [f"+define+{define}" for define in MODEL_DEFINES]
+    lines = [f"+define+{define}" for define in MODEL_DEFINES + list(defines)]
     lines += [f"+incdir+{Path(directory).resolve()}" for directory in include_dirs]
     lines += [str(require(source, "source").resolve()) for source in sources]
     file_list.write_text("\n".join(lines) + "\n")

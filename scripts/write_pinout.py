@@ -24,28 +24,33 @@ PIN_DIRECTIONS = {"input": "INPUT", "output": "OUTPUT"}
 # PAD ORDER
 # The order is read from the floorplan's own settings, so that the pinout and
 # the floorplan can never hold two copies of it.
-def read_pad_order(settings):
+def read_pad_order(settings, level_settings):
     env = dict(os.environ)
     env.setdefault("PDK_ROOT", "/opt/pdk")
     env.setdefault("FLOW_HOME", "/opt/orfs/flow")
     script = (
         f"source {{{settings}}}\n"
+        f"source {{{level_settings}}}\n"
+        "puts \"top\\t$design_top\"\n"
         "foreach side {west south east north} { puts \"$side\\t[join $pad_order($side) { }]\" }\n"
     )
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, env=env)
     if result.returncode != 0:
-        raise SystemExit(f"FAIL {settings} does not give the pad order: {result.stderr.strip()[-300:]}")
+        raise SystemExit(f"FAIL {settings} and {level_settings} do not give the top and the pad order: "
+                         f"{result.stderr.strip()[-300:]}")
     order = {}
     for line in result.stdout.splitlines():
         side, names = line.split("\t")
         order[side] = names.split()
+    top = order.pop("top", [None])[0]
     if sorted(order) != sorted(SIDES):
         raise SystemExit(f"FAIL {settings} gives no pad order for every side")
-    return order
+    return top, order
 
 
 # LAYOUT
 def read_def(path):
+    design = None
     units = None
     die = None
     pads = {}
@@ -56,7 +61,9 @@ def read_def(path):
     entry = ""
     for line in open(path, errors="replace"):
         if section is None:
-            if line.startswith("UNITS DISTANCE MICRONS"):
+            if line.startswith("DESIGN "):
+                design = line.split()[1]
+            elif line.startswith("UNITS DISTANCE MICRONS"):
                 units = int(line.split()[3])
             elif line.startswith("DIEAREA"):
                 die = [int(value) for value in re.findall(r"-?\d+", line)[:4]]
@@ -95,7 +102,7 @@ def read_def(path):
                     nets[instance] = port[0] if port else None
     if units is None or die is None:
         raise SystemExit(f"FAIL {path} has no UNITS or DIEAREA line")
-    return units, die, pads, bonds, pins, nets
+    return design, units, die, pads, bonds, pins, nets
 
 
 def side_of(x, y, die):
@@ -107,12 +114,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", default="flow/lapwing.cfg.tcl", help="floorplan settings that hold pad_order")
+    parser.add_argument("--level-settings", default="flow/levels/lapwing.tcl", help="the chip's own settings, with its top")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    order = read_pad_order(arguments.settings)
-    units, die, pads, bonds, pins, nets = read_def(arguments.def_file)
+    top, order = read_pad_order(arguments.settings, arguments.level_settings)
+    design, units, die, pads, bonds, pins, nets = read_def(arguments.def_file)
     failures = []
+    if design != top:
+        failures.append(f"{arguments.def_file} is the layout of {design}, {arguments.level_settings} gives the top {top}")
     if len(pads) != PAD_COUNT:
         failures.append(f"{len(pads)} pads in {arguments.def_file}, the floorplan places {PAD_COUNT}")
 
@@ -170,7 +180,7 @@ def main():
                          "pad_x_um", "pad_y_um", "orientation", "bond_x_um", "bond_y_um"])
         writer.writerows(rows)
     counts = ", ".join(f"{side} {len(found[side])}" for side in SIDES)
-    print(f"PASS {len(rows)} pads in the floorplan's order ({counts}), written to {arguments.out}")
+    print(f"PASS {len(rows)} pads of {top} in the floorplan's order ({counts}), written to {arguments.out}")
     return 0
 
 

@@ -48,3 +48,12 @@ def test_pads_swapped_across_sides_fail(tmp_path):
     result = write_pinout(bad, tmp_path / "pinout.csv")
     assert result.returncode == 1
     assert "east side" in result.stdout and "south side" in result.stdout
+
+
+def test_pads_of_another_level_fail(tmp_path):
+    result = subprocess.run([sys.executable, "scripts/write_pinout.py", "--def", str(PADS), "--level-settings",
+                             "flow/levels/lapwing16.tcl", "--out", str(tmp_path / "pinout.csv")],
+                            cwd=PROJECT, capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "is the layout of lapwing, flow/levels/lapwing16.tcl gives the top lapwing16" in result.stdout
+    assert not (tmp_path / "pinout.csv").exists()

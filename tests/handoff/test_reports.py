@@ -119,3 +119,56 @@ def test_open_verdict_is_listed_by_its_open_items(tmp_path):
 
 def test_open_verdict_without_its_rows_is_a_miss(tmp_path):
     assert sign_off_row(tmp_path, "lapwing:drc:*  another item\n").endswith(",miss")
+
+
+# LEVELS
+def derivative_run(tmp_path, contexts):
+    # The run of the cases renamed as a run of lapwing16, with the given context count.
+    folder = copy_run(tmp_path)
+    report = json.loads((folder / "report.json").read_text())
+    report["name"] = report["top"] = "lapwing16"
+    report["figures"]["bench_contexts"] = contexts
+    (folder / "report.json").write_text(json.dumps(report))
+    return folder
+
+
+def derivative_checklist(tmp_path, contexts):
+    result = run("checklist.py", "--level", "lapwing16", "--run", derivative_run(tmp_path, contexts), "--checks", CASES / "checks",
+                 "--pinout", pinout(tmp_path), "--commit", RUN_COMMIT, "--out", tmp_path / "checklist.csv")
+    assert result.returncode == 0, result.stdout
+    return {line.split(",")[0]: line for line in (tmp_path / "checklist.csv").read_text().splitlines()}
+
+
+def test_lapwing_contexts_row_keeps_its_range(tmp_path):
+    assert checklist(tmp_path, CASES / "run").returncode == 0
+    rows = {line.split(",")[0]: line for line in (tmp_path / "checklist.csv").read_text().splitlines()}
+    assert rows["Contexts"].startswith("Contexts,12 to 24,contexts 12,") and rows["Contexts"].endswith(",pass")
+
+
+def test_lapwing16_needs_exactly_16_contexts(tmp_path):
+    rows = derivative_checklist(tmp_path, 16)
+    assert rows["Contexts"].startswith("Contexts,exactly 16,contexts 16,") and rows["Contexts"].endswith(",pass")
+    assert "not bounded for lapwing16" in rows["Power"] and rows["Power"].endswith(",report")
+    assert rows["Cell area"].endswith(",report")
+
+
+def test_lapwing16_with_12_contexts_misses(tmp_path):
+    assert derivative_checklist(tmp_path, 12)["Contexts"].endswith(",miss")
+
+
+def test_checklist_of_another_level_fails(tmp_path):
+    result = run("checklist.py", "--level", "lapwing16", "--run", CASES / "run", "--checks", CASES / "checks",
+                 "--pinout", pinout(tmp_path), "--commit", RUN_COMMIT, "--out", tmp_path / "checklist.csv")
+    assert result.returncode == 1 and "is of lapwing, not of lapwing16" in result.stdout
+
+
+def test_ir_report_of_lapwing16_reads_its_limits(tmp_path):
+    result = run("ir_report.py", "--level", "lapwing16", "--run", derivative_run(tmp_path, 16), "--commit", RUN_COMMIT,
+                 "--out", tmp_path / "ir.txt")
+    assert result.returncode == 0, result.stdout
+    assert "rails of lapwing16" in result.stdout and "2.0% / 1.25 = 1.6%" in result.stdout
+
+
+def test_ir_report_of_another_level_fails(tmp_path):
+    result = run("ir_report.py", "--level", "lapwing16", "--run", CASES / "run", "--commit", RUN_COMMIT, "--out", tmp_path / "ir.txt")
+    assert result.returncode == 1 and "is of lapwing, not of lapwing16" in result.stdout

@@ -132,3 +132,60 @@ def test_decap_in_halo_and_buffer_in_pin_channel_pass():
 def test_fill_against_macro_fails():
     result = keep_outs({"decap_close": ("sg13g2_decap_8", 201.0, 120.0)})
     assert result["halo"] == [] and result["rows"] == [("decap_close", "u_macro")]
+
+
+# OUTLINE OF EACH LEVEL
+# Cell and macro areas of each chip's synthesized netlist at its freeze, as the plan and the level's settings give them.
+FROZEN_AREAS = {"lapwing": (912518.0, 999012.0), "lapwing16": (979941.0, 999009.0)}
+
+
+def level(name):
+    settings = check_floorplan.read_settings(str(ROOT / "flow/lapwing.cfg.tcl"), str(ROOT / f"flow/levels/{name}.tcl"))
+    masters = check_floorplan.read_lef_masters([settings["kit_io_lef"], settings["kit_bondpad_lef"]])
+    return settings, masters
+
+
+def test_each_level_names_its_own_top():
+    assert level("lapwing")[0]["design_top"] == "lapwing"
+    assert level("lapwing16")[0]["design_top"] == "lapwing16"
+
+
+def test_lapwing_outline_is_the_released_one():
+    settings, masters = level("lapwing")
+    found = check_floorplan.outline_findings(settings, masters, *FROZEN_AREAS["lapwing"])
+    assert found["frozen"] and found["core"] == (1848.0, 1848.42) and found["die"] == 2570.0
+    assert abs(found["utilization"] - 0.56) < 0.0005
+
+
+def test_lapwing16_outline_comes_from_its_frozen_side():
+    settings, masters = level("lapwing16")
+    found = check_floorplan.outline_findings(settings, masters, *FROZEN_AREAS["lapwing16"])
+    assert found["side"] == 1879.9 and found["core"] == (1880.16, 1882.44) and found["die"] == 2604.0
+    assert abs(found["utilization"] - 0.56) < 0.0005
+
+
+def test_lapwing_side_on_the_derivative_misses_its_utilization():
+    settings, masters = level("lapwing")
+    found = check_floorplan.outline_findings(settings, masters, *FROZEN_AREAS["lapwing16"])
+    assert found["core"] != (1880.16, 1882.44)
+    assert abs(found["utilization"] - float(settings["floorplan_utilization"])) > check_floorplan.UTILIZATION_TOLERANCE
+
+
+def test_empty_side_is_computed_from_the_areas():
+    settings, masters = level("lapwing16")
+    found = check_floorplan.outline_findings(dict(settings, floorplan_core_side=""), masters, *FROZEN_AREAS["lapwing16"])
+    assert not found["frozen"] and abs(found["side"] - 1879.85) < 0.01
+
+
+def test_fft_gap_bounds_of_the_level():
+    settings, _ = level("lapwing16")
+    least, most = check_floorplan.fft_gap_bounds(settings)
+    assert (least, round(most, 2)) == (294.84, 302.4)
+    assert not least <= 290.0 <= most and not least <= 303.0 <= most
+
+
+def test_layout_of_another_level_is_told_apart():
+    netlist = "module lapwing16(clk, rst_n);\n  input clk;\nendmodule\n"
+    design, modules = check_floorplan.design_names(DEF_TEMPLATE.replace("DESIGN probe", "DESIGN lapwing16"), netlist)
+    assert (design, modules) == ("lapwing16", ["lapwing16"])
+    assert level("lapwing")[0]["design_top"] not in modules

@@ -1,4 +1,7 @@
 `timescale 1ns/1ps
+`ifndef LAPWING_TOP
+`define LAPWING_TOP lapwing
+`endif
 module bist_tb;
 
   localparam logic [7:0] CONTROL = 8'h01;
@@ -18,7 +21,8 @@ module bist_tb;
   wire irq;
   wire [3:0] scan_out;
 
-  lapwing dut (
+  // The chip under test: lapwing, or the derivative that LAPWING_TOP names.
+  `LAPWING_TOP dut (
     .smp_clk        (smp_clk),
     .smp_data       (8'h00),
     .smp_valid      (1'b0),

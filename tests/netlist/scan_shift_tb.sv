@@ -1,4 +1,7 @@
 `timescale 1ns/1ps
+`ifndef LAPWING_TOP
+`define LAPWING_TOP lapwing
+`endif
 module scan_shift_tb;
 
   localparam realtime SHIFT_PERIOD = 50ns;
@@ -16,7 +19,8 @@ module scan_shift_tb;
   wire ring_out_frame;
   wire irq;
 
-  lapwing dut (
+  // The chip under test: lapwing, or the derivative that LAPWING_TOP names.
+  `LAPWING_TOP dut (
     .smp_clk        (smp_clk),
     .smp_data       (8'h00),
     .smp_valid      (1'b0),
