@@ -6,7 +6,8 @@ CHECKS_DIR := build/checks$(LEVEL_SUFFIX)
 CHECK_STAGE ?= 6_final
 CHECK_NETLIST := $(CHECKS_DIR)/netlist/$(CHECK_STAGE).v
 
-# The scripts fill in {top}, {seed} and {files} (a file list) and append plusargs.
+# The scripts fill in {top}, {seed} and {files} (a file list) and append plusargs. The
+# benches instantiate the chip that the define LAPWING_TOP names, which the scripts set from --top.
 # The kit's cell models run without their specify blocks.
 CHECK_SIMULATOR := poppy sim -nospecify --seed {seed} --top {top} -f {files}
 CHECK_RUN = env CHECK_SIMULATOR='$(CHECK_SIMULATOR)' python3
@@ -22,14 +23,14 @@ $(CHECKS_DIR)/netlist/%.v: $(BUILD_DIR)/%.odb
 # Each check keeps its output in build/checks (scan.out, bist.out, reset.out) for the hand-off
 # checklist, and its own exit status.
 check-scan: $(CHECK_NETLIST)
-	$(CHECK_RUN) scripts/check_scan_shift.py --netlist $< --out $(CHECKS_DIR)/scan > $(CHECKS_DIR)/scan.out 2>&1; \
+	$(CHECK_RUN) scripts/check_scan_shift.py --netlist $< --top $(TOP) --out $(CHECKS_DIR)/scan > $(CHECKS_DIR)/scan.out 2>&1; \
 	status=$$?; cat $(CHECKS_DIR)/scan.out; exit $$status
 
 check-bist: $(CHECK_NETLIST)
-	$(CHECK_RUN) scripts/check_bist.py --netlist $< --out $(CHECKS_DIR)/bist > $(CHECKS_DIR)/bist.out 2>&1; \
+	$(CHECK_RUN) scripts/check_bist.py --netlist $< --top $(TOP) --out $(CHECKS_DIR)/bist > $(CHECKS_DIR)/bist.out 2>&1; \
 	status=$$?; cat $(CHECKS_DIR)/bist.out; exit $$status
 
 check-reset: $(CHECK_NETLIST)
-	{ $(CHECK_RUN) scripts/check_reset_states.py --out $(CHECKS_DIR)/reset_states && \
-	  $(CHECK_RUN) scripts/check_reset_states.py --netlist $< --out $(CHECKS_DIR)/reset_states; } > $(CHECKS_DIR)/reset.out 2>&1; \
+	{ $(CHECK_RUN) scripts/check_reset_states.py --top $(TOP) --design $(DESIGN_JSON) --out $(CHECKS_DIR)/reset_states && \
+	  $(CHECK_RUN) scripts/check_reset_states.py --netlist $< --top $(TOP) --out $(CHECKS_DIR)/reset_states; } > $(CHECKS_DIR)/reset.out 2>&1; \
 	status=$$?; cat $(CHECKS_DIR)/reset.out; exit $$status
