@@ -1,4 +1,4 @@
-// Chooses the next FFT job: demodulation symbols first, then detection windows.
+// Chooses the next FFT job: detection windows first, then demodulation symbols.
 module job_scheduler
   import lapwing_pkg::*;
   import receiver_pkg::*;
@@ -141,26 +141,10 @@ module job_scheduler
     end
   end
 
-  assign issue_valid = ready && slot_free;
+  assign issue_valid = ready && slot_free && !detection_take;
   assign issue_context = 5'(ready_context);
   assign abort_valid = overrun;
   assign abort_context = 5'(ready_context);
-
-  // A detection job waits for a whole scan without a ready demodulation job.
-  logic [INDEX_BITS:0] quiet_clocks;
-  logic                demod_quiet;
-
-  assign demod_quiet = quiet_clocks == (INDEX_BITS + 1)'(NUM_CONTEXTS) && !ready;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      quiet_clocks <= '0;
-    end else if (ready) begin
-      quiet_clocks <= '0;
-    end else if (!demod_quiet) begin
-      quiet_clocks <= quiet_clocks + 1'b1;
-    end
-  end
 
   // DETECTION WINDOWS
   // A window of stream {channel, SF} is complete when the ring holds four samples past
@@ -255,13 +239,18 @@ module job_scheduler
   logic [15:0] window_distance;
 
   assign window_distance = window_written - window_start[15:0];
+  logic        detection_drop;
+
+  // Detection windows go ahead of demodulation jobs. At 500 kHz an SF7 window is lost
+  // 30,208 core cycles after it completes, while a demodulation job can wait 225,616, and
+  // detection takes at most about 30% of the engine, so demodulation is never starved.
   assign detection_late = window_distance > 16'(RING_LIMIT);
-  assign detection_take = window_valid && pending[window_stream] && demod_quiet && slot_free
-                          && !issue_valid;
+  assign detection_take = window_valid && pending[window_stream] && !detection_late && slot_free;
+  assign detection_drop = window_valid && pending[window_stream] && detection_late;
 
   always_comb begin
     pending_clear = '0;
-    if (detection_take) begin
+    if (detection_take || detection_drop) begin
       pending_clear[window_stream] = 1'b1;
     end
   end
@@ -273,11 +262,11 @@ module job_scheduler
       job <= '0;
       sample_overrun <= 1'b0;
     end else begin
-      sample_overrun <= overrun || window_skipped || (detection_take && detection_late);
+      sample_overrun <= overrun || window_skipped || detection_drop;
       if (issue_valid && issue_accept) begin
         job_valid <= 1'b1;
         job <= ready_job;
-      end else if (detection_take && !detection_late) begin
+      end else if (detection_take) begin
         job_valid <= 1'b1;
         job.demod <= 1'b0;
         job.tag <= {1'b0, window_stream};
