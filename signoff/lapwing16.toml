@@ -11,7 +11,7 @@ build = "build/lapwing16"
 # The derivative's power and cell area are reported, not bounded; its outline goal is
 # locked once its die is fixed.
 
-# Outline fixed at RTL freeze: 2,604 um square die, core at 56% utilization.
+# Outline fixed at RTL freeze: 2,600 um square die, core at 56% utilization.
 [[goal]]
 figure = "die_area_um2"
-max = 6780816
+max = 6760000
