@@ -29,7 +29,7 @@ FLOW_SHARED = $(filter-out $(addprefix $(FLOW_DIR)/,$(addsuffix .tcl,$(STAGE_SCR
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: gds handoff cases function check-targets clock-report antenna-nets kit-cell-drc census reset-report picture all synth units floorplan place cts route final equivalence early bench placed ci signoff clean FORCE
+.PHONY: gds handoff cases directed function check-targets clock-report antenna-nets kit-cell-drc census reset-report picture all synth units floorplan place cts route final equivalence early bench placed ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: final equivalence units
@@ -198,6 +198,14 @@ bench: cases
 # What CI judges of the function: the bench, its coverage and the mutants.
 function: cases
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function$(LEVEL_SUFFIX)
+
+# Directed peak-load runs with packets aligned so that their transforms come due together,
+# outside the sign-off bench: 16 (or 12) SF10 packets, and on lapwing16 the peak mix on 1,024 samples.
+DIRECTED_CASES := sf10_aligned $(if $(filter lapwing16,$(LEVEL)),peak_mix_aligned)
+directed:
+	status=0; for case in $(DIRECTED_CASES); do \
+	  python3 tests/directed/run_directed.py --level $(LEVEL) --case $$case --threads $(THREADS) || status=1; \
+	done; exit $$status
 
 # Checks of the placed netlist that need no routing.
 placed: $(BUILD_DIR)/3_place.odb
