@@ -2,6 +2,7 @@
 """Run a directed peak-load case through the chip's testbench and judge its sample overruns."""
 
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -121,13 +122,14 @@ def build(design, folder, timeout, threads):
     command += [f"-I{ROOT / directory}" for directory in ("tests/netlist", "tb", "rtl")] + [f"-I{ROOT}"]
     command += [str(path) for path in sources]
 
-    # A build is reused while its command and every source are unchanged.
+    # A build is reused while its command and the content of every source are unchanged. The
+    # sources are hashed before the build starts, so an edit made during a build is seen next time.
     binary = objects / "bench"
     stamp = folder / "build.cmd"
-    line = " ".join(command)
+    line = " ".join(command) + "\n" + "".join(
+        f"{hashlib.sha256(path.read_bytes()).hexdigest()}  {path}\n" for path in sources)
     command[1:1] = ["-j", str(threads)]
-    if binary.is_file() and stamp.is_file() and stamp.read_text() == line \
-            and all(path.stat().st_mtime < binary.stat().st_mtime for path in sources):
+    if binary.is_file() and stamp.is_file() and stamp.read_text() == line:
         print(f"build: reused {binary.relative_to(ROOT)}")
         return binary
     folder.mkdir(parents=True, exist_ok=True)
