@@ -38,7 +38,7 @@ A sample travels from west to east through the die.
    One 512x64 SRAM per channel with four samples per word, so 2,048 samples or two SF10 symbols. It keeps a 32-bit sample index per channel that dates every packet. A ring write, one in four samples, has priority over the read port, and the reader stalls for that cycle.
 
 ``job_scheduler``
-   Builds FFT jobs. A detection job runs on every channel at every SF from 7 to 10 for each new window of one symbol length, which makes 16 streams. A demodulation job runs for each active context once its next symbol is in the ring. Demodulation jobs go first. Each context has a job-in-flight bit, set when its job is issued and cleared by its fine-sync write, and no job is issued for a context whose bit is set. A job whose samples the writer is about to overwrite is dropped and counted as a sample overrun.
+   Builds FFT jobs. A detection job runs on every channel at every SF from 7 to 10 for each new window of one symbol length, which makes 16 streams. A demodulation job runs for each active context once its next symbol is in the ring. Detection windows go first, SF7 first, and a ready demodulation job is issued only in a cycle in which no window is taken. Each context has a job-in-flight bit, set when its job is issued and cleared by its fine-sync write, and no job is issued for a context whose bit is set. A job whose samples the writer is about to overwrite is dropped and counted as a sample overrun.
 
 ``dechirp``
    Reads the ring through the fractional-delay interpolator (four taps, two outputs per cycle), derotates with the NCO and multiplies by the reference chirp. It writes 2^SF points into two FFT banks in bit-reversed order. The interpolator's 24-bit phase accumulator carries into the ring read address in one cycle. The context select is registered a cycle earlier, so that cycle holds only the add, the carry and the SRAM address setup.
@@ -384,7 +384,7 @@ Gates in six more units (``context_table``, ``peak_search``, ``sample_ring``, ``
 Floorplan
 ---------
 
-Utilization is standard-cell area plus macro area over core area, 56% at RTL freeze, taken from the synthesized netlist. The core is square with side sqrt((cell area + 999,012 um2) / 0.56). The early estimate of 32,000 cells at about 20 um2 gave a core of about 1,710 um. The synthesized netlist holds 912,518 um2 of cells, which gives a core of 1,848.0 um. Each side then needs 362 um more for the 40 um space to the pads, the 180 um pads, the 70 um bond pads and 70 um for the seal ring, so the die is 2,570 um square.
+Utilization is standard-cell area plus macro area over core area, 56% at RTL freeze, taken from the synthesized netlist. The core is square with side sqrt((cell area + 999,012 um2) / 0.56). The early estimate of 32,000 cells at about 20 um2 gave a core of about 1,710 um. The synthesized netlist holds 912,518 um2 of cells, which gives a core of 1,848.0 um. The die adds 360 um on each side of the longer core side for the 40 um space to the pads, the 180 um pads, the 70 um bond pads and 70 um for the seal ring, and is rounded up to 2 um, so it is 2,570 um square.
 
 .. list-table::
    :header-rows: 1
@@ -444,4 +444,383 @@ The RTL is frozen at commit 0f92278, after the first whole sign-off run of the r
    * - Utilization at freeze
      - 56.0% (912,518 um2 of cells and 999,009 um2 of macros)
 
-The side follows from sqrt((912,518 + 999,009) / 0.56) = 1,847.6 um, rounded up to the 0.48 um track pitch across and the 3.78 um row height up. The die adds 361 um on each side for the 40 um space to the pads, the 180 um pads, the 70 um bond pads and 70 um for the seal ring, rounded up to 2 um. After freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The side follows from sqrt((912,518 + 999,009) / 0.56) = 1,847.6 um, rounded up to the 0.48 um track pitch across and the 3.78 um row height up. The die adds 360 um on each side of the longer core side (1,848.42 um) for the 40 um space to the pads, the 180 um pads, the 70 um bond pads and 70 um for the seal ring, which gives 2,568.42 um, rounded up to 2 um. After freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+
+Derivative with 16 contexts
+---------------------------
+
+``lapwing16`` is the same ``lapwing_core`` with ``NUM_CONTEXTS`` = 16, in the pad ring of ``lapwing`` with the same pads, pad sides and order, clocks, modes, ports, nine SRAM macros, four scan chains and BIST. Its top module ``rtl/lapwing16.sv`` is generated from ``rtl/lapwing.sv``, and its layout settings (``flow/levels/lapwing16.tcl``) differ from those of ``lapwing`` only in the top module and the frozen core side. CAPABILITY reads 0x4C57_0410 on ``lapwing16`` (16 contexts in bits 7:0), against 0x4C57_040C on ``lapwing``.
+
+Both chips carry the job scheduler with detection windows ahead of demodulation jobs (commit d02a8c7), and both layouts were rebuilt with it. The figures of size, outline, pads, macros, grid, spares, scan and timing below are taken from those runs (synthesis, floorplan, placement, clock tree and final stage logs, and the final DEF of each chip).
+
+Size
+~~~~
+
+Synthesis gives 55,755 cells with 11,416 registers and 977,161 um2 of cells, against 52,458 cells, 10,212 registers and 899,957 um2 for ``lapwing``. The four extra contexts cost 3,297 cells, 1,204 registers and 77,204 um2, that is about 824 cells, 301 registers and 19,300 um2 a context. The synthesis by unit puts nearly all of it in two units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (12 / 16)
+     - Registers (12 / 16)
+     - Area, um2 (12 / 16)
+     - Per added context
+   * - ``context_table``
+     - 6,802 / 8,841
+     - 2,859 / 3,751
+     - 179,963 / 235,062
+     - 223 registers, 13,775 um2
+   * - ``symbol_decoder``
+     - 4,179 / 4,751
+     - 1,329 / 1,641
+     - 92,946 / 110,790
+     - 78 registers, 4,461 um2
+   * - ``job_scheduler``
+     - 2,437 / 2,696
+     - 295 / 295
+     - 35,728 / 38,703
+     - 744 um2 (wider context selects)
+   * - ``fine_sync``
+     - 3,644 / 3,755
+     - 574 / 574
+     - 56,717 / 57,670
+     - 238 um2
+   * - ``fft_engine``
+     - 8,976 / 8,918
+     - 1,117 / 1,117
+     - 128,290 / 128,166
+     - none
+
+The earlier figure of 550 cells a context was low. ``context_table`` and ``symbol_decoder`` grow by 653 cells a context, and the wider selects of the scheduler and fine sync add about 90 more, so the core comes out 5 um wider than the 1,875 um first expected.
+
+The unit figures come from ``make units`` before the scheduler change, on both chips. The change took out the scheduler's five-bit quiet-round counter, which accounts for the five registers fewer on each chip in the whole netlist. ``context_table`` and ``symbol_decoder`` grow by 653 cells a context, and the wider selects of the scheduler and fine sync add about 90 more.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of the released chip. The core is square with side sqrt((cell area + macro area) / 0.56), from the derivative's own synthesized netlist at its RTL freeze, with 977,161 um2 of cells and 999,009 um2 of macros. That gives 1,878.53 um. Rounded up to the 0.48 um track pitch across and the 3.78 um row height up, the core is 1,878.72 x 1,878.66 um. The die adds 360 um on each side (40 um to the pads, 180 um pads, 70 um bond pads and 70 um for the seal ring) to the longer core side, which gives 2,598.72 um, rounded up to 2 um, so the die is 2,600 um square. The core box is centred, rounded down to the same grids.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``lapwing16``
+   * - Die
+     - 2,600.0 x 2,600.0 um, 6,760,000 um2
+   * - Core box
+     - (360.48, 359.10) to (2,239.20, 2,237.76) um
+   * - Core
+     - 1,878.72 x 1,878.66 um, 3,529,476 um2
+   * - Cell area at synthesis
+     - 977,161 um2
+   * - Macro area
+     - 999,009 um2
+   * - Utilization
+     - 56.0%
+
+The level settings hold the side as 1,878.53 um, and the sign-off configuration locks the die area at 6,760,000 um2. The outline replaces the 2,604 um die derived from the netlist before the scheduler change (979,941 um2 of cells). ``lapwing`` keeps its frozen 1,848.0 um side, on which its netlist now sums to 899,957 um2, 55.6%, against the 912,518 um2 of the freeze.
+
+Pads
+~~~~
+
+The pad row of each side starts after the 70 um seal-ring space, the 70 um bond pad and the 180 um corner, so on the 2,600 um die it runs from 320 um to 2,280 um, 1,960 um long (1,930 um on ``lapwing``). The floorplan divides each side's row evenly among its pads and centres each 80 um pad in its slot, rounded to 1 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pads
+     - Pitch, ``lapwing16`` (um)
+     - Pitch, ``lapwing`` (um)
+   * - West
+     - 17
+     - 115.29
+     - 113.53
+   * - East
+     - 17
+     - 115.29
+     - 113.53
+   * - South
+     - 15
+     - 130.67
+     - 128.67
+   * - North
+     - 15
+     - 130.67
+     - 128.67
+
+The gap between neighbouring pads grows from 33.5 to 35.3 um on the west and east sides and from 48.7 to 50.7 um on the south and north sides, so every pad keeps its fillers. The pad order of each side is unchanged.
+
+Macros
+~~~~~~
+
+The macros keep the released arrangement, placed by the same queries on the larger core. The ring rows stay flush with the north and south core edges and centred across, the FFT rows stay centred on the core with the 294.84 um gap setting (the FFT engine synthesizes to 128,166 um2, which at half density over the 873.28 um row width still rounds to that gap), and the packet buffer stays at the east edge below the north channel. Against ``lapwing``, the ring macros and FFT banks move 14.88 um east and the packet buffer 30.24 um. The north ring row and the packet buffer move 30.24 um up and the FFT rows 15.12 um, while the south ring row stays on the unchanged lower core edge. The lower left corners in the final DEF are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - ``lapwing16`` (um)
+     - ``lapwing`` (um)
+   * - ``u_sample_ram_0``, ``u_sample_ram_1``
+     - R0
+     - (504.96, 2,046.42), (1,309.44, 2,046.42)
+     - (490.08, 2,016.18), (1,294.56, 2,016.18)
+   * - ``u_sample_ram_2``, ``u_sample_ram_3``
+     - MX
+     - (504.96, 359.10), (1,309.44, 359.10)
+     - (490.08, 359.10), (1,294.56, 359.10)
+   * - ``u_fft_bank_0``, ``u_fft_bank_1``
+     - R0
+     - (863.04, 1,447.74), (1,319.68, 1,447.74)
+     - (848.16, 1,432.62), (1,304.80, 1,432.62)
+   * - ``u_fft_bank_2``, ``u_fft_bank_3``
+     - MX
+     - (863.04, 956.34), (1,319.68, 956.34)
+     - (848.16, 941.22), (1,304.80, 941.22)
+   * - ``u_packet_ram``
+     - R0
+     - (1,822.56, 1,753.92)
+     - (1,792.32, 1,723.68)
+
+The FFT rows lie 300.06 um apart as placed on both chips, because the upper row is rounded up and the lower one down to the row grid. The packet buffer's keep-out stays above the upper FFT row, so the FFT group is not pushed west.
+
+Power grid, spare cells and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps every width and pitch: 4 um TopMetal1 and TopMetal2 straps at 60.48 um, 2 um Metal5 stripes at 15 um over each macro, and the 10 um core ring with 5 um spacing, 6 um off the core. On the wider core the final DEF holds 31 full-length straps of each supply on each top layer, against 30 of VDD and 31 of VSS on ``lapwing``. Both chips also have two short TopMetal1 straps between the FFT banks. The floorplan's grid check finds every shape of VDD and VSS connected. Static IR drop of the derivative has not been run.
+
+The spare groups start on a grid of ceil(1,878.72 / 350) = 6 columns by ceil(1,878.66 / 350) = 6 rows, 36 places at a pitch of 313.1 um both ways. The farthest point of an open grid cell would be 221 um from its group, but the groups that fall on a macro move to the edge of its keep-out, and the flow adds groups until no point of the core lies beyond 250 um. The clock tree stage reports 44 groups with 24,081 um2, 2.01% of the cell area, and the farthest point 247 um from a group, against 46 groups, 22,252 um2, 2.02% and 248 um on ``lapwing``.
+
+The scan insertion finds 11,416 scan flops, one for each register of the netlist, in four chains of 2,854 flops (``lapwing``: 10,212 flops, four chains of 2,553). A chain load takes 2,854 shift cycles, 143 us at 20 MHz. The placement stage builds the scan-enable tree with 1,662 buffers in four levels (1,485 on ``lapwing``) and the core reset tree for 6,185 loads with 887 buffers in five levels (5,765 loads and 827 buffers), within the limit of eight levels.
+
+Peak load at 16 contexts
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Peak load is four channels at 500 kHz, detection on all four spreading factors and 16 packets in flight. At 500 kHz a sample lasts 236 core cycles, so a symbol lasts 30,208 cycles at SF7, 60,416 at SF8, 120,832 at SF9 and 241,664 at SF10. The bounds in this part are worked from the RTL and the FFT table above. The runs named below are directed cases of the chip testbench with a probe in the scheduler (``tests/directed``).
+
+FFT load. Each stream needs 500,000 / 2^SF transforms a second, which over the four SFs is 8.87 M butterfly cycles a second per channel. Detection on four channels takes 35.5 M, 30% of 118 MHz, and one packet at each SF on each channel another 35.5 M, together 60.1%. Loads that do not fit in the previous job's last stage add to that. With 16 SF10 packets, demodulation alone takes 34.3% and the total is about 64% before the exposed loads. The directed case of 16 aligned SF10 packets measured 65% (FIGURE ``fft_busy_pct``). The engine keeps up on average in every mix, with about a third of the cycles free.
+
+Scheduler rule. A detection window is taken whenever one is pending and the job register is free, and a ready demodulation job is issued only in a cycle in which no window is taken. Pending windows are picked SF7 first, then by channel. A window is lost in two ways, and both count in SAMPLE_OVERRUNS:
+
+- The next window of its stream completes while it is still pending, and replaces it. This is the deadline of SF7 to SF9 windows: 30,208, 60,416 and 120,832 cycles from completion.
+- It reaches the front more than RING_LIMIT (1,984) samples behind the writer, and is dropped there. A window is 2^SF + 4 samples behind at completion, so an SF10 window reaches the limit 956 samples (225,616 cycles) after completion, before the next SF10 window completes. This is the deadline of SF10 windows.
+
+The scheduler checks one context per clock, so a ready context waits at most 16 cycles plus the three register stages of the check before it can be issued. The pick of a window takes two register stages. The job register is filled while the engine works on the previous job, which hides both in a backlog.
+
+Detection starvation (found fault, fixed). Before commit d02a8c7, demodulation jobs went first and a detection was taken only after a whole scan of the contexts with none ready. A detection window then waited for every demodulation job that came due, and two cases held SF7 windows past their deadline, and in the first case SF8 windows as well, on both chips:
+
+- Sixteen SF10 packets, four on each channel, whose symbols start within a few samples of each other. At every SF10 symbol 16 demodulation jobs come due together, 16 x 5,180 = 82,880 cycles of transforms.
+- The peak mix of one packet at each SF on each channel, with every packet's symbols starting on a multiple of 1,024 samples. The 36,428 cycles of demodulation due there exceed the SF7 deadline.
+
+The fix puts detection first. It is safe for demodulation because detection is bounded in both burst and rate.
+
+- Worst detection wait. A window waits for the transform that is running, the job already in the job register, and the windows ahead of it in SF7-first order. The windows of all 16 streams complete together at multiples of 1,024 samples, and together they need 4 x (497 + 1,072 + 2,358 + 5,180) = 36,428 cycles of transforms. With an SF10 job running and another in the register, the last SF7 window is taken within 2 x 5,180 + 3 x 497 = 11,851 cycles, the last SF8 window within 15,564, the last SF9 window within 23,710, and the last SF10 window within 41,608 plus the four SF7 windows that complete again 30,208 cycles into the burst, 43,596 cycles. The margins are 61%, 74%, 80% and 81% of the deadlines. Exposed loads add under 500 cycles to a burst.
+- Detection share. Detection takes 35.5 M of the 118 M cycles a second, about 30% of the engine, so demodulation always has about 70%, against the 34.3% that 16 SF10 packets need. Demodulation cannot be starved.
+- Worst demodulation wait. The longest wait is that of the last of 16 SF10 jobs due together with the 16 windows: the running transform (5,180 cycles), the other 15 demodulation jobs (77,700), the window burst (36,428), and the windows that complete during the wait, namely SF7 at 30,208, 60,416, 90,624 and 120,832 cycles, SF8 at 60,416 and 120,832 and SF9 at 120,832 (25,960 in all). That is 145,268 cycles against the 225,616 cycles from ready to the drop limit, a margin of 80,348 cycles (36%). The job's load then reads its samples within one more transform and 512 cycles, about 151,000 cycles after ready, 89,000 cycles before the writer reaches its first word (240,720 cycles).
+
+Directed runs. We ran ``tests/directed/run_directed.py`` (Verilator, two build threads, seed 1) on both chips, once on the RTL with the fix and once on the RTL before it (commit 5f5e4cc, with the same testbench and directed files). The case ``peak_mix_aligned`` has a variant for 16 contexts only, so it did not run on ``lapwing``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case, chip
+     - RTL
+     - Sample overruns
+     - Packets in flight
+     - Windows skipped (SF7, SF8, SF9, SF10)
+     - Longest window wait, cycles (SF7, SF8, SF9, SF10)
+     - FFT busy
+     - Result
+   * - ``sf10_aligned``, ``lapwing16``
+     - before the fix
+     - 318
+     - 16
+     - 302, 131, 0, 0
+     - 30,211, 60,421, 97,095, 112,219
+     - 61%
+     - miss
+   * - ``sf10_aligned``, ``lapwing16``
+     - with the fix
+     - 0
+     - 16
+     - 0, 0, 0, 0
+     - 11,457, 14,629, 17,070, 38,783
+     - 65%
+     - pass
+   * - ``peak_mix_aligned``, ``lapwing16``
+     - before the fix
+     - 67
+     - 16
+     - 67, 0, 0, 0
+     - 30,211, 44,734, 51,642, 79,942
+     - 61%
+     - miss
+   * - ``peak_mix_aligned``, ``lapwing16``
+     - with the fix
+     - 0
+     - 16
+     - 0, 0, 0, 0
+     - 10,184, 10,265, 13,446, 28,570
+     - 62%
+     - pass
+   * - ``sf10_aligned``, ``lapwing``
+     - before the fix
+     - 172
+     - 12
+     - 158, 56, 0, 0
+     - 30,211, 60,421, 74,641, 89,765
+     - 52%
+     - miss
+   * - ``sf10_aligned``, ``lapwing``
+     - with the fix
+     - 0
+     - 12
+     - 0, 0, 0, 0
+     - 11,457, 14,629, 16,525, 38,783
+     - 58%
+     - pass
+
+A window waits at most a few cycles past its deadline before it is replaced, so the longest waits before the fix sit at 30,211 and 60,421 cycles, just past the SF7 and SF8 deadlines. With the fix every longest wait lies below its bound above. The waits are counted by the probe from the completion of a window to its take or loss, and the overruns are the chip's SAMPLE_OVERRUNS at the end of the case.
+
+
+Ring overwrite. A demodulation job is ready when the ring holds 2^SF + 4 samples from its start and is dropped when it is checked more than 1,984 samples behind. An SF10 job therefore has 956 samples, 225,616 cycles, from ready to issue, and the writer reaches the symbol's first word again 1,020 samples (240,720 cycles) after it became ready. The worst wait above leaves 36% of that time to the drop limit. The scheduler's drop shows in SAMPLE_OVERRUNS, which is 0 in the directed runs with the fix.
+
+Fine-sync deadline. The assertion in ``fine_sync`` counts from the clock edge that samples ``out_last``, the registered flag of the FFT's last output pair of a demodulation job, and fails when the fine-sync write has not come by the 24th clock after it. The write comes at the 20th clock, and the context holds the update from the 21st, so the margin is 4 clocks by the assertion's count. We measured the 20 clocks with a probe on the receiver unit bench at 16 contexts, for every one of its 139 demodulation jobs (the probe is not part of the repository). The pipeline has a fixed length and its own write port, and allocation waits for a clock without a fine-sync write, so there is no contention at any number of contexts. Two results are at least one SF7 transform (497 cycles) apart, so the nine-step divider is always free. The scheduler change does not touch this path.
+
+Packet buffer at 16 contexts. The buffer has 16 blocks of 32 words, and a record of up to 120 payload bytes (2 + 30 words) takes one block. With 16 contexts, 16 open records of 120 bytes fill all 16 blocks with none to spare (``lapwing`` keeps four). A closed record keeps its block until the host reads its last word. When every context holds a record, the host must therefore read a closed record before the next packet in the context that closed it reaches its header, or that packet finds no block and is counted in RECORDS_DROPPED. A detection can take the freed context at once, and its header is decoded at least 12.25 symbols later (sync word, 2.25 down-chirps and the eight header symbols). We estimate the time left to the host as about 3.1 ms at SF7 and 500 kHz, and 25 ms at SF10.
+
+Context select and the phase add. The select by context lies in the scheduler, between the registered ``ready_context`` and the job register, two register stages ahead of the 24-bit phase add in ``dechirp``, which starts from the ``fraction_ahead`` and ``job_drift`` registers. With detection first, the commit of a window (its drop-limit compare) now also gates the job register's load and the issue to the context table. The router's timing of the final layouts at the slow corner, with extracted wires and propagated clocks, gives the following paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - ``lapwing`` (12)
+     - ``lapwing16`` (16)
+   * - Context select into the job register
+     - 6.43 ns data, slack 1.36 ns
+     - 6.35 ns data, slack 1.27 ns
+   * - Window commit into the job register
+     - 7.19 ns data, slack 0.60 ns
+     - 6.73 ns data, slack 0.94 ns
+   * - Window commit into the context table (issue)
+     - 5.77 ns data, slack 1.95 ns
+     - 5.81 ns data, slack 1.81 ns
+   * - Phase add into ``pair_advance``
+     - 6.72 ns data, slack 1.09 ns
+     - 6.86 ns data, slack 0.58 ns
+   * - Scan select into the fetch registers
+     - 4.00 ns data, slack 3.57 ns
+     - 4.60 ns data, slack 3.08 ns
+
+Every path meets the 8.474 ns period. The phase add does not depend on the context count, and its lower slack on ``lapwing16`` comes from placement. The whole derivative closes at 0.576 ns of worst setup slack and 0.042 ns of hold slack in the flow's final timing (``lapwing``: 0.553 and 0.030 ns). Sign-off timing of the derivative has not been run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deadline
+     - Limit
+     - Worst at 16 contexts
+     - Result
+     - Checked by
+   * - FFT load
+     - 100% of cycles
+     - 65% (16 aligned SF10 packets, directed run)
+     - met
+     - FIGURE ``fft_busy_pct``
+   * - SF7 detection window
+     - 30,208 cycles from completion
+     - 11,851 cycles (bound); 11,457 measured
+     - met, 61%
+     - windows skipped and SAMPLE_OVERRUNS of the directed runs
+   * - SF8 detection window
+     - 60,416 cycles
+     - 15,564 cycles (bound); 14,629 measured
+     - met, 74%
+     - as above
+   * - SF9 detection window
+     - 120,832 cycles
+     - 23,710 cycles (bound); 17,070 measured
+     - met, 80%
+     - as above
+   * - SF10 detection window
+     - 225,616 cycles (drop limit, RING_LIMIT)
+     - 43,596 cycles (bound); 38,783 measured
+     - met, 81%
+     - as above
+   * - Demodulation ready to issue
+     - 225,616 cycles
+     - 145,268 cycles (bound)
+     - met, 36%
+     - SAMPLE_OVERRUNS and dropped jobs of the directed runs
+   * - Fine-sync write
+     - 24 clocks from ``out_last``
+     - 20 clocks (measured)
+     - met, 4 clocks
+     - assertion in ``fine_sync``, every bench run
+   * - Context select
+     - 8.474 ns
+     - slack 1.27 ns
+     - met
+     - timing of the layout run, sign-off timing
+   * - Window commit
+     - 8.474 ns
+     - slack 0.94 ns
+     - met
+     - as above
+
+Comparison
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``lapwing``
+     - ``lapwing16``
+   * - Contexts (CAPABILITY bits 7:0)
+     - 12
+     - 16
+   * - Synthesized cells
+     - 52,458
+     - 55,755
+   * - Registers
+     - 10,212
+     - 11,416
+   * - Cell area at synthesis
+     - 899,957 um2 (912,518 um2 at freeze)
+     - 977,161 um2
+   * - Core
+     - 1,848.00 x 1,848.42 um
+     - 1,878.72 x 1,878.66 um
+   * - Die
+     - 2,570 um square
+     - 2,600 um square
+   * - Utilization on the frozen core
+     - 55.6% (56.0% at freeze)
+     - 56.0%
+   * - Pads per side (west, east, south, north)
+     - 17, 17, 15, 15
+     - 17, 17, 15, 15
+   * - Pad pitch (west and east, south and north)
+     - 113.53 um, 128.67 um
+     - 115.29 um, 130.67 um
+   * - Scan chain length
+     - 2,553 flops
+     - 2,854 flops
+   * - Spare groups, area, farthest point
+     - 46, 2.02%, 248 um
+     - 44, 2.01%, 247 um
+   * - Flow final setup and hold slack
+     - 0.553 ns, 0.030 ns
+     - 0.576 ns, 0.042 ns
+   * - Packet blocks free with every context holding a record
+     - 4
+     - 0
+   * - Directed case of aligned SF10 packets, sample overruns
+     - 172 before the fix, 0 with it
+     - 318 before the fix, 0 with it
