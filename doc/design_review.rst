@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements by readers who had no part in it, each working concrete cases through it step by step. A second reading followed once the first fixes were in. Every finding below has the test or run that covers it. Rows DR-1 to DR-14 come from the first reading, R2-1 to R2-5 from the second, and L-1 onwards from our own work since. Rows R3-1 to R3-3 come from a reading of the release 1.2 changes to the plan (clock gates, reset tree, tie cells, spare share, repair and recovery settings) by a reader who had no part in them. Rows R4-1 to R4-5 come from a reading of the release 1.3 changes (the antenna deck, the pad-net and kit-cell reports, the stuck-cell bench run) by a reader who had no part in them.
+The plan was read against the requirements by readers who had no part in it, each working concrete cases through it step by step. A second reading followed once the first fixes were in. Every finding below has the test or run that covers it. Rows DR-1 to DR-14 come from the first reading, R2-1 to R2-5 from the second, and L-1 onwards from our own work since. Rows R3-1 to R3-3 come from a reading of the release 1.2 changes to the plan (clock gates, reset tree, tie cells, spare share, repair and recovery settings) by a reader who had no part in them. Rows R4-1 to R4-5 come from a reading of the release 1.3 changes (the antenna deck, the pad-net and kit-cell reports, the stuck-cell bench run) by a reader who had no part in them. Rows R5-1 to R5-8 come from a reading of the whole plan with its section on the 16-context derivative, by a reader who had no part in it and who stopped at two serious and six minor findings.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +172,43 @@ The plan was read against the requirements by readers who had no part in it, eac
      - Low
      - Listed as open. With the kit's models back the other ten runs pass, and the netlist BIST check puts a stuck cell in each of the nine memories.
      - ``bist_stuck`` in the bench and the netlist BIST check (runs/16_release_1_3.rst).
+   * - R5-1
+     - The scheduler took a detection window only after a whole round with no ready demodulation job. Sixteen SF10 packets whose symbols come due together hold 82,880 cycles of transforms, and the peak mix of one packet at each SF on each channel, aligned on 1,024 samples, 36,428 cycles. Both pass the SF7 window's 30,208 cycles (and with the SF10 packets the SF8 window's 60,416), so the windows are skipped and counted as sample overruns. Before the change, the directed runs on lapwing16 skipped 433 windows with the SF10 packets (302 SF7 and 131 SF8, counted as 318 overruns since skips in one cycle count once) and 67 SF7 windows with the aligned peak mix.
+     - Serious
+     - Detection windows go ahead of demodulation jobs on both chips. Detection takes at most about 30% of the engine, and a demodulation job may wait 225,616 cycles, so demodulation is not starved. The aligned peak mix then runs with 0 overruns and a longest SF7 wait of 10,184 cycles.
+     - ``make directed`` (aligned SF10 packets, and on lapwing16 the aligned peak mix), the bench's workload run with its overrun check, and the mutants of the whole run (runs/17_release_1_4.rst).
+   * - R5-2
+     - The 16-context overload run ended with 12 contexts in use where the case expected 13. The case sent samples at twice the peak rate (period 16), so the chip overran as the specification allows, and the model frees a context at the end of its packet where the chip frees it once its record finds no buffer space.
+     - Serious
+     - The case runs at the peak rate (period 32) with SF8 payloads that fit the buffer, so that 16 contexts are held and one more detection is dropped. The difference in when a context is freed after a record is dropped stays between the model and the chip, and no run at 16 contexts now drops a record.
+     - The bench's overload run on lapwing16 and the buffer run, which drops records.
+   * - R5-3
+     - The 24-cycle fine-sync deadline had no stated start. Counted from the registered last FFT output, as the assertion counts, the context is written at the 20th clock. Counted from the issue of the last butterfly the update would be held only at cycle 28.
+     - Low
+     - The plan states the reference (the registered last output of the transform) and the margin of 4 clocks.
+     - The assertion in ``fine_sync`` on every demodulation job of every bench run.
+   * - R5-4
+     - The plan gave the SF10 detection deadline as one symbol (241,664 cycles). The scheduler drops a window 956 samples after it completes, 225,616 cycles.
+     - Low
+     - The plan gives the drop limit. The longest SF10 window wait in the directed runs is 38,783 cycles.
+     - ``make directed``.
+   * - R5-5
+     - At 16 contexts, 16 open records of 120 bytes fill all 16 blocks of the packet buffer. A packet that takes a freed context reaches its header before the host has read the closed record, and is dropped. At 12 contexts four blocks are spare.
+     - Low
+     - The plan and the integration notes give the host's read latency at 16 contexts (about 3 ms at SF7 and 500 kHz).
+     - The buffer run, in which records are dropped when the buffer is full.
+   * - R5-6
+     - The interface specification gave CAPABILITY[7:0] as 12 and the README named 12 contexts, while lapwing16 reads 16.
+     - Low
+     - Both give the value by chip.
+     - The bench's CAPABILITY reads and the netlist reset check, which reads 0x4C570410 on lapwing16.
+   * - R5-7
+     - The older floorplan text added 362 um and then 361 um a side to the core for the die, where the flow adds 360 um and rounds up to 2 um.
+     - Low
+     - The plan gives 360 um.
+     - The floorplan check (die and core of each chip).
+   * - R5-8
+     - The derivative's outline was fixed before the scheduler change, which moves its cell area.
+     - Moderate
+     - The outline was derived again after the change, at the RTL freeze: 977,161 um2 of cells give a 1,878.53 um core side and a 2,600 um die.
+     - The floorplan check (56% at the freeze) and the die-area goal of the sign-off run.

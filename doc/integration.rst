@@ -1,7 +1,7 @@
 Lapwing-DEMOD integration notes
 ===============================
 
-Lapwing-DEMOD is a full chip on IHP SG13G2: a 2,570 um square die with a 64-pad ring around one flat core. It sits between a radio front end on its west edge and a host on its east edge, and two chips serve an eight-channel gateway. These notes give what a board or package designer and the test engineer need. The ports, registers and their timing are specified in the interface specification, and the floorplan and clocking in the plan.
+Lapwing-DEMOD is a full chip on IHP SG13G2 with a 64-pad ring around one flat core. It comes as two chips, ``lapwing`` with 12 demodulator contexts on a 2,570 um square die and ``lapwing16`` with 16 contexts on a 2,600 um square die. It sits between a radio front end on its west edge and a host on its east edge, and two chips serve an eight-channel gateway. These notes give what a board or package designer and the test engineer need. The ports, registers and their timing are specified in the interface specification, and the floorplan and clocking in the plan.
 
 Pads
 ----
@@ -38,6 +38,48 @@ Every pad is a cell of the kit's I/O library, with a 70 um bond pad on TopMetal2
      - 15
 
 The order of the pads along each edge, their coordinates, cells, signals, directions and supply domains are in the pinout view (``pinout.csv``). It is written from the final layout and checked against the floorplan's pad order, so it is the reference for the bonding diagram.
+
+The two chips
+-------------
+
+``lapwing16`` is ``lapwing`` with 16 demodulator contexts in place of 12. Both are built from the same RTL, constraints and flow scripts, with the chip chosen by ``make LEVEL=lapwing`` or ``make LEVEL=lapwing16``. Their ports, pad cells, pad order along each edge, supplies, clocks, modes, register map, scan chains and BIST are the same, and so is everything in these notes except what the table lists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``lapwing``
+     - ``lapwing16``
+   * - Demodulator contexts, CAPABILITY[7:0]
+     - 12 (0x0C)
+     - 16 (0x10)
+   * - Packets in flight at peak load
+     - 12
+     - 16
+   * - Die
+     - 2,570 x 2,570 um
+     - 2,600 x 2,600 um
+   * - Core
+     - 1,848.00 x 1,848.42 um
+     - 1,878.72 x 1,878.66 um
+   * - Pad pitch, west and east edges
+     - 113.53 um
+     - 115.29 um
+   * - Pad pitch, south and north edges
+     - 128.67 um
+     - 130.67 um
+   * - Flops in each scan chain
+     - 2,554 or 2,555
+     - 2,854
+   * - Top module and hand-off views
+     - ``lapwing``, ``build/lapwing/handoff``
+     - ``lapwing16``, ``build/lapwing16/handoff``
+
+At peak load all 16 contexts of ``lapwing16`` can be open with a record of up to 120 bytes each, which fills the 16 blocks of the packet buffer. The host must therefore read a closed record before the next packet that takes the freed context reaches its header, which at SF7 and 500 kHz can be about 3 ms (some 12 symbols), or that packet is dropped and counted. ``lapwing`` keeps four blocks to spare.
+
+Bond-pad centres of the two chips follow, by edge and position along it (west and east from south to north, south and north from west to east). Every other coordinate is in each chip's ``pinout.csv``.
+
+.. include:: bond_pads.rst
 
 Supplies
 --------

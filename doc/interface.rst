@@ -319,7 +319,7 @@ Registers are 32 bits wide, and unlisted bits read as zero. An address that the 
      - 7:0
      - NUM_CONTEXTS
      - read
-     - 12 in this build
+     - 12 on lapwing, 16 on lapwing16
    * - 0x01
      - CONTROL
      - 0
@@ -598,7 +598,7 @@ Where two requests can meet on one register, memory or unit, the outcome is fixe
    * - A ring write and a dechirp read of one sample memory in one cycle
      - The write goes first and the read waits one cycle. No sample is lost.
    * - Demodulation and detection jobs for the FFT engine
-     - The engine takes one job at a time. The contexts are checked in turn, one per cycle, and a ready demodulation job is issued first. A detection job is issued only after a whole round of NUM_CONTEXTS cycles with no ready demodulation job, and then the pending window of the lowest SF goes first, of the lowest channel among equals.
+     - The engine takes one job at a time. A pending detection window is issued first, the window of the lowest SF first and of the lowest channel among equals. The contexts are checked in turn, one per cycle, and a ready demodulation job is issued in a cycle in which no window is taken. Detection takes at most about 30% of the engine, so demodulation jobs are never held back for long.
    * - A detection window that completes again while the previous one of its stream still waits
      - The older window is dropped and counted in SAMPLE_OVERRUNS, and the job covers the newer one.
    * - The ring writer and a job whose samples it has overtaken
