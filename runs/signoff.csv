@@ -21,3 +21,23 @@ lapwing,setup_slack_ns,0.92529
 lapwing,synth_cells,52558
 lapwing,timed_endpoints,59781
 lapwing,wire_length_um,4.49691e+06
+lapwing16,bench_busy_from_ns,1.07624e+07
+lapwing16,bench_busy_to_ns,1.44306e+07
+lapwing16,bench_contexts,16
+lapwing16,bench_cycles,1.94619e+06
+lapwing16,bench_fft1024_cycles,5180
+lapwing16,bench_fft_busy_pct,60
+lapwing16,bench_packets_in_flight,16
+lapwing16,bench_sample_overruns,0
+lapwing16,cell_area_um2,1.28401e+06
+lapwing16,core_area_um2,3.52948e+06
+lapwing16,die_area_um2,6.76e+06
+lapwing16,excepted_endpoints,1086
+lapwing16,exceptions,19
+lapwing16,hold_slack_ns,0.057373
+lapwing16,max_delays_ns,8.474
+lapwing16,packets_short_of_contexts,0
+lapwing16,period_ns,8.474
+lapwing16,setup_slack_ns,0.974841
+lapwing16,synth_cells,55719
+lapwing16,timed_endpoints,66337
