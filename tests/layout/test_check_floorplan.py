@@ -136,7 +136,7 @@ def test_fill_against_macro_fails():
 
 # OUTLINE OF EACH LEVEL
 # Cell and macro areas of each chip's synthesized netlist at its freeze, as the plan and the level's settings give them.
-FROZEN_AREAS = {"lapwing": (912518.0, 999012.0), "lapwing16": (979941.0, 999009.0)}
+FROZEN_AREAS = {"lapwing": (912518.0, 999012.0), "lapwing16": (977161.0, 999009.0)}
 
 
 def level(name):
@@ -160,21 +160,21 @@ def test_lapwing_outline_is_the_released_one():
 def test_lapwing16_outline_comes_from_its_frozen_side():
     settings, masters = level("lapwing16")
     found = check_floorplan.outline_findings(settings, masters, *FROZEN_AREAS["lapwing16"])
-    assert found["side"] == 1879.9 and found["core"] == (1880.16, 1882.44) and found["die"] == 2604.0
+    assert found["side"] == 1878.53 and found["core"] == (1878.72, 1878.66) and found["die"] == 2600.0
     assert abs(found["utilization"] - 0.56) < 0.0005
 
 
 def test_lapwing_side_on_the_derivative_misses_its_utilization():
     settings, masters = level("lapwing")
     found = check_floorplan.outline_findings(settings, masters, *FROZEN_AREAS["lapwing16"])
-    assert found["core"] != (1880.16, 1882.44)
+    assert found["core"] != (1878.72, 1878.66)
     assert abs(found["utilization"] - float(settings["floorplan_utilization"])) > check_floorplan.UTILIZATION_TOLERANCE
 
 
 def test_empty_side_is_computed_from_the_areas():
     settings, masters = level("lapwing16")
     found = check_floorplan.outline_findings(dict(settings, floorplan_core_side=""), masters, *FROZEN_AREAS["lapwing16"])
-    assert not found["frozen"] and abs(found["side"] - 1879.85) < 0.01
+    assert not found["frozen"] and abs(found["side"] - 1878.53) < 0.01
 
 
 def test_fft_gap_bounds_of_the_level():
