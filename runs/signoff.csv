@@ -38,6 +38,8 @@ lapwing16,hold_slack_ns,0.057373
 lapwing16,max_delays_ns,8.474
 lapwing16,packets_short_of_contexts,0
 lapwing16,period_ns,8.474
+lapwing16,power_mw,48.4908
 lapwing16,setup_slack_ns,0.974841
 lapwing16,synth_cells,55719
 lapwing16,timed_endpoints,66337
+lapwing16,wire_length_um,4.93511e+06
