@@ -1,25 +1,25 @@
 name,figure,value
-lapwing,bench_busy_from_ns,6.407e+06
+lapwing,bench_busy_from_ns,6.3594e+06
 lapwing,bench_busy_to_ns,1.13842e+07
 lapwing,bench_contexts,12
-lapwing,bench_cycles,1.51922e+06
+lapwing,bench_cycles,1.52922e+06
 lapwing,bench_fft1024_cycles,5180
 lapwing,bench_fft_busy_pct,56
 lapwing,bench_packets_in_flight,12
 lapwing,bench_sample_overruns,0
-lapwing,cell_area_um2,1.17311e+06
+lapwing,cell_area_um2,1.1699e+06
 lapwing,core_area_um2,3.41588e+06
 lapwing,die_area_um2,6.6049e+06
-lapwing,excepted_endpoints,1102
+lapwing,excepted_endpoints,1062
 lapwing,exceptions,19
-lapwing,hold_slack_ns,0.027447
+lapwing,hold_slack_ns,0.052293
 lapwing,max_delays_ns,8.474
 lapwing,packets_short_of_contexts,0
 lapwing,period_ns,8.474
 lapwing,power_mw,45.3279
-lapwing,setup_slack_ns,0.92529
-lapwing,synth_cells,52558
-lapwing,timed_endpoints,59781
+lapwing,setup_slack_ns,0.681997
+lapwing,synth_cells,52422
+lapwing,timed_endpoints,59751
 lapwing,wire_length_um,4.49691e+06
 lapwing16,bench_busy_from_ns,1.07624e+07
 lapwing16,bench_busy_to_ns,1.44306e+07
