@@ -296,3 +296,33 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - 0
      - 1,173,111
      - 16_release_1_3.rst
+   * - lapwing16, first layout (electrical: one scan enable leaf at 336 fF, before the final repair released it)
+     - 608eba4
+     - GDS, sign-off without decks
+     - +1.081
+     - 0
+     - +0.053
+     - 153 congested gcells in the router's report, along the FFT banks' pin edges
+     - 0
+     - 1,285,649
+     - 17_release_1_4.rst
+   * - Release 1.4 whole run, lapwing, with the scheduler change
+     - 6c691ce
+     - GDS, whole run, SIGNOFF FAIL (record only)
+     - +0.682
+     - 0
+     - +0.052
+     - 199 tracks over the adjusted capacity in 167 gcell edges, none over the real one
+     - 0
+     - 1,169,900
+     - 17_release_1_4.rst
+   * - Release 1.4 whole run, lapwing16
+     - 3d2b997
+     - GDS, whole run, SIGNOFF FAIL (record only)
+     - +0.975
+     - 0
+     - +0.057
+     - 233 tracks over the adjusted capacity in 220 gcell edges, none over the real one
+     - 0
+     - 1,284,007
+     - 17_release_1_4.rst
