@@ -194,7 +194,7 @@ The chip has full scan in four chains, shifted through the core clock pad at up 
 #. Set ``scan_en`` high and shift with ``clk`` at 20 MHz or less. Scan inputs and ``scan_en`` are timed with 20 ns input delay and scan outputs with 20 ns output delay on ``clk``, into 10 pF.
 #. Before functional operation, set ``test_mode`` and ``scan_en`` low and pulse ``rst_n`` low for at least 1 us, since shifting leaves every flop as the shift left it.
 
-The four chains hold 2,554, 2,554, 2,554 and 2,555 flops, so a full load takes 2,555 shift cycles, 128 us at 20 MHz. In functional operation ``test_mode``, ``scan_en`` and ``scan_in`` are tied low on the board.
+The four chains hold 2,553 flops each on ``lapwing`` and 2,854 on ``lapwing16``, so a full load takes 2,553 or 2,854 shift cycles, 128 or 143 us at 20 MHz. In functional operation ``test_mode``, ``scan_en`` and ``scan_in`` are tied low on the board.
 
 Memory BIST
 -----------
@@ -212,7 +212,7 @@ BIST is not for use in test mode, where the core is not held in reset. A pin res
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the final routed database of a clean checkout into ``build/lapwing/handoff``. Its reports read the whole sign-off run of ``make signoff`` (``build/signoff/report.json``) and the outputs of the project's own checks that the same run keeps in ``build/checks``, so it stops where any of them is missing. A run made in another checkout is named with ``SIGNOFF_RUN`` and its commit with ``SIGNOFF_RUN_COMMIT``.
+``make handoff`` writes the views from the final routed database of a clean checkout into ``build/lapwing/handoff`` (``make LEVEL=lapwing16 handoff``: ``build/lapwing16/handoff``, with ``lapwing16`` in the file names). Its reports read the whole sign-off run of ``make signoff`` (``build/signoff/report.json``, or ``build/signoff_lapwing16``) and the outputs of the project's own checks that the same run keeps in ``build/checks`` (or ``build/checks_lapwing16``), so it stops where any of them is missing. A run made in another checkout is named with ``SIGNOFF_RUN`` and its commit with ``SIGNOFF_RUN_COMMIT``.
 
 .. list-table::
    :header-rows: 1
@@ -253,25 +253,34 @@ Each timing view is written in a session of its own with only its corner's libra
 Last hand-off
 -------------
 
-The views of release 1.3 were built by ``make handoff`` on the build folder of the whole ``make signoff`` run of commit ca5d6da, from a fresh clone with an empty build folder, without redoing any layout step. That run gives SIGNOFF OPEN: every check passes except the routing top layer, which is listed, and every own check passes. Its DRC ran the kit's main, density and extra rules and the kit's antenna deck. The layout is that of release 1.2, and so are the figures below.
+The views of release 1.4 were built by ``make handoff`` and ``make LEVEL=lapwing16 handoff`` on the build folders of the whole ``make signoff`` runs of the release, each from a fresh clone with an empty build folder, without redoing any layout step (``lapwing`` from commit 6c691ce, ``lapwing16`` from commit 3d2b997, which adds only ``lapwing16``'s recorded figures). In both runs every check passes except the routing top layer, which is listed, and the record check (below), and every own check passes. Their DRC ran the kit's main, density and extra rules and the kit's antenna deck.
 
 .. list-table::
    :header-rows: 1
 
    * - Result
-     - Figure
+     - ``lapwing``
+     - ``lapwing16``
    * - Static IR drop, VDD
-     - 3.18 mV, 0.27% (limit 1.6% at the measured power), worst at (1153.9, 868.9) um
+     - 3.28 mV, 0.27% (limit 1.6%)
+     - 3.45 mV, 0.29% (limit 1.6%)
    * - Static IR drop, VSS
-     - 2.90 mV, 0.24%, worst at (1361.7, 858.4) um
+     - 2.85 mV, 0.24%
+     - 3.11 mV, 0.26%
    * - Power for the IR drop
-     - 45.33 mW, peak-load window of the workload bench run, typical corner
+     - 45.21 mW
+     - 48.49 mW
    * - Setup slack at slow, hold slack over all corners
-     - +0.925 ns, +0.027 ns (fast corner, shift mode)
+     - +0.682 ns, +0.052 ns
+     - +0.975 ns, +0.057 ns
    * - Cell area
-     - 1,173,111 um2 in 64,655 placed cells, spares, ties and clock tree included
+     - 1,169,900 um2 in 64,393 placed cells
+     - 1,284,007 um2 in 69,706 placed cells
    * - Checklist
-     - 55 rows: 53 pass, 2 listed (signal routing layers and the sign-off verdict, both by the routing top-layer row), 0 miss
+     - 55 rows: 52 pass, 1 listed (routing top layer), 2 miss (the verdict and the record check)
+     - 55 rows: 50 pass, 2 report (power and cell area), 1 listed, 2 miss (the same two)
+
+Both runs failed their record check, on recorded figures that lagged the design, which commit 444acca records again. The views themselves do not depend on that check.
 
 Known limits
 ------------

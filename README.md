@@ -1,96 +1,140 @@
 # Lapwing-DEMOD
 
-Lapwing-DEMOD is a four-channel chirp spread-spectrum demodulator for LPWAN gateways, built as a full chip on IHP SG13G2 with a 64-pad ring. A radio front end streams channelized 8-bit I/Q samples of four 125, 250 or 500 kHz channels into it over a 16 MHz source-synchronous bus. The chip finds preambles at spreading factors 7 to 10 on every channel at once, tracks each packet's timing, frequency and drift in one of 12 demodulator contexts, decodes headers and payloads (coding rates 4/5 to 4/8, whitening, CRC-16) and hands the packets to a host over a daisy-chained register ring. The core runs at 118 MHz around one shared radix-2 FFT engine and nine SRAM macros.
+Lapwing-DEMOD is a four-channel chirp spread-spectrum demodulator for LPWAN gateways, built as a full chip on IHP SG13G2 with a 64-pad ring. A radio front end streams channelized 8-bit I/Q samples of four 125, 250 or 500 kHz channels into it over a 16 MHz source-synchronous bus. The chip finds preambles at spreading factors 7 to 10 on every channel at once, tracks each packet's timing, frequency and drift in one of its demodulator contexts (12 on `lapwing`, 16 on the derivative `lapwing16`), decodes headers and payloads (coding rates 4/5 to 4/8, whitening, CRC-16) and hands the packets to a host over a daisy-chained register ring. The core runs at 118 MHz around one shared radix-2 FFT engine and nine SRAM macros.
 
-![Routed layout: SRAM macros in red, standard cells in grey, the power grid's straps in blue, pad ring around](doc/layout.png)
+![Routed layout of lapwing: SRAM macros in red, standard cells in grey, the power grid's straps in blue, pad ring around](doc/layout.png)
+
+![Routed layout of lapwing16, on its 2,600 um die](doc/layout_lapwing16.png)
 
 The specification is `doc/plan.rst` (units, memories, clocks, floorplan and the derived sizes), `doc/interface.rst` (ports, sample bus, ring frames, registers, records, on-air format, resets) and `doc/receiver.rst` (the receiver's arithmetic). `doc/integration.rst` gives the integration notes (pads, supplies, power-up, clocks, board loads, test and BIST, the hand-off views and their limits), `doc/design_review.rst` the review findings and the tests that cover them, and `runs/` the run table and records.
 
 ## Status
 
-This is release 1.3, commit ca5d6da. It checks the final GDS of release 1.2 with the kit's whole DRC rule set, extra rules included, and with the kit's own antenna deck, and adds a bench run with a stuck SRAM cell (see What changed since 1.2). The design, the layout flow and every figure of release 1.2 are unchanged, and the final DEF is the same file. **The design is not signed off.** The whole `make signoff` run of commit ca5d6da, from a fresh clone with an empty build folder, gives
+This is release 1.4, commit 444acca. It adds `lapwing16`, a derivative with 16 demodulator contexts on its own 2,600 um die, built by the same flow with `make LEVEL=lapwing16`, and it changes the job scheduler of both chips so that detection windows go ahead of demodulation jobs (see What changed since 1.3). **Neither chip is signed off.** The whole `make signoff` runs, each from a fresh clone with an empty build folder and the two side by side, gave
 
-    SIGNOFF OPEN lapwing (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL lapwing (not signed off): 28 passed; failed: record; open: routing; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL lapwing16 (not signed off): 28 passed; failed: record; open: routing; not applicable: frozen, rebuilt, levels, faults
 
-and every project check passes. The one open item is still the routing check's `top_layer`, which counts the chip's 37 signal ports at their TopMetal2 bond pads as signal nets above Metal5. That item is a fault of the command (see Open items), so no run of this chip can give SIGNOFF PASS, and only SIGNOFF PASS is signed off. The figures below come from that run (`runs/16_release_1_3.rst`), and releases are named by commit, since a clone of the repository holds no tags.
+for `lapwing` at commit 6c691ce and `lapwing16` at commit 3d2b997. On both chips every other check passed, the routing check's `top_layer` item apart, and every project check passed. The record check failed because the recorded figures lagged the design: `lapwing`'s were still release 1.3's, and the scheduler change had moved its worst setup slack from +0.925 to +0.682 ns and its excepted endpoints from 1,102 to 1,062, while `lapwing16`'s lacked power and wire length. Commit 444acca records those figures from builds whose final DEFs are byte for byte the runs' own, and whole runs of 444acca for both chips had been started but had not finished when these figures were committed. The `top_layer` item counts the 37 signal ports at their TopMetal2 bond pads as signal nets above Metal5. It is a fault of the command (see Open items), so no run of either chip can give SIGNOFF PASS, and only SIGNOFF PASS is signed off. The figures below come from the runs named in each row (`runs/17_release_1_4.rst`), and releases are named by commit, since a clone of the repository holds no tags.
+
+### lapwing, 12 contexts
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Power | at most 50.0 mW over the workload's peak-load window, typical corner | 45.33 mW (release 1.2: 45.33 mW) | whole run, ca5d6da |
-| Cell area | at most 1,180,000 um2, spares, ties and clock tree included | 1,173,111 um2 in 64,655 placed cells (release 1.2: the same) | whole run, ca5d6da |
-| Core clock | 118 MHz (8.474 ns) at slow_1p08V_125C, 0.25 ns setup uncertainty, 5% OCV, slack at least 0.43 ns | setup slack +0.925 ns, TNS 0 | whole run, ca5d6da |
-| Hold | closed at slow and fast, 0.05 ns uncertainty | +0.027 ns (fast corner, shift mode) | whole run, ca5d6da |
-| Core reset | a tree built from placement, at most 8 buffer levels | 828 buffers (census of 84986fe, whose final DEF is the same file) in 5 levels on every path; recovery +4.281 ns (slow), removal +0.473 ns (fast) | reset report, ca5d6da |
-| Slew, capacitance, fanout | kit limits, fanout 8 | 0 violations, 19 of 19 items | whole run, ca5d6da |
-| Modes | func and shift (20 MHz through the core clock pad) | both timed at three corners, shift setup +20.8 ns | whole run, ca5d6da |
-| Sample bus budget | 28 ns input delay | constrained and sdc checks pass | whole run, ca5d6da |
-| Ring and interrupt budget | 40 ns in, 50 ns out, 10 pF | sdc and constrained checks pass | whole run, ca5d6da |
-| Clocks | three asynchronous clocks, crossings bounded | clocks 13 of 13, crossings 12 of 12; core clock skew 0.333 ns, insertion 2.054 ns, slew 57.0 ps | whole run, ca5d6da |
-| Outline | square die, core at 56% utilization at RTL freeze | 2,570 x 2,570 um die, 1,848 um core, unchanged | floorplan check, ca5d6da |
-| Pads | 64; sample bus west, ring, irq and rst_n east, clock and scan south | 64 pads, 17/17/15/15 by side, each on its planned edge | floorplan check, ca5d6da |
-| Core supply pads | 5 VDD and 5 VSS, one of each on every side | 5 and 5, at least one of each on every side | floorplan check, ca5d6da |
-| Static IR drop | 2% at 1.25 times peak-load power, so 1.6% at that power | VDD 0.27% (3.18 mV), VSS 0.24% (2.90 mV), at 45.3 mW (peak-load window, typical corner) | whole run, ca5d6da |
-| Antenna | 0 violations | 0 in the LEF-based check; the kit's antenna deck on the GDS: 31 rules, 0 markers, the 37 pad nets among the nets judged | whole run, ca5d6da |
-| Density fill | every layer that the kit requires | kit density rules clean | whole run, ca5d6da |
-| Decap and filler | all free row space | 100.00% of 1,179,142 um2, 0 gaps | target check, ca5d6da |
-| Spare cells | at least 2% of cell area, none of the core over 250 um from a group | 2.08%, 46 groups, farthest point 229.8 um | target check, ca5d6da |
-| Final GDS | fill, seal ring and pad ring, DRC clean with no waiver, LVS clean | DRC 4 of 4 items: 863 rules (main, density and extra), 0 markers, no waiver; the 891 markers that the command notes inside the kit's pad cells come with the kit's cells (Open items); LVS 24 of 24 | whole run, ca5d6da |
-| Signal routing layers | Metal1 to Metal5 | wiring on Metal2 to Metal5; the command's top_layer item open (tool) | floorplan check and whole run, ca5d6da |
-| Macros | nine SRAMs | nine, 999,009 um2, all R0 or MX, placed as in release 1.1 | whole run, ca5d6da |
-| FFT, 1,024 points | about 5,200 cycles (at most 5,300) | 5,180 | whole run, ca5d6da |
-| Contexts | 12 to 24 | 12 | whole run, ca5d6da |
-| Packets in flight | as many as contexts | 12 | whole run, ca5d6da |
-| Sample overruns at peak load | 0 | 0 | whole run, ca5d6da |
-| FFT busy at peak load | about 60% | 56% | whole run, ca5d6da |
-| Size | about 32,000 placed cells (first estimate) | 52,558 synthesized; 64,655 placed standard cells without fill and decap | whole run, ca5d6da |
-| Bench | every run passes | 11 of 11 runs, 16 of 16 items | whole run, ca5d6da |
-| Coverage | 90% of lines and branches | lines 98.4%, branches 96.6% | whole run, ca5d6da |
-| Mutants | 85% of all, 70% of control | 27 of 30 (90%), control 19 of 20 (95%) | whole run, ca5d6da |
-| Gate-level simulation | every run on both netlists | 22 of 22 | whole run, ca5d6da |
-| Equivalence | final netlist equal to the synthesized one and to the RTL | equiv 6 of 6, rtl 7 of 7 | whole run, ca5d6da |
-| Scan | four chains, shift on the final netlist | 4 chains of 2,554 or 2,555 flops, 51,107 bits compared after 15,330 shift cycles at 20 MHz, 0 mismatches | own check, ca5d6da |
-| BIST | passes on the final netlist, fails on a stuck cell | clean macros pass; a stuck cell in each of the nine macros fails that macro alone | own check, ca5d6da |
-| Reset | no control output unknown after reset | 73 outputs and memory controls known in all 4,152 samples after reset | own check, ca5d6da |
+| Power | at most 50.0 mW over the workload's peak-load window, typical corner | 45.21 mW (release 1.3: 45.33 mW) | whole run, 6c691ce |
+| Cell area | at most 1,180,000 um2, spares, ties and clock tree included | 1,169,900 um2 in 64,393 placed cells (release 1.3: 1,173,111 um2) | whole run, 6c691ce |
+| Core clock | 118 MHz (8.474 ns) at slow_1p08V_125C, 0.25 ns setup uncertainty, 5% OCV, slack at least 0.43 ns | setup slack +0.682 ns, TNS 0 (release 1.3: +0.925 ns) | whole run, 6c691ce |
+| Hold | closed at slow and fast, 0.05 ns uncertainty | +0.052 ns (fast corner) | whole run, 6c691ce |
+| Core reset | a tree built from placement, at most 8 buffer levels | 827 buffers in 5 levels for 5,765 loads (placement log of the run) | whole run, 6c691ce |
+| Slew, capacitance, fanout | kit limits, fanout 8 | 0 violations, 19 of 19 items | whole run, 6c691ce |
+| Modes | func and shift (20 MHz through the core clock pad) | both timed at three corners, shift setup +21.2 ns | whole run, 6c691ce |
+| Sample bus budget | 28 ns input delay | constrained and sdc checks pass | whole run, 6c691ce |
+| Ring and interrupt budget | 40 ns in, 50 ns out, 10 pF | sdc and constrained checks pass | whole run, 6c691ce |
+| Clocks | three asynchronous clocks, crossings bounded | clocks 13 of 13, crossings 12 of 12; core clock skew 0.332 ns, insertion 2.090 ns, slew 67.5 ps | whole run, 6c691ce |
+| Outline | square die, core at 56% utilization at RTL freeze | 2,570 x 2,570 um die, 1,848 um core, unchanged | floorplan check, 6c691ce |
+| Pads | 64; sample bus west, ring, irq and rst_n east, clock and scan south | 64 pads, 17/17/15/15 by side, each on its planned edge | floorplan check, 6c691ce |
+| Core supply pads | 5 VDD and 5 VSS, one of each on every side | 5 and 5, at least one of each on every side | floorplan check, 6c691ce |
+| Static IR drop | 2% at 1.25 times peak-load power, so 1.6% at that power | VDD 0.27% (3.28 mV), VSS 0.24% (2.85 mV), at 45.2 mW (peak-load window, typical corner) | whole run, 6c691ce |
+| Antenna | 0 violations | 0 in the LEF-based check; the kit's antenna deck on the GDS: 31 rules, 0 markers; the 37 pad nets reach a gate | whole run, 6c691ce |
+| Density fill | every layer that the kit requires | kit density rules clean | whole run, 6c691ce |
+| Decap and filler | all free row space | 100.00% of 1,182,354 um2, 0 gaps | target check, 6c691ce |
+| Spare cells | at least 2% of cell area, none of the core over 250 um from a group | 2.09%, 46 groups, farthest point 229.7 um | target check, 6c691ce |
+| Final GDS | fill, seal ring and pad ring, DRC clean with no waiver, LVS clean | DRC 4 of 4 items: 863 rules (main, density and extra) and the antenna deck, 0 markers counted, no waiver; the 891 Pad.fR markers inside the kit's pad cells are noted (Open items); LVS 24 of 24 | whole run, 6c691ce |
+| Signal routing layers | Metal1 to Metal5 | wiring on Metal2 to Metal5, 0 of 63,702 signal nets above; the command's top_layer item open (tool) | floorplan check and whole run, 6c691ce |
+| Macros | nine SRAMs | nine, 999,009 um2, all R0 or MX, placed as in release 1.1 | whole run, 6c691ce |
+| FFT, 1,024 points | about 5,200 cycles (at most 5,300) | 5,180 | whole run, 6c691ce |
+| Contexts | 12 to 24 | 12 | whole run, 6c691ce |
+| Packets in flight | as many as contexts | 12, all contexts in use at once | whole run, 6c691ce |
+| Sample overruns at peak load | 0 | 0; 0 with 12 aligned SF10 packets (`make directed`) | whole run, 6c691ce |
+| FFT busy at peak load | about 60% | 56% | whole run, 6c691ce |
+| Size | about 32,000 placed cells (first estimate) | 52,422 synthesized; 64,393 placed standard cells without fill and decap | whole run, 6c691ce |
+| Bench | every run passes | 11 of 11 runs, 16 of 16 items | whole run, 6c691ce |
+| Coverage | 90% of lines and branches | lines 98.4%, branches 96.7% | whole run, 6c691ce |
+| Mutants | 85% of all, 70% of control | 27 of 30 (90%), control 19 of 20 (95%) | whole run, 6c691ce |
+| Gate-level simulation | every run on both netlists | 22 of 22 | whole run, 6c691ce |
+| Equivalence | final netlist equal to the synthesized one and to the RTL | equiv 6 of 6, rtl 7 of 7 | whole run, 6c691ce |
+| Scan | four chains, shift on the final netlist | 4 chains of 2,553 flops, 51,064 bits compared after 15,318 shift cycles at 20 MHz, 0 mismatches | own check, 6c691ce |
+| BIST | passes on the final netlist, fails on a stuck cell | clean macros pass; a stuck cell in each of the nine macros fails that macro alone | own check, 6c691ce |
+| Reset | no control output unknown after reset | 73 outputs and memory controls known in all 4,152 samples after reset | own check, 6c691ce |
 
 The first estimate of 32,000 placed cells was made before trial synthesis. At the smallest allowed number of contexts (12) the design synthesizes to about 53,000 cells; `doc/plan.rst` derives the corrected size by unit. This is a corrected estimate, not a miss.
 
-## What changed since 1.2
+### lapwing16, 16 contexts
 
-- The locked limits set `extra_rules = true`, so `make signoff` runs the kit's extra DRC rules with its main and density rules: 863 rules against 591. On the release 1.2 GDS, run alone, they found no marker in a shape of the design, so no layout change was needed.
-- The kit's KLayout antenna deck runs in sign-off as the configuration's own deck, `signoff/antenna.drc`, which loads it from the kit by path. A layout test shows it flagging a long Metal1 wire on an unprotected gate. On the final GDS its 31 rules find no marker. `make antenna-nets` extracts the GDS and lists the net at each pad cell's core-side pin, the ten nets into the output pads among them, each with its gate, diffusion and metal. All 37 reach a gate.
-- `make kit-cell-drc` runs the kit's deck on each of the kit's SRAMs, pad cells and bond pad alone, and on each pad with its bond pad as the ring places them, to show which markers those cells bring (Open items).
-- The bench is no longer locked. A new run, `bist_stuck`, holds one cell of sample memory 1 stuck, and every BIST run must fail that memory alone. It catches mutant 11, so the draw is 27 of 30.
-- The whole run takes 117 minutes, 95 of them in the drc check (the antenna deck 44, the kit's rules 51), against 46 minutes for release 1.2. The plan's section on design rule decks gives what the extra rules add.
-- Design review rows R4-1 to R4-5 cover a reading of these changes.
-- CI: `.ci/run` of commit a0a628d passed its 11 steps in 592 s from a fresh clone with an empty HOME, while the kit's deck ran on the whole GDS beside it. CI runs no DRC.
+Power and cell area of the derivative are reported and not bounded. Its other limits are those of `lapwing`, except that it must have exactly 16 contexts.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Die and core | square die, core at 56% utilization at RTL freeze, by the plan's formula | 2,600 x 2,600 um die (6,760,000 um2); core 1,878.72 x 1,878.66 um, 56.0% of the synthesized netlist | floorplan check, 3d2b997 |
+| Cells | reported | 55,719 synthesized; 69,706 placed standard cells without fill and decap | whole run, 3d2b997 |
+| Core clock | 118 MHz (8.474 ns) at slow_1p08V_125C, slack at least 0.43 ns | setup slack +0.975 ns, TNS 0; shift mode +20.4 ns | whole run, 3d2b997 |
+| Hold | at least 0 at slow and fast in both modes | +0.057 ns (fast corner) | whole run, 3d2b997 |
+| Power | reported, over the workload's peak-load window, typical corner | 48.49 mW | whole run, 3d2b997 |
+| Cell area | reported, spares, ties and clock tree included | 1,284,007 um2 | whole run, 3d2b997 |
+| Static IR drop | 1.6% of the supply at the chip's own peak-load power | VDD 0.29% (3.45 mV), VSS 0.26% (3.11 mV), at 48.5 mW | whole run, 3d2b997 |
+| FFT busy at peak load | about 60% | 60% | whole run, 3d2b997 |
+| Contexts | exactly 16 | 16 (CAPABILITY 0x4C570410) | whole run, 3d2b997 |
+| Packets in flight | 16 | 16, all contexts in use at once | whole run, 3d2b997 |
+| Sample overruns at peak load | 0 | 0; 0 with 16 aligned SF10 packets and with the aligned peak mix (`make directed`) | whole run, 3d2b997 |
+| FFT, 1,024 points | at most 5,300 cycles | 5,180 | whole run, 3d2b997 |
+| Clocks and timing checks | as for lapwing | clocks 13 of 13, crossings 12 of 12, electrical 19 of 19; core clock skew 0.411 ns, insertion 2.099 ns, slew 66.7 ps | whole run, 3d2b997 |
+| Pads | as for lapwing | 64 pads, 17/17/15/15 by side, same order; pitch 115.29 um west and east, 130.67 um south and north | floorplan check, 3d2b997 |
+| Decap and filler | all free row space | 100.00% of 1,185,580 um2, 0 gaps | target check, 3d2b997 |
+| Spare cells | at least 2% of cell area, none of the core over 250 um from a group | 2.06%, 44 groups, farthest point 236.9 um | target check, 3d2b997 |
+| Final GDS | fill, seal ring and pad ring, DRC clean with no waiver, LVS clean | DRC 4 of 4 items: 863 rules and the antenna deck, 0 markers counted, no waiver; 891 Pad.fR markers noted inside the kit's pad cells; LVS 25 of 25 | whole run, 3d2b997 |
+| Signal routing layers | Metal1 to Metal5 | 0 of 68,908 signal nets above Metal5; the command's top_layer item open (tool) | floorplan check and whole run, 3d2b997 |
+| Scan | four chains, shift on the final netlist | 4 chains of 2,854 flops, 57,084 bits compared after 17,124 shift cycles at 20 MHz, 0 mismatches | own check, 3d2b997 |
+| BIST | a stuck cell in each macro fails that macro alone | clean macros pass, each of the nine stuck cells fails its own macro | own check, 3d2b997 |
+| Reset | no control output unknown after reset | 73 outputs and memory controls known in all 4,152 samples | own check, 3d2b997 |
+| Pad nets | each pad net reaches a gate and a wire | 37 of 37 pad nets extracted from the GDS with a gate and a wire to the core | own check, 3d2b997 |
+| Bench | every run passes | 11 of 11 runs, 16 of 16 items | whole run, 3d2b997 |
+| Coverage | 90% of lines and branches | lines 98.2%, branches 96.4% | whole run, 3d2b997 |
+| Mutants | 85% of all, 70% of control | 27 of 30 (90%), control 15 of 20 (75%) | whole run, 3d2b997 |
+| Gate-level simulation, equivalence | every run on both netlists; final netlist equal to the synthesized one and to the RTL | 22 of 22; equiv 6 of 6, rtl 7 of 7 | whole run, 3d2b997 |
+
+## What changed since 1.3
+
+- `lapwing16` is `lapwing_core` with 16 contexts in `lapwing`'s pad ring. Its top module is generated from `lapwing`'s by `scripts/make_derivative_top.py`, and a test fails where the committed file differs. It keeps the pads, pad order, clocks, modes, port names, nine macros, four scan chains and BIST, and CAPABILITY reads 16. Its outline follows the plan's formula at 56% from its own netlist at the RTL freeze: a 1,878.72 x 1,878.66 um core on a 2,600 um die.
+- One flow builds both chips. `make LEVEL=lapwing16` (or `LEVEL=lapwing`, the default) chooses the top, the design description, the sign-off configuration and `flow/levels/LEVEL.tcl`, which holds only the top, the frozen core side and the FFT gap. Every floorplan object is found by query from the die. The configurations share `signoff/chip.toml`, and each includes its own locked limits. `lapwing16`'s outputs go to `build/lapwing16`, `build/signoff_lapwing16` and `build/checks_lapwing16`.
+- The job scheduler issues detection windows ahead of demodulation jobs, on both chips. A reading of the plan showed that 16 SF10 packets due together, or the peak mix aligned on 1,024 samples, held SF7 windows past their 30,208-cycle deadline, and `make directed` confirmed it (318 and 67 overruns on `lapwing16`, 172 on `lapwing` with 12 aligned SF10 packets). After the change all three run with 0 overruns. `lapwing` was therefore rebuilt and signed off again, with a new final DEF.
+- The final repair gives a tree driver that is still over its slew or capacitance limit back to the repair. One scan enable leaf of `lapwing16` was at 336 fF against 300.
+- The bench checks peak load at 16 contexts: as many packets as contexts, all contexts in use at once (so every index is taken), no sample overrun and no detection dropped. The 16-context overload case now runs at the peak rate (design review R5-2).
+- The project's own checks take the chip: floorplan, targets, scan, BIST, reset, pad nets, pinout, IR and checklist. CI runs lock, design and bench for both chips and `lapwing16` through placement with its floorplan check, equivalence and early sign-off.
+- Design review rows R5-1 to R5-8 cover a reading of the whole plan with the derivative's section.
 
 ## Closed
 
-- DRC of the final GDS with the kit's main, density and extra rules, 0 markers in the design's shapes and no waiver, and the kit's antenna deck with 0 markers, the nets into the output pads judged.
-- Power and cell area under the release 1.2 goals, with every target of release 1.2 held on the same die, pads, macro placement and layout.
+On both chips, in the whole runs named above:
+
+- DRC of the final GDS with the kit's main, density and extra rules, 0 markers in the design's shapes and no waiver, and the kit's antenna deck with 0 markers.
+- `lapwing`'s power and cell area under its goals, and every other target on the same die, pads and macro placement as release 1.3.
 - Timing in both modes at all three corners with extracted parasitics, electrical rules, clocks, crossings and constraints.
 - LVS, antennas, grid, power and static IR drop, all on the final database.
 - Gate-level simulation, equivalence of the final netlist to the synthesized netlist and to the RTL, coverage and mutants.
-- Scan shift, BIST with a stuck cell and four-state reset on the final netlist; floorplan, keep-out, spare and fill targets on the final DEF.
+- Scan shift, BIST with a stuck cell in each macro and four-state reset on the final netlist; floorplan, keep-out, spare and fill targets on the final DEF; the pad-net report.
+- Peak load at 16 contexts on `lapwing16`: 16 packets in flight with no overrun, in the bench and in the aligned directed runs.
 
 ## Open items
 
-- **Routing top layer (tool).** The sign-off routing check counts the 37 signal ports, whose terminals lie on the TopMetal2 bond pads of the pad ring, as nets above Metal5 (tried again with command 1.6d in the whole run of commit ca5d6da, unchanged). The router's wiring stays on Metal2 to Metal5. The project's floorplan check stands in: it reads the final DEF after ECO and fill, finds no signal wire or via above Metal5 and no signal port shape above Metal5 away from a pad, and is seen to fail on a DEF with a signal wire on TopMetal1 (`tests/layout`). This stands in `signoff/pending`.
-- **Markers in the kit's own cells.** The command takes the kit's pads, bond pads and SRAMs as black boxes. Inside them the kit's deck finds markers that come with the kit's cells: Pad.fR on Metal2 to TopMetal2 (891) where each bond pad meets its pad cell, which the command notes and does not count, Pad.kR (144 a bond pad) and Pad.d1R (one a pad), and metal1_pin_Offgrid on the SRAMs' pins (6,656 in the whole GDS). Each is shown by a run of the deck on the kit's cell or pair alone (`runs/16_release_1_3.rst`). None is waived. An integrator who runs the kit's whole deck on the merged GDS will see them. A run of the kit's script on the whole release GDS showed the Pad.fR and metal1_pin_Offgrid markers and nothing else in its main tables, but its extra rules, in one process, were stopped unfinished after 145 minutes.
-- **Bench time.** The eleven bench runs took 117 s in the whole run of commit ca5d6da (formats 42.4 s, workload 22.3 s, the new `bist_stuck` 1.4 s), against the 40 s aimed at, with the machine running the DRC decks beside them. The formats run needs 24.7 ms of chip time for the context timeouts. This stands in `signoff/pending`.
-- **Mutants.** The bars are met with four survivors, listed with their reasons in `runs/15_release_1_2.rst`: 4, 10 and 23 over all modules and 101 in control logic. None is shown by a legal stimulus at the ports.
-- **Bench memories.** The bench compiles stuck-cell SRAM models in place of the kit's, in every run. They keep the kit's functional model and leave out its timing branch, which the command does not compile. Only sample memory 1 has a stuck cell in the RTL bench.
-- **Other resets.** The base reset of the core clock (159 flops), the ring reset (145) and the sample reset (33) are under the 300-load threshold of the tree and keep repair's buffering, up to 11 levels for the base reset.
+- **Record check of the release runs.** Both whole runs failed only the record check, on recorded figures that lagged the design (Status). The figures are recorded at commit 444acca, but no whole run of that commit had finished when this was written, so neither chip has a whole run that ends in SIGNOFF OPEN with only the `top_layer` row open.
+- **Routing top layer (tool), both chips.** The sign-off routing check counts the 37 signal ports, whose terminals lie on the TopMetal2 bond pads of the pad ring, as nets above Metal5 (command 1.6d, in both whole runs). The router's wiring stays on Metal2 to Metal5. The project's floorplan check stands in: it reads the final DEF after ECO and fill, finds no signal wire or via above Metal5 and no signal port shape above Metal5 away from a pad, and is seen to fail on a DEF with a signal wire on TopMetal1 (`tests/layout`). Both rows stand in `signoff/pending`.
+- **Markers in the kit's own cells.** As in release 1.3, the kit's deck finds markers inside the kit's pads, bond pads and SRAMs that the command takes as black boxes: Pad.fR (891 on either chip, noted by the command and not counted), Pad.kR (144 a bond pad), Pad.d1R (one a pad) and metal1_pin_Offgrid on the SRAMs' pins (6,656). None is waived (`runs/16_release_1_3.rst`).
+- **Bench time.** The eleven runs took 115 s on `lapwing` and 193 s on `lapwing16` in the whole runs, which ran side by side with the DRC decks, against the 40 s aimed at. This stands in `signoff/pending`.
+- **Mutants.** `lapwing` meets the bars with survivors 4, 10 and 23 over all modules and 101 in control logic, as in release 1.3 (`runs/15_release_1_2.rst`). `lapwing16` draws the same three over all modules and five in control logic: 90 and 96 (terms of a context's job request stuck), 92 (a record's non-empty payload test stuck at 1), 93 (the symbol-slot clock gate of context 12 stuck on) and 106 (the same `settled` mutant as 101). Contexts 12 to 15 hold only SF10 packets at peak load that close no compared record, and no run closes a header-only record. A workload whose last detected packets are short SF7 ones is the test still to write.
+- **Overload case at 16 contexts.** The case was changed to the peak rate (design review R5-2). The model frees a context at the end of its packet, the chip when its record finds no buffer space, and no 16-context run now drops a record.
+- **Bench memories.** The bench compiles stuck-cell SRAM models in place of the kit's, in every run. Only sample memory 1 has a stuck cell in the RTL bench; the netlist BIST check puts one in each of the nine.
+- **Other resets.** The base reset of the core clock, the ring reset and the sample reset are under the 300-load threshold of the tree and keep repair's buffering.
 - **RECORD_DATA on an empty buffer.** A read is decided two core cycles after the access (design review L-5). This is specified, not fixed, and a host that follows the integration notes never meets it.
-- **Not run.** The stricter copy of the kit's antenna deck, meant for nets across a hardened block's edge, since the chip is flat. The flow's own extraction reads setup about 0.4 ns more pessimistically than sign-off on the worst path, so the power recovery leaves some slack unused.
+- **Not run.** The stricter copy of the kit's antenna deck, since both chips are flat. `make directed` stays out of CI and `make signoff`, since its bench build takes about 15 minutes. The plan's table by unit is from before the scheduler change. `make census` and `make reset-report` were not run on release 1.4, so the reset tree figures of `lapwing` below come from the flow's log.
 
 ## Building
 
-One command rebuilds every result from the committed files, from synthesis to the GDS, the sign-off run and the project's own checks:
+One command rebuilds every result of a chip from the committed files, from synthesis to the GDS, the sign-off run and the project's own checks:
 
-    make signoff
+    make signoff                  # lapwing
+    make LEVEL=lapwing16 signoff  # lapwing16
 
-`make handoff` then builds the hand-off views from the final database and that run (GDS, LEF, Liberty and SPEF for each corner, netlists with and without supply pins, SDC for each mode, pinout, and the IR and checklist reports, which read the whole run of `make signoff` and fail where it is missing). Other targets: `make census` and `make reset-report` (cells, area and power by stage and unit, and the reset nets), `make cases` (bench stimulus from the reference model), `make bench` and `make function` (bench, and bench with coverage and mutants, through the sign-off command), `make final`, `make gds`, `make equivalence`, `make early`, `make checks`, `make check-targets`, `make clock-report`, `make antenna-nets`, `make kit-cell-drc` and `make picture`. `.ci/run` is what CI runs on every landing. The function sign-off runs beside the flow steps, since it takes most of the time.
+`make handoff` then builds the hand-off views from the final database and that run (GDS, LEF, Liberty and SPEF for each corner, netlists with and without supply pins, SDC for each mode, pinout, and the IR and checklist reports, which read the whole run of `make signoff` and fail where it is missing). Other targets: `make census` and `make reset-report` (cells, area and power by stage and unit, and the reset nets), `make cases` (bench stimulus from the reference model), `make bench` and `make function` (bench, and bench with coverage and mutants, through the sign-off command), `make final`, `make gds`, `make equivalence`, `make early`, `make checks`, `make check-targets`, `make clock-report`, `make antenna-nets`, `make kit-cell-drc` and `make picture`. `make directed` runs the aligned peak-load cases outside the sign-off bench. Every target takes `LEVEL`. `.ci/run` is what CI runs on every landing: lock, design and bench of both chips, `lapwing`'s coverage and mutants, and both chips through placement with the floorplan check, equivalence and early sign-off. The function sign-off and `lapwing16`'s bench run beside the flow steps, since they take most of the time. `.ci/run` of commit 3d2b997 ran its 18 steps from a fresh clone with an empty HOME in 4,263 s, beside both whole release runs, against the 1,200 s aim: 17 passed, and the tests of the project's own checks failed on a floorplan test that still held `lapwing16`'s outline of before the scheduler change. Commit ee77d5c corrects the test, and `tests/layout` passes on it alone. CI has not been timed on an idle machine since `lapwing16` was added, and it runs no DRC.
 
 `build/` is a link to a folder under /var/cache that is made by hand, so that a CI or release run starts empty.
 
