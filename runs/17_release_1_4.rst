@@ -134,3 +134,9 @@ Not run
 - The stricter copy of the kit's antenna deck, as in release 1.3, since both chips are flat.
 - ``make directed`` is not part of CI or ``make signoff``: a bench build takes about 15 minutes.
 - ``make units`` was not run again after the scheduler change, so the plan's table by unit is from before it.
+
+Whole run of commit 444acca, ``lapwing``, from a fresh clone with an empty build folder (7552 s)::
+
+   SIGNOFF OPEN lapwing (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+
+Every own check of that run passed again (scan, BIST, reset, floorplan with 0 failures, targets with 0 failed, 37 of 37 pad nets), and its final DEF is byte for byte that of the run of 6c691ce, so the figures above stand.

@@ -17,6 +17,12 @@ This is release 1.4, commit 444acca. It adds `lapwing16`, a derivative with 16 d
 
 for `lapwing` at commit 6c691ce and `lapwing16` at commit 3d2b997. On both chips every other check passed, the routing check's `top_layer` item apart, and every project check passed. The record check failed because the recorded figures lagged the design: `lapwing`'s were still release 1.3's, and the scheduler change had moved its worst setup slack from +0.925 to +0.682 ns and its excepted endpoints from 1,102 to 1,062, while `lapwing16`'s lacked power and wire length. Commit 444acca records those figures from builds whose final DEFs are byte for byte the runs' own, and whole runs of 444acca for both chips had been started but had not finished when these figures were committed. The `top_layer` item counts the 37 signal ports at their TopMetal2 bond pads as signal nets above Metal5. It is a fault of the command (see Open items), so no run of either chip can give SIGNOFF PASS, and only SIGNOFF PASS is signed off. The figures below come from the runs named in each row (`runs/17_release_1_4.rst`), and releases are named by commit, since a clone of the repository holds no tags.
 
+The whole run of commit 444acca for `lapwing`, again from a fresh clone with an empty build folder, then gave
+
+    SIGNOFF OPEN lapwing (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+
+so `lapwing` reaches the release 1.4 target: every check passes except the listed `top_layer` item. Its final DEF is byte for byte that of the run named in its table, so the figures there stand.
+
 ### lapwing, 12 contexts
 
 | Target | Required | Measured | Run |
@@ -116,7 +122,7 @@ On both chips, in the whole runs named above:
 
 ## Open items
 
-- **Record check of the release runs.** Both whole runs failed only the record check, on recorded figures that lagged the design (Status). The figures are recorded at commit 444acca, but no whole run of that commit had finished when this was written, so neither chip has a whole run that ends in SIGNOFF OPEN with only the `top_layer` row open.
+- **Record check of the release runs.** Both whole runs failed only the record check, on recorded figures that lagged the design (Status). The figures are recorded at commit 444acca, but the whole run of that commit for `lapwing` ends in SIGNOFF OPEN with only the `top_layer` row open; `lapwing16`'s had not finished when this was written.
 - **Routing top layer (tool), both chips.** The sign-off routing check counts the 37 signal ports, whose terminals lie on the TopMetal2 bond pads of the pad ring, as nets above Metal5 (command 1.6d, in both whole runs). The router's wiring stays on Metal2 to Metal5. The project's floorplan check stands in: it reads the final DEF after ECO and fill, finds no signal wire or via above Metal5 and no signal port shape above Metal5 away from a pad, and is seen to fail on a DEF with a signal wire on TopMetal1 (`tests/layout`). Both rows stand in `signoff/pending`.
 - **Markers in the kit's own cells.** As in release 1.3, the kit's deck finds markers inside the kit's pads, bond pads and SRAMs that the command takes as black boxes: Pad.fR (891 on either chip, noted by the command and not counted), Pad.kR (144 a bond pad), Pad.d1R (one a pad) and metal1_pin_Offgrid on the SRAMs' pins (6,656). None is waived (`runs/16_release_1_3.rst`).
 - **Bench time.** The eleven runs took 115 s on `lapwing` and 193 s on `lapwing16` in the whole runs, which ran side by side with the DRC decks, against the 40 s aimed at. This stands in `signoff/pending`.
