@@ -336,3 +336,13 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - 0
      - 1,169,900
      - 17_release_1_4.rst
+   * - Release 1.4 whole run, lapwing16, with the renewed record
+     - 444acca
+     - GDS, whole run, SIGNOFF OPEN
+     - +0.975
+     - 0
+     - +0.057
+     - 233 tracks over the adjusted capacity in 220 gcell edges, none over the real one
+     - 0
+     - 1,284,007
+     - 17_release_1_4.rst

@@ -23,6 +23,12 @@ The whole run of commit 444acca for `lapwing`, again from a fresh clone with an 
 
 so `lapwing` reaches the release 1.4 target: every check passes except the listed `top_layer` item. Its final DEF is byte for byte that of the run named in its table, so the figures there stand, and `make handoff` on it gives a checklist of 55 rows: 53 pass, 2 listed (both by the top-layer row), 0 miss.
 
+The whole run of commit 444acca for `lapwing16`, again from a fresh clone with an empty build folder, then gave
+
+    SIGNOFF OPEN lapwing16 (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+
+so `lapwing16` reaches the release 1.4 target: every check passes except the listed `top_layer` item. Its final DEF is byte for byte that of the run named in its table, so the figures there stand.
+
 ### lapwing, 12 contexts
 
 | Target | Required | Measured | Run |
@@ -122,7 +128,6 @@ On both chips, in the whole runs named above:
 
 ## Open items
 
-- **Record check of the release runs.** Both whole runs failed only the record check, on recorded figures that lagged the design (Status). The figures are recorded at commit 444acca, but the whole run of that commit for `lapwing` ends in SIGNOFF OPEN with only the `top_layer` row open; `lapwing16`'s had not finished when this was written.
 - **Routing top layer (tool), both chips.** The sign-off routing check counts the 37 signal ports, whose terminals lie on the TopMetal2 bond pads of the pad ring, as nets above Metal5 (command 1.6d, in both whole runs). The router's wiring stays on Metal2 to Metal5. The project's floorplan check stands in: it reads the final DEF after ECO and fill, finds no signal wire or via above Metal5 and no signal port shape above Metal5 away from a pad, and is seen to fail on a DEF with a signal wire on TopMetal1 (`tests/layout`). Both rows stand in `signoff/pending`.
 - **Markers in the kit's own cells.** As in release 1.3, the kit's deck finds markers inside the kit's pads, bond pads and SRAMs that the command takes as black boxes: Pad.fR (891 on either chip, noted by the command and not counted), Pad.kR (144 a bond pad), Pad.d1R (one a pad) and metal1_pin_Offgrid on the SRAMs' pins (6,656). None is waived (`runs/16_release_1_3.rst`).
 - **Bench time.** The eleven runs took 115 s on `lapwing` and 193 s on `lapwing16` in the whole runs, which ran side by side with the DRC decks, against the 40 s aimed at. This stands in `signoff/pending`.
