@@ -141,6 +141,8 @@ Whole run of commit 444acca, ``lapwing``, from a fresh clone with an empty build
 
 Every own check of that run passed again (scan, BIST, reset, floorplan with 0 failures, targets with 0 failed, 37 of 37 pad nets), and its final DEF is byte for byte that of the run of 6c691ce, so the figures above stand. ``make handoff`` on that build gives a checklist of 55 rows: 53 pass, 2 listed (both by the top-layer row), 0 miss.
 
-Whole run of commit 444acca, ``lapwing16``, from a fresh clone with an empty build folder (about 7,500 s)::
+Whole run of commit 444acca, ``lapwing16``, from a fresh clone with an empty build folder (7,858 s)::
 
    SIGNOFF OPEN lapwing16 (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+
+Every own check of that run passed again (floorplan with 0 failures, targets with 0 failed, scan, BIST, reset, 37 of 37 pad nets).
