@@ -145,4 +145,4 @@ Whole run of commit 444acca, ``lapwing16``, from a fresh clone with an empty bui
 
    SIGNOFF OPEN lapwing16 (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
 
-Every own check of that run passed again (floorplan with 0 failures, targets with 0 failed, scan, BIST, reset, 37 of 37 pad nets).
+Every own check of that run passed again (floorplan with 0 failures, targets with 0 failed, scan, BIST, reset, 37 of 37 pad nets). ``make LEVEL=lapwing16 handoff`` on that build gives a checklist of 55 rows: 51 pass, 2 report (power and cell area, not bounded), 2 listed (both by the top-layer row), 0 miss.
