@@ -45,10 +45,13 @@ final: $(BUILD_DIR)/6_final.odb
 # STAMPS
 # A stamp holds the hashes of a step's inputs and settings, and is rewritten only when they change,
 # so that a step is redone when the content of its inputs changes, whatever their dates.
+# Each make writes its own temporary file (one shell line, so one process id), since two makes
+# that run side by side (CI runs the bench of both chips at once) may write the same stamp, and
+# the rename is atomic.
 define write_stamp
 	@mkdir -p $(dir $@)
-	@{ printf '%s\n' "$(strip $(2))"; sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@tmp=$@.new.$$$$; { printf '%s\n' "$(strip $(2))"; sha256sum $(1); } > $$tmp && \
+	  if cmp -s $$tmp $@; then rm $$tmp; else mv $$tmp $@; fi
 endef
 
 # SYNTHESIS
