@@ -457,7 +457,7 @@ Both chips carry the job scheduler with detection windows ahead of demodulation 
 Size
 ~~~~
 
-Synthesis gives 55,755 cells with 11,416 registers and 977,161 um2 of cells, against 52,458 cells, 10,212 registers and 899,957 um2 for ``lapwing``. The four extra contexts cost 3,297 cells, 1,204 registers and 77,204 um2, that is about 824 cells, 301 registers and 19,300 um2 a context. The synthesis by unit puts nearly all of it in two units.
+Synthesis gives 55,755 cells with 11,416 registers and 977,161 um2 of cells, against 52,458 cells, 10,212 registers and 899,957 um2 for ``lapwing``. The four extra contexts cost 3,297 cells, 1,204 registers and 77,204 um2, that is about 824 cells, 301 registers and 19,300 um2 a context. The synthesis by unit puts nearly all of it in two units. The table is from ``make units`` on both chips at the RTL of release 1.4, after the scheduler change.
 
 .. list-table::
    :header-rows: 1
@@ -468,34 +468,34 @@ Synthesis gives 55,755 cells with 11,416 registers and 977,161 um2 of cells, aga
      - Area, um2 (12 / 16)
      - Per added context
    * - ``context_table``
-     - 6,802 / 8,841
+     - 6,851 / 8,772
      - 2,859 / 3,751
-     - 179,963 / 235,062
-     - 223 registers, 13,775 um2
+     - 180,404 / 234,527
+     - 223 registers, 13,531 um2
    * - ``symbol_decoder``
-     - 4,179 / 4,751
+     - 4,131 / 4,714
      - 1,329 / 1,641
-     - 92,946 / 110,790
-     - 78 registers, 4,461 um2
+     - 92,784 / 110,391
+     - 78 registers, 4,402 um2
    * - ``job_scheduler``
-     - 2,437 / 2,696
-     - 295 / 295
-     - 35,728 / 38,703
-     - 744 um2 (wider context selects)
+     - 2,425 / 2,810
+     - 290 / 290
+     - 35,762 / 39,434
+     - 918 um2 (wider context selects)
    * - ``fine_sync``
-     - 3,644 / 3,755
+     - 3,672 / 3,710
      - 574 / 574
-     - 56,717 / 57,670
-     - 238 um2
+     - 56,797 / 57,507
+     - 178 um2
    * - ``fft_engine``
-     - 8,976 / 8,918
+     - 8,831 / 8,976
      - 1,117 / 1,117
-     - 128,290 / 128,166
+     - 127,640 / 128,435
      - none
 
-The earlier figure of 550 cells a context was low. ``context_table`` and ``symbol_decoder`` grow by 653 cells a context, and the wider selects of the scheduler and fine sync add about 90 more, so the core comes out 5 um wider than the 1,875 um first expected.
+The earlier figure of 550 cells a context was low. ``context_table`` and ``symbol_decoder`` grow by 626 cells a context, and the wider selects of the scheduler and fine sync add about 106 more, so the core comes out 5 um wider than the 1,875 um first expected. The ``fft_engine`` row differs between the chips by synthesis alone, since its RTL is the same.
 
-The unit figures come from ``make units`` before the scheduler change, on both chips. The change took out the scheduler's five-bit quiet-round counter, which accounts for the five registers fewer on each chip in the whole netlist. ``context_table`` and ``symbol_decoder`` grow by 653 cells a context, and the wider selects of the scheduler and fine sync add about 90 more.
+The whole-netlist figures above are from the derivative's synthesis before the scheduler change. The change took out the scheduler's five-bit quiet-round counter, which accounts for the five registers fewer in ``job_scheduler`` on each chip. An earlier version of this table, taken before the change, gave 653 cells a context for the two units and about 90 for the selects.
 
 Outline
 ~~~~~~~
