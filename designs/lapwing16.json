@@ -91,7 +91,8 @@
       "+test=bist",
       "+test=bist_stuck +stuck_macro=u_sample_ram_1 +stuck_address=1c3 +stuck_bit=41 +stuck_value=0",
       "+test=pin_reset",
-      "+test=record_race"
+      "+test=record_race",
+      "+test=contexts_c16"
     ],
     "defines": [
       "LAPWING_TOP=lapwing16"
