@@ -50,7 +50,7 @@ The unmodified design passes with 41 checks, 4 records read and 8 words compared
 Results
 -------
 
-Function sign-off of lapwing16 with ``--only lock,design,bench,coverage,mutants`` on two cores, with the contexts run added:
+Function sign-off of lapwing16 on the sources of commit 174c999, with ``--only lock,design,bench,coverage,mutants`` on two cores:
 
 ::
 
@@ -91,5 +91,7 @@ What was not checked
 --------------------
 
 - The gate-level simulation of the new run was not run.
+- Mutants 90, 93 and 96 are caught by the watchdog after a missing record, not by a message of their own, and each costs about 12 ms of chip time in the mutant run.
+- The order among the four SF7 detections that come due together (channel 0 first) is the scheduler's pick order, and it was not checked apart from the model.
 - The bench does not read which context a packet took. That contexts 12 to 15 were taken rests on the model and on the four mutants, each of which fails only if its own context holds a test packet.
 - The bench time of lapwing16 stays over its aim, as the pending list says.
