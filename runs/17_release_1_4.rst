@@ -133,7 +133,7 @@ Not run
 
 - The stricter copy of the kit's antenna deck, as in release 1.3, since both chips are flat.
 - ``make directed`` is not part of CI or ``make signoff``: a bench build takes about 15 minutes.
-- ``make units`` was not run again after the scheduler change, so the plan's table by unit is from before it.
+- ``make units`` was not run again after the scheduler change, so the plan's table by unit was from before it. It ran after the release (``runs/19_after_release_1_4.rst``).
 
 Whole run of commit 444acca, ``lapwing``, from a fresh clone with an empty build folder (7552 s)::
 

@@ -346,3 +346,33 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - 0
      - 1,284,007
      - 17_release_1_4.rst
+   * - lapwing16 function sign-off with the contexts run
+     - 174c999
+     - bench, coverage and mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 18_lapwing16_context_survivors.rst
+   * - Whole run after release 1.4, lapwing
+     - 6031b50
+     - GDS, whole run, SIGNOFF OPEN
+     - +0.682
+     - 0
+     - +0.052
+     - as release 1.4 (same final DEF)
+     - 0
+     - 1,169,900
+     - 19_after_release_1_4.rst
+   * - Whole run after release 1.4, lapwing16
+     - 174c999
+     - GDS, whole run, SIGNOFF OPEN
+     - +0.975
+     - 0
+     - +0.057
+     - as release 1.4 (same final DEF)
+     - 0
+     - 1,284,007
+     - 19_after_release_1_4.rst

@@ -29,6 +29,20 @@ The whole run of commit 444acca for `lapwing16`, again from a fresh clone with a
 
 so `lapwing16` reaches the release 1.4 target: every check passes except the listed `top_layer` item. Its final DEF is byte for byte that of the run named in its table, so the figures there stand.
 
+### After the release
+
+The commits after 444acca change no RTL, constraint or flow script (`runs/19_after_release_1_4.rst`). Commit 611fd0f fixes a race between two makes that rewrote the bench stimulus's stamp side by side, which had failed CI's function step. Commit 174c999 adds a bench run to `lapwing16` whose short SF7 records close in contexts 12 to 15, so its control mutant draw goes from 15 to 19 of 20 (`runs/18_lapwing16_context_survivors.rst`). Whole runs of the later commits, each from a fresh clone with an empty build folder, gave
+
+    SIGNOFF OPEN lapwing (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+
+for `lapwing` at commit 6031b50 (6,678 s), with every own check passing and the same final DEF as release 1.4, and
+
+    SIGNOFF OPEN lapwing16 (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+
+for `lapwing16` at commit 174c999 (7,067 s), with every own check passing, the same final DEF as release 1.4, 24 of 24 gate-level runs and control mutants 19 of 20. `make handoff` on these builds gives 55 rows each: 53 pass and 2 listed on `lapwing`, and 51 pass, 2 listed and 2 reported on `lapwing16`, with 0 miss.
+
+The tables name the run of each figure. Where a later run gave a different figure, the table gives both.
+
 ### lapwing, 12 contexts
 
 | Target | Required | Measured | Run |
@@ -37,7 +51,7 @@ so `lapwing16` reaches the release 1.4 target: every check passes except the lis
 | Cell area | at most 1,180,000 um2, spares, ties and clock tree included | 1,169,900 um2 in 64,393 placed cells (release 1.3: 1,173,111 um2) | whole run, 6c691ce |
 | Core clock | 118 MHz (8.474 ns) at slow_1p08V_125C, 0.25 ns setup uncertainty, 5% OCV, slack at least 0.43 ns | setup slack +0.682 ns, TNS 0 (release 1.3: +0.925 ns) | whole run, 6c691ce |
 | Hold | closed at slow and fast, 0.05 ns uncertainty | +0.052 ns (fast corner) | whole run, 6c691ce |
-| Core reset | a tree built from placement, at most 8 buffer levels | 827 buffers in 5 levels for 5,765 loads (placement log of the run) | whole run, 6c691ce |
+| Core reset | a tree built from placement, at most 8 buffer levels | 827 buffers in 5 levels for 5,765 loads (placement log of the run); 5,762 reset pins, worst recovery +4.463 ns (slow), removal +0.539 ns (fast) | whole run, 6c691ce; `make reset-report` on the release build of 444acca |
 | Slew, capacitance, fanout | kit limits, fanout 8 | 0 violations, 19 of 19 items | whole run, 6c691ce |
 | Modes | func and shift (20 MHz through the core clock pad) | both timed at three corners, shift setup +21.2 ns | whole run, 6c691ce |
 | Sample bus budget | 28 ns input delay | constrained and sdc checks pass | whole run, 6c691ce |
@@ -98,10 +112,11 @@ Power and cell area of the derivative are reported and not bounded. Its other li
 | Scan | four chains, shift on the final netlist | 4 chains of 2,854 flops, 57,084 bits compared after 17,124 shift cycles at 20 MHz, 0 mismatches | own check, 3d2b997 |
 | BIST | a stuck cell in each macro fails that macro alone | clean macros pass, each of the nine stuck cells fails its own macro | own check, 3d2b997 |
 | Reset | no control output unknown after reset | 73 outputs and memory controls known in all 4,152 samples | own check, 3d2b997 |
+| Core reset tree | a tree built from placement, at most 8 buffer levels | 5 levels to 6,182 reset pins, worst recovery +3.564 ns (slow), removal +0.501 ns (fast) | `make reset-report` on the release build of 444acca |
 | Pad nets | each pad net reaches a gate and a wire | 37 of 37 pad nets extracted from the GDS with a gate and a wire to the core | own check, 3d2b997 |
-| Bench | every run passes | 11 of 11 runs, 16 of 16 items | whole run, 3d2b997 |
+| Bench | every run passes | 12 of 12 runs, 17 of 17 items; 11 of 11 at 3d2b997 | whole run, 174c999 |
 | Coverage | 90% of lines and branches | lines 98.2%, branches 96.4% | whole run, 3d2b997 |
-| Mutants | 85% of all, 70% of control | 27 of 30 (90%), control 15 of 20 (75%) | whole run, 3d2b997 |
+| Mutants | 85% of all, 70% of control | 27 of 30 (90%), control 19 of 20 (95%); control 15 of 20 (75%) at 3d2b997 | whole run, 174c999 |
 | Gate-level simulation, equivalence | every run on both netlists; final netlist equal to the synthesized one and to the RTL | 22 of 22; equiv 6 of 6, rtl 7 of 7 | whole run, 3d2b997 |
 
 ## What changed since 1.3
@@ -130,13 +145,13 @@ On both chips, in the whole runs named above:
 
 - **Routing top layer (tool), both chips.** The sign-off routing check counts the 37 signal ports, whose terminals lie on the TopMetal2 bond pads of the pad ring, as nets above Metal5 (command 1.6d, in both whole runs). The router's wiring stays on Metal2 to Metal5. The project's floorplan check stands in: it reads the final DEF after ECO and fill, finds no signal wire or via above Metal5 and no signal port shape above Metal5 away from a pad, and is seen to fail on a DEF with a signal wire on TopMetal1 (`tests/layout`). Both rows stand in `signoff/pending`.
 - **Markers in the kit's own cells.** As in release 1.3, the kit's deck finds markers inside the kit's pads, bond pads and SRAMs that the command takes as black boxes: Pad.fR (891 on either chip, noted by the command and not counted), Pad.kR (144 a bond pad), Pad.d1R (one a pad) and metal1_pin_Offgrid on the SRAMs' pins (6,656). None is waived (`runs/16_release_1_3.rst`).
-- **Bench time.** The eleven runs took 115 s on `lapwing` and 193 s on `lapwing16` in the whole runs, which ran side by side with the DRC decks, against the 40 s aimed at. This stands in `signoff/pending`.
-- **Mutants.** `lapwing` meets the bars with survivors 4, 10 and 23 over all modules and 101 in control logic, as in release 1.3 (`runs/15_release_1_2.rst`). `lapwing16` draws the same three over all modules and five in control logic: 90 and 96 (terms of a context's job request stuck), 92 (a record's non-empty payload test stuck at 1), 93 (the symbol-slot clock gate of context 12 stuck on) and 106 (the same `settled` mutant as 101). Contexts 12 to 15 hold only SF10 packets at peak load that close no compared record, and no run closes a header-only record. A workload whose last detected packets are short SF7 ones is the test still to write.
+- **Bench time.** The runs took 98 s on `lapwing` (eleven runs, 6031b50) and 156 s on `lapwing16` (twelve runs, 174c999) in the whole runs after the release, which ran side by side, against the 40 s aimed at. This stands in `signoff/pending`.
+- **Mutants.** `lapwing` meets the bars with survivors 4, 10 and 23 over all modules and 101 in control logic, as in release 1.3 (`runs/15_release_1_2.rst`). `lapwing16` draws the same three over all modules and, in control logic, 106 (the same `settled` mutant as 101). Its survivors 90, 92, 93 and 96 of release 1.4 are caught by the contexts run since commit 174c999 (`runs/18_lapwing16_context_survivors.rst`). Three of them are caught by the watchdog after a missing record, and the bench does not read which context a packet took.
 - **Overload case at 16 contexts.** The case was changed to the peak rate (design review R5-2). The model frees a context at the end of its packet, the chip when its record finds no buffer space, and no 16-context run now drops a record.
 - **Bench memories.** The bench compiles stuck-cell SRAM models in place of the kit's, in every run. Only sample memory 1 has a stuck cell in the RTL bench; the netlist BIST check puts one in each of the nine.
 - **Other resets.** The base reset of the core clock, the ring reset and the sample reset are under the 300-load threshold of the tree and keep repair's buffering.
 - **RECORD_DATA on an empty buffer.** A read is decided two core cycles after the access (design review L-5). This is specified, not fixed, and a host that follows the integration notes never meets it.
-- **Not run.** The stricter copy of the kit's antenna deck, since both chips are flat. `make directed` stays out of CI and `make signoff`, since its bench build takes about 15 minutes. The plan's table by unit is from before the scheduler change. `make census` and `make reset-report` were not run on release 1.4, so the reset tree figures of `lapwing` below come from the flow's log.
+- **Not run.** The stricter copy of the kit's antenna deck, since both chips are flat. `make directed` stays out of CI and `make signoff`, since its bench build takes about 15 minutes. `make census` and `make reset-report` ran on the release build folders of 444acca after the release (`runs/19_after_release_1_4.rst`), and `make units` on both chips at the release RTL.
 
 ## Building
 
@@ -145,7 +160,7 @@ One command rebuilds every result of a chip from the committed files, from synth
     make signoff                  # lapwing
     make LEVEL=lapwing16 signoff  # lapwing16
 
-`make handoff` then builds the hand-off views from the final database and that run (GDS, LEF, Liberty and SPEF for each corner, netlists with and without supply pins, SDC for each mode, pinout, and the IR and checklist reports, which read the whole run of `make signoff` and fail where it is missing). Other targets: `make census` and `make reset-report` (cells, area and power by stage and unit, and the reset nets), `make cases` (bench stimulus from the reference model), `make bench` and `make function` (bench, and bench with coverage and mutants, through the sign-off command), `make final`, `make gds`, `make equivalence`, `make early`, `make checks`, `make check-targets`, `make clock-report`, `make antenna-nets`, `make kit-cell-drc` and `make picture`. `make directed` runs the aligned peak-load cases outside the sign-off bench. Every target takes `LEVEL`. `.ci/run` is what CI runs on every landing: lock, design and bench of both chips, `lapwing`'s coverage and mutants, and both chips through placement with the floorplan check, equivalence and early sign-off. The function sign-off and `lapwing16`'s bench run beside the flow steps, since they take most of the time. `.ci/run` of commit 3d2b997 ran its 18 steps from a fresh clone with an empty HOME in 4,263 s, beside both whole release runs, against the 1,200 s aim: 17 passed, and the tests of the project's own checks failed on a floorplan test that still held `lapwing16`'s outline of before the scheduler change. Commit ee77d5c corrects the test, and `tests/layout` passes on it alone. CI has not been timed on an idle machine since `lapwing16` was added, and it runs no DRC.
+`make handoff` then builds the hand-off views from the final database and that run (GDS, LEF, Liberty and SPEF for each corner, netlists with and without supply pins, SDC for each mode, pinout, and the IR and checklist reports, which read the whole run of `make signoff` and fail where it is missing). Other targets: `make census` and `make reset-report` (cells, area and power by stage and unit, and the reset nets), `make cases` (bench stimulus from the reference model), `make bench` and `make function` (bench, and bench with coverage and mutants, through the sign-off command), `make final`, `make gds`, `make equivalence`, `make early`, `make checks`, `make check-targets`, `make clock-report`, `make antenna-nets`, `make kit-cell-drc` and `make picture`. `make directed` runs the aligned peak-load cases outside the sign-off bench. Every target takes `LEVEL`. `.ci/run` is what CI runs on every landing: lock, design and bench of both chips, `lapwing`'s coverage and mutants, and both chips through placement with the floorplan check, equivalence and early sign-off. The function sign-off and `lapwing16`'s bench run beside the flow steps, since they take most of the time. `.ci/run` of commit 174c999 ran its 18 steps from a fresh clone with an empty HOME in 778 s, beside both whole runs of `runs/19_after_release_1_4.rst`, against the 1,200 s aim, and all 18 passed. CI runs no DRC, no mutants of `lapwing16` and no layout of either chip past global placement, for time.
 
 `build/` is a link to a folder under /var/cache that is made by hand, so that a CI or release run starts empty.
 
