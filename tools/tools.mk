@@ -14,7 +14,7 @@ EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null | head -n 1)
 # SYNTHESIS
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_INPUTS = $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk
-SYNTH_SETTINGS = $(SYNTH_VERSION) top=$(TOP) files=$(RTL_FILES) threads=$(THREADS)
+SYNTH_SETTINGS = $(SYNTH_VERSION) top=$(TOP) files=$(RTL_FILES) threads=$(THREADS) core_period=$(CORE_PERIOD_NS)
 
 # $(1) is the output folder and $(2) the netlist's name; $(3) adds settings to the environment.
 define run_synthesis
