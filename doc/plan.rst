@@ -591,7 +591,7 @@ The FFT rows lie 300.06 um apart as placed on both chips, because the upper row 
 Power grid, spare cells and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grid keeps every width and pitch: 4 um TopMetal1 and TopMetal2 straps at 60.48 um, 2 um Metal5 stripes at 15 um over each macro, and the 10 um core ring with 5 um spacing, 6 um off the core. On the wider core the final DEF holds 31 full-length straps of each supply on each top layer, against 30 of VDD and 31 of VSS on ``lapwing``. Both chips also have two short TopMetal1 straps between the FFT banks. The floorplan's grid check finds every shape of VDD and VSS connected. Static IR drop of the derivative has not been run.
+The grid keeps every width and pitch: 4 um TopMetal1 and TopMetal2 straps at 60.48 um, 2 um Metal5 stripes at 15 um over each macro, and the 10 um core ring with 5 um spacing, 6 um off the core. On the wider core the final DEF holds 31 full-length straps of each supply on each top layer, against 30 of VDD and 31 of VSS on ``lapwing``. Both chips also have two short TopMetal1 straps between the FFT banks. The floorplan's grid check finds every shape of VDD and VSS connected. Sign-off of the release 1.4 whole run of commit 444acca gives a static IR drop of 0.29% on VDD and 0.26% on VSS at the peak-load power, against the specification's 1.6%.
 
 The spare groups start on a grid of ceil(1,878.72 / 350) = 6 columns by ceil(1,878.66 / 350) = 6 rows, 36 places at a pitch of 313.1 um both ways. The farthest point of an open grid cell would be 221 um from its group, but the groups that fall on a macro move to the edge of its keep-out, and the flow adds groups until no point of the core lies beyond 250 um. The clock tree stage reports 44 groups with 24,081 um2, 2.01% of the cell area, and the farthest point 247 um from a group, against 46 groups, 22,252 um2, 2.02% and 248 um on ``lapwing``.
 
@@ -717,7 +717,7 @@ Context select and the phase add. The select by context lies in the scheduler, b
      - 4.00 ns data, slack 3.57 ns
      - 4.60 ns data, slack 3.08 ns
 
-Every path meets the 8.474 ns period. The phase add does not depend on the context count, and its lower slack on ``lapwing16`` comes from placement. The whole derivative closes at 0.576 ns of worst setup slack and 0.042 ns of hold slack in the flow's final timing (``lapwing``: 0.553 and 0.030 ns). Sign-off timing of the derivative has not been run.
+Every path meets the 8.474 ns period. The phase add does not depend on the context count, and its lower slack on ``lapwing16`` comes from placement. The whole derivative closes at 0.576 ns of worst setup slack and 0.042 ns of hold slack in the flow's final timing (``lapwing``: 0.553 and 0.030 ns). Sign-off timing of the same layout, in the release 1.4 whole run of commit 444acca, gives +0.975 ns of setup slack at the slow corner and a hold slack of +0.134 ns at the slow corner and +0.057 ns at the fast one.
 
 .. list-table::
    :header-rows: 1
@@ -824,3 +824,221 @@ Comparison
    * - Directed case of aligned SF10 packets, sample overruns
      - 172 before the fix, 0 with it
      - 318 before the fix, 0 with it
+
+
+133 MHz grade of ``lapwing16``
+------------------------------
+
+The one layout of ``lapwing16`` is closed at 7.5 ns and signed off twice: as ``lapwing16`` at 118 MHz (8.474 ns) and as ``lapwing16_133`` at 133 MHz (7.5 ns). At 118 MHz the FFT engine is busy about 60% of cycles at peak load, and the faster grade leaves it more room. The die (2,600 um), the pads, the macros and their placement, the power grid, the scan chains, the spare cells, the reset tree and the clock gates stay as they are. The targets of the grade are:
+
+- setup slack of at least 0.375 ns (5% of 7.5 ns) at the slow corner at 7.5 ns;
+- hold slack of at least 0 at the slow and the fast corner, in both modes;
+- setup slack of at least +0.43 ns at 8.474 ns on the same layout. The 7.5 ns target implies it, since every core path gains 0.974 ns at the longer period.
+
+Path census
+~~~~~~~~~~~
+
+``scripts/path_census.tcl`` loads a final database with the kit views, reads its slow-corner parasitics, propagates the clocks at a given period and lists every ``clk`` endpoint within 1.0 ns of the worst setup slack. ``scripts/path_census.py`` groups them. The table is the census of the release 1.4 layout (commit 444acca) at 7.5 ns. The flow column uses the flow's own parasitics and the kit's cell views, as the router's repairs see them. The sign-off column is the same census with the parasitics that sign-off extracted and sign-off's copy of the standard-cell views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Endpoints
+     - Worst slack, flow (ns)
+     - Worst slack, sign-off views (ns)
+     - Typical path
+     - Planned fix
+   * - SRAM reads, sample rings 0 to 3
+     - 64, 63, 26, 55
+     - 0.200, 0.027, 0.452, 0.083
+     - 0.220, 0.053, 0.477, 0.105
+     - ``u_sample_ram_N.u_macro`` to ``u_sample_ring.captured``
+     - larger macro clock lead, capture flops placed at the pins
+   * - SRAM reads, FFT banks 0 to 3
+     - 9, 32, 29, 32
+     - 0.465, 0.099, 0.292, 0.139
+     - 0.482, 0.126, 0.302, 0.169
+     - ``u_fft_bank_N.u_macro`` to ``u_fft_engine.read_data_q``
+     - as above
+   * - SRAM read, packet buffer
+     - 32
+     - 0.186
+     - 0.207
+     - ``u_packet_ram.u_macro`` to ``u_packet_buffer.read_capture``
+     - as above
+   * - BIST capture
+     - 365
+     - -0.041
+     - 0.002
+     - ``u_sample_ram_1.u_macro`` to ``u_mbist.sample_ram_capture[114]``
+     - as above, with the ring and BIST capture flops of a bit placed together at its pin
+   * - Phase add into the ring read address
+     - 5
+     - -0.392
+     - 0.031
+     - ``fraction_ahead`` and ``job_drift`` to ``pair_advance``
+     - synthesis at 7.5 ns, the phase registers placed together
+   * - Window commit into the job register
+     - 92
+     - -0.035
+     - 0.280
+     - ``window_start`` to ``job``
+     - synthesis at 7.5 ns and timing-driven placement
+   * - Butterfly complex multiply
+     - 69
+     - -0.389
+     - -0.001
+     - ``side_pipe``, ``read_pair`` to ``u_complex_multiplier.*_low``
+     - synthesis at 7.5 ns, buffering of ``side_pipe`` (153 fF on one inverter)
+   * - Clock-gate enables
+     - 0
+     - (none within 1.0 ns)
+     - (none)
+     - ``clock_gate`` enable pins
+     - none
+   * - Reset recovery
+     - 0
+     - (none within 1.0 ns)
+     - 2.659 in sign-off
+     - core reset tree to ``RESET_B``
+     - none
+   * - Other
+     - 214
+     - -0.398
+     - 0.029
+     - interpolator sums to derotator sums in ``dechirp``
+     - synthesis at 7.5 ns and timing-driven placement
+
+"Other" holds the datapaths of ``dechirp`` (interpolators, derotators, NCO and tap weights, 63 endpoints, worst -0.398 ns), ``fine_sync`` (41, -0.264 ns), ``peak_search`` (32, 0.021 ns), the write data and twiddle index of ``fft_engine`` (30, 0.111 ns), ``context_table`` (24, -0.352 ns), the ring-written count of ``sample_ring`` (16, -0.173 ns), ``job_scheduler`` outside the job register (5, -0.288 ns), and three more endpoints above 0.26 ns. At 8.474 ns the census lists the same 1,087 endpoints, each 0.974 ns better, with the worst at 0.576 ns, the flow's final figure of the release.
+
+No group needs an RTL change on this evidence. Each SRAM read lands in its first register through buffers alone: the census traces all 832 read paths of the nine macros (to the ring, FFT, packet buffer and BIST capture flops) and finds no logic cell on any of them, and ``mbist`` compares only after its capture flops. The phase add stays a one-cycle path. Its 26-bit sum takes about 6.4 ns from the register's clock in a netlist synthesized for 8.474 ns, so it is closed by synthesis at 7.5 ns and by placement. The butterfly is the one group where an RTL change could follow: if its path report after synthesis at 7.5 ns still misses, the stages of ``complex_multiplier`` are rebalanced at the same latency.
+
+Flow and sign-off timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off gives +0.0008 ns at 7.5 ns on this layout (``side_pipe[2]`` to ``im_im_low[24]``), and the census -0.398 ns, 0.399 ns lower. At 8.474 ns the two are +0.975 and +0.576 ns, the same 0.399 ns apart. Two causes account for all of it:
+
+- Extraction, 0.111 ns. The flow's slow parasitics hold 924.3 pF of wire, and sign-off's own extraction of the same layout 828.2 pF. The ``clk`` port net alone has 2.06 pF in the flow's file against 0.24 pF, which puts the clock 2.07 ns later at every leaf in both launch and capture. With sign-off's parasitics the census gives -0.287 ns.
+- Cell views, 0.288 ns. The router reads the kit's standard-cell views (revision 0.1.4), and sign-off reads the copy beside the flow platform (revision 0.1.3), in which the cells of the worst path are 1% to 6% faster. With both of sign-off's inputs the census gives -0.0008 ns.
+
+The flow's timing is therefore about 0.4 ns pessimistic on this layout, not optimistic.
+
+Macro clock lead
+~~~~~~~~~~~~~~~~
+
+The clock stage takes the macro clock pins (``A_CLK`` and ``A_BIST_CLK``) off the clock net and builds the tree for the registers alone. It then takes the mean late arrival of the register clock pins and subtracts ``cts_macro_advance`` (0.5 ns) to get a target. It walks the tree from the clock pad through its buffers, and for each macro places one ``sg13g2_buf_8`` 10 um off the pin edge to drive both pins. The tree nets with a load to spare are ranked by the estimated arrival of that buffer (0.15 ns for the buffer and 0.5 ns per mm of wire) against the target. The eight best are timed, and the one nearest the target is kept. Repair then treats hold into the macros with a further 0.1 ns.
+
+As built in the release 1.4 layout, slow corner, late arrivals (census with sign-off's parasitics; with the flow's own every arrival is 2.07 ns later and the leads agree within 0.01 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - ``A_CLK`` (ns)
+     - Read registers, min, mean, max (ns)
+     - Lead, to mean and earliest (ns)
+     - Worst read slack at 7.5 ns, flow (ns)
+     - Address and write setup at 7.5 ns, flow (ns)
+     - Input hold, fast (ns)
+   * - ``u_sample_ram_0``
+     - 1.731
+     - 2.209, 2.246, 2.282
+     - 0.515, 0.478
+     - 0.151
+     - 0.981
+     - 0.129
+   * - ``u_sample_ram_1``
+     - 1.733
+     - 2.226, 2.262, 2.288
+     - 0.529, 0.493
+     - -0.041
+     - 1.199
+     - 0.150
+   * - ``u_sample_ram_2``
+     - 1.592
+     - 2.178, 2.295, 2.478
+     - 0.703, 0.586
+     - 0.452
+     - 0.806
+     - 0.192
+   * - ``u_sample_ram_3``
+     - 1.699
+     - 2.192, 2.252, 2.477
+     - 0.553, 0.493
+     - 0.005
+     - 1.368
+     - 0.145
+   * - ``u_fft_bank_0``
+     - 1.752
+     - 2.270, 2.323, 2.383
+     - 0.572, 0.518
+     - 0.391
+     - 5.407
+     - 0.123
+   * - ``u_fft_bank_1``
+     - 1.753
+     - 2.257, 2.289, 2.337
+     - 0.536, 0.504
+     - 0.082
+     - 5.051
+     - 0.101
+   * - ``u_fft_bank_2``
+     - 1.836
+     - 2.259, 2.318, 2.538
+     - 0.481, 0.422
+     - 0.283
+     - 5.459
+     - 0.092
+   * - ``u_fft_bank_3``
+     - 1.767
+     - 2.196, 2.277, 2.353
+     - 0.510, 0.429
+     - 0.089
+     - 5.189
+     - 0.130
+   * - ``u_packet_ram``
+     - 1.679
+     - 2.215, 2.269, 2.304
+     - 0.590, 0.537
+     - 0.098
+     - 5.279
+     - 0.166
+
+The lead moves slack from the paths into the macro to its read paths. An earlier macro clock shortens the address and write paths, and of these only the sample rings' read address, which passes the write/read multiplexer of ``sample_ring``, is short of time (0.806 ns at 7.5 ns). It also eases hold at the macro's input pins, which are the tightest at the fast corner (0.092 ns), so those bound a smaller lead. Hold at the read registers is not close (1.885 ns or more at the fast corner). We plan to raise the lead to 0.8 ns. That gives every read and BIST capture about 0.3 ns, and leaves the ring addresses about 0.5 ns in the flow's timing, above the 0.42 ns that repair keeps.
+
+Synchronizers at 133 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A two-flop synchronizer on ``clk`` has a period less the clock-to-output time, wire and setup of its stages to settle. In the census views at the slow corner the tightest, the core soft reset from the ring clock, has 6.54 ns at 7.5 ns against 7.52 ns at 8.474 ns. The others on ``clk`` have up to 7.05 ns. No figure was set at 118 MHz. The crossing bounds (``set_max_delay`` of one core period) now follow the period and are 7.5 ns in ``lapwing16_133``.
+
+Power, IR drop and FFT load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures at 133 MHz are estimates from sign-off of the release 1.4 whole run (commit 444acca, peak-load window, typical corner), and the grade's own sign-off replaces them. Dynamic power is scaled by 8.474 / 7.5 = 1.130. The upper figure scales all of it. The lower one scales only the clock network and the flops, because the workload's data rate does not change with the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 118 MHz, release 1.4 sign-off
+     - 133 MHz, estimate
+   * - Power
+     - 48.49 mW (48.40 dynamic, 0.09 leakage)
+     - 53.7 to 54.8 mW
+   * - Static IR drop, VDD and VSS (limit 1.6%)
+     - 0.29%, 0.26%
+     - 0.33%, 0.29%
+   * - FFT busy at peak load
+     - 60%
+     - 53% (also measured by the bench at 7.5 ns)
+   * - 1,024-point FFT
+     - 5,180 cycles, 43.9 us
+     - 5,180 cycles, 38.9 us
+
+Of the 48.49 mW, the clock network draws 13.82 mW, flops 25.96 mW, logic 3.39 mW and the macros 5.28 mW.
+
+Margins
+~~~~~~~
+
+The final repair keeps 0.42 ns of setup slack: 5% of 7.5 ns (0.375 ns) plus 45 ps for the difference between the flow's extraction and sign-off's. As measured above, the flow reads 0.40 ns below sign-off on this layout, so a flow figure of 0.42 ns is worth about 0.82 ns at sign-off. The grade is judged by sign-off's 0.375 ns, and the census with sign-off's views shows how far each group has to move: 0.38 ns for the butterfly, 0.37 ns for the BIST capture and 0.34 ns for the phase add.
