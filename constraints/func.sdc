@@ -1,7 +1,9 @@
 set constraints_dir [file dirname [info script]]
 
+source [file join $constraints_dir core_period.sdc]
+
 # CLOCKS
-create_clock -name clk -period 8.474 [get_ports clk]
+create_clock -name clk -period $::core_period_ns [get_ports clk]
 create_clock -name smp_clk -period 62.5 [get_ports smp_clk]
 create_clock -name ring_clk -period 100.0 [get_ports ring_clk]
 source [file join $constraints_dir margins.sdc]

@@ -8,6 +8,12 @@ if {![info exists ::env(LEVEL)] || ![file exists $flow_dir/levels/$::env(LEVEL).
   exit 1
 }
 source $flow_dir/levels/$::env(LEVEL).tcl
+# The constraints read the functional core clock's period from the environment: the level's.
+if {![info exists clock_core_period]} {
+  puts "FLOW-ERROR level $::env(LEVEL) sets no clock_core_period"
+  exit 1
+}
+set ::env(CORE_PERIOD_NS) $clock_core_period
 
 # Runs must repeat exactly, so the thread count is always given.
 if {![info exists ::env(THREADS)]} {

@@ -21,13 +21,8 @@ lef = [
 ]
 
 # MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Each chip's configuration names its modes, since the core clock's period is a variable of the
+# constraints (CORE_PERIOD_NS) that each speed grade sets; every grade reads the same SDC files.
 
 # PAD VIEWS
 [[corner]]

@@ -7,6 +7,18 @@ design = "design.json"
 stage = "6_final"
 build = "build/lapwing"
 
+# MODES
+# Both modes read the family's SDC files; the functional core clock's period is this grade's.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_NS = "8.474" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_NS = "8.474" }
+
 # GOALS
 # Power over the workload's peak-load window at the typical corner, and the
 # area of every placed cell with spares, ties and the clock tree.

@@ -7,11 +7,23 @@ design = "designs/lapwing16.json"
 stage = "6_final"
 build = "build/lapwing16"
 
-# GOALS
-# The derivative's power and cell area are reported, not bounded; its outline goal is
-# locked once its die is fixed.
+# MODES
+# Both modes read the family's SDC files; the functional core clock's period is this grade's.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_NS = "8.474" }
 
-# Outline fixed at RTL freeze: 2,600 um square die, core at 56% utilization.
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_NS = "8.474" }
+
+# GOALS
+# The derivative's power and cell area are reported, not bounded; its outline goal is in its
+# locked limits.
+
+# The layout is closed at 7.5 ns for the 133 MHz grade, and keeps this much at 118 MHz.
 [[goal]]
-figure = "die_area_um2"
-max = 6760000
+figure = "setup_slack_ns"
+min = 0.43

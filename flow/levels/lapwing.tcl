@@ -7,3 +7,5 @@ set floorplan_core_side 1848.0
 # width. Synthesis by unit gave 127,807 um2 for the engine, so 293 um, on the
 # row grid 294.84 um. Empty recomputes it from the report by unit.
 set macro_fft_gap 294.84
+# Functional core clock period in nanoseconds that the layout is closed at (118 MHz).
+set clock_core_period 8.474

@@ -8,3 +8,10 @@ set floorplan_core_side 1878.53
 # Gap between the FFT rows: the engine is lapwing's, and synthesis by unit
 # gives it the same area, so the same 294.84 um.
 set macro_fft_gap 294.84
+# Functional core clock period in nanoseconds that the layout is closed at: the 133 MHz grade's
+# 7.5 ns, so that the one layout is signed off at 133 MHz (lapwing16_133) and at 118 MHz
+# (lapwing16).
+set clock_core_period 7.5
+# The final repair keeps the specification's 5% of the period (0.375 ns) and 45 ps for the
+# difference between the flow's extraction and the sign-off one.
+dict set final_eco_margin setup 0.42
