@@ -1,23 +1,43 @@
-# LEVELS
+# LEVELS AND GRADES
 # One flow builds each chip of the family: LEVEL=lapwing (the default, 12 contexts) or
-# LEVEL=lapwing16 (16 contexts). A level has its sign-off configuration signoff/LEVEL.toml,
-# whose design description lists the RTL, and its layout settings flow/levels/LEVEL.tcl.
-# lapwing keeps the folders of its first releases; another level's names end in _LEVEL.
+# LEVEL=lapwing16 (16 contexts). A level has its layout settings flow/levels/LEVEL.tcl, which set
+# the core clock period that the layout is closed at. Each layout is signed off in each speed grade
+# of its level, a sign-off configuration signoff/GRADE.toml whose design description lists the RTL:
+# lapwing in one grade, lapwing16 at 118 MHz (lapwing16) and at 133 MHz (lapwing16_133) on the one
+# layout of build/lapwing16. GRADE picks the configuration of the targets that judge one grade
+# (bench, function, early, placed, handoff reports); make signoff judges every grade of the level.
+# lapwing keeps the folders of its first releases; another level's or grade's names end in _NAME.
 LEVEL := lapwing
 LEVELS := lapwing lapwing16
 ifeq ($(filter $(LEVEL),$(LEVELS)),)
 $(error LEVEL=$(LEVEL) is none of $(LEVELS))
 endif
-LEVEL_SUFFIX := $(if $(filter lapwing,$(LEVEL)),,_$(LEVEL))
+GRADES_lapwing := lapwing
+GRADES_lapwing16 := lapwing16 lapwing16_133
+GRADES := $(GRADES_$(LEVEL))
+GRADE := $(LEVEL)
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is none of the grades of $(LEVEL): $(GRADES))
+endif
+suffix_of = $(if $(filter lapwing,$(1)),,_$(1))
+LEVEL_SUFFIX := $(call suffix_of,$(LEVEL))
+GRADE_SUFFIX := $(call suffix_of,$(GRADE))
 TOP := $(LEVEL)
 BUILD_DIR := build/$(LEVEL)
 FLOW_DIR := flow
 LEVEL_SETTINGS := $(FLOW_DIR)/levels/$(LEVEL).tcl
+# The constraints read the core period from the environment (constraints/core_period.sdc); every
+# tool that make starts gets the level's.
+CORE_PERIOD_NS := $(shell sed -n 's/^set clock_core_period \([0-9.]*\)$$/\1/p' $(LEVEL_SETTINGS))
+ifeq ($(words $(CORE_PERIOD_NS)),0)
+$(error $(LEVEL_SETTINGS) sets no clock_core_period)
+endif
+export CORE_PERIOD_NS
 THREADS := 4
 LOG_DIR := $(BUILD_DIR)/logs
 REPORT_DIR := $(BUILD_DIR)/reports
-SIGNOFF_CONFIG := signoff/$(LEVEL).toml
-SIGNOFF_LIMITS := signoff/$(LEVEL).limits.toml
+SIGNOFF_CONFIG := signoff/$(GRADE).toml
+SIGNOFF_LIMITS := signoff/$(GRADE).limits.toml
 DESIGN_JSON := $(shell python3 -c 'import tomllib; print(tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["design"])' 2>/dev/null)
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
@@ -120,12 +140,16 @@ gds: $(BUILD_DIR)/6_final.gds
 
 # HAND-OFF VIEWS
 # Every view comes from the final routed database, beside the GDS that sign-off reads. Each
-# corner's Liberty is written in a session of its own, and the SDC, LEF and netlists in one more.
+# corner's Liberty is written in a session of its own, the LEF and netlists in one more, and each
+# grade's SDC in a session at that grade's core period (GRADE_func.sdc, GRADE_shift.sdc).
 # The pinout, IR and checklist reports read the whole sign-off run and the project's own checks
 # that make signoff leaves behind, so make handoff stops at once where the run's report is missing.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(TOP).lef $(TOP).v $(TOP)_power.v $(TOP)_func.sdc $(TOP)_shift.sdc)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(TOP).lef $(TOP).v $(TOP)_power.v)
+HANDOFF_SDC := $(foreach grade,$(GRADES),$(HANDOFF_DIR)/$(grade)_func.sdc $(HANDOFF_DIR)/$(grade)_shift.sdc)
+# A grade's core period is the one that its sign-off modes set.
+grade_period = $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/$(1).toml", "rb"))["mode"][0]["vars"]["CORE_PERIOD_NS"])')
 HANDOFF_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef)
 
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/handoff.tcl $(SDC_FILES)
@@ -133,8 +157,14 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/handoff.tcl $(
 	test -s $@
 
 $(HANDOFF_VIEWS) &: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/handoff.tcl $(SDC_FILES)
-	$(call run_layout_views,handoff_views,HANDOFF_VIEW=constraints)
+	$(call run_layout_views,handoff_views,HANDOFF_VIEW=netlists)
 	for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "$$view not written"; exit 1; }; done
+
+$(HANDOFF_DIR)/%_func.sdc $(HANDOFF_DIR)/%_shift.sdc &: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/handoff.tcl $(SDC_FILES) signoff/%.toml
+	$(call run_layout_views,handoff_sdc_$*,HANDOFF_VIEW=constraints HANDOFF_GRADE=$* HANDOFF_PERIOD=$(call grade_period,$*))
+	test -s $(HANDOFF_DIR)/$*_func.sdc && test -s $(HANDOFF_DIR)/$*_shift.sdc
+	grep -q -- '-period $(call grade_period,$*)' $(HANDOFF_DIR)/$*_func.sdc \
+	  || { echo "$(HANDOFF_DIR)/$*_func.sdc does not hold the grade's period $(call grade_period,$*) ns"; exit 1; }
 
 # The final stage writes its parasitics for each corner beside its database.
 $(HANDOFF_DIR)/$(TOP)_%.spef: $(BUILD_DIR)/6_final.odb
@@ -151,14 +181,24 @@ $(HANDOFF_DIR)/pinout.csv: $(BUILD_DIR)/6_final.odb scripts/write_pinout.py $(FL
 	    --level-settings $(LEVEL_SETTINGS) --out $@
 
 # REPORTS
-# A run made in another checkout is named by SIGNOFF_RUN, with its commit in SIGNOFF_RUN_COMMIT.
-SIGNOFF_RUN ?= build/signoff$(LEVEL_SUFFIX)
+# Each grade's whole sign-off run is build/signoff_GRADE (build/signoff for lapwing). Runs made in
+# another checkout lie in SIGNOFF_RUNS_DIR in place of build, with their commit in SIGNOFF_RUN_COMMIT.
+# The IR report and checklist of the level's first grade are ir_report.txt and checklist.csv, and
+# those of another grade end in _GRADE.
+SIGNOFF_RUNS_DIR ?= build
 SIGNOFF_RUN_COMMIT ?=
-SIGNOFF_REPORT := $(SIGNOFF_RUN)/report.json
+signoff_run_of = $(SIGNOFF_RUNS_DIR)/signoff$(call suffix_of,$(1))
+report_tag = $(if $(filter $(LEVEL),$(1)),,_$(1))
+SIGNOFF_REPORTS := $(foreach grade,$(GRADES),$(call signoff_run_of,$(grade))/report.json)
 OWN_CHECK_OUTPUTS := $(addprefix $(CHECKS_DIR)/,scan.out bist.out reset.out floorplan.out targets.out antenna_nets.out)
 RUN_COMMIT_OPTION = $(if $(SIGNOFF_RUN_COMMIT),--commit $(SIGNOFF_RUN_COMMIT))
+# The run of GRADE, which check-targets and census read.
+SIGNOFF_RUN := $(call signoff_run_of,$(GRADE))
+SIGNOFF_REPORT := $(SIGNOFF_RUN)/report.json
+HANDOFF_REPORTS := $(foreach grade,$(GRADES),$(HANDOFF_DIR)/ir_report$(call report_tag,$(grade)).txt \
+                     $(HANDOFF_DIR)/checklist$(call report_tag,$(grade)).csv)
 
-$(SIGNOFF_REPORT):
+$(SIGNOFF_REPORTS):
 	@echo "$@ missing: the hand-off reports read the whole sign-off run of make signoff"
 	@exit 1
 
@@ -166,22 +206,26 @@ $(OWN_CHECK_OUTPUTS):
 	@echo "$@ missing: make signoff keeps the output of each of the project's own checks there"
 	@exit 1
 
-$(HANDOFF_DIR)/ir_report.txt: $(SIGNOFF_REPORT) scripts/ir_report.py scripts/signoff_run.py $(SIGNOFF_LIMITS)
+define grade_reports
+$(HANDOFF_DIR)/ir_report$(call report_tag,$(1)).txt: $(call signoff_run_of,$(1))/report.json scripts/ir_report.py scripts/signoff_run.py \
+                                                     signoff/$(1).limits.toml
 	mkdir -p $(HANDOFF_DIR)
-	python3 scripts/ir_report.py --level $(LEVEL) --run $(SIGNOFF_RUN) --limits $(SIGNOFF_LIMITS) $(RUN_COMMIT_OPTION) --out $@
+	python3 scripts/ir_report.py --level $(1) --run $(call signoff_run_of,$(1)) --limits signoff/$(1).limits.toml $$(RUN_COMMIT_OPTION) --out $$@
 
-$(HANDOFF_DIR)/checklist.csv: $(SIGNOFF_REPORT) $(OWN_CHECK_OUTPUTS) $(HANDOFF_DIR)/pinout.csv scripts/checklist.py \
-                              scripts/signoff_run.py $(SIGNOFF_LIMITS) $(SIGNOFF_CONFIG) signoff/pending
-	python3 scripts/checklist.py --level $(LEVEL) --run $(SIGNOFF_RUN) --checks $(CHECKS_DIR) --pinout $(HANDOFF_DIR)/pinout.csv \
-	    --limits $(SIGNOFF_LIMITS) --config $(SIGNOFF_CONFIG) $(RUN_COMMIT_OPTION) --out $@
+$(HANDOFF_DIR)/checklist$(call report_tag,$(1)).csv: $(call signoff_run_of,$(1))/report.json $(OWN_CHECK_OUTPUTS) $(HANDOFF_DIR)/pinout.csv \
+                                                     scripts/checklist.py scripts/signoff_run.py signoff/$(1).limits.toml signoff/$(1).toml signoff/pending
+	python3 scripts/checklist.py --level $(1) --run $(call signoff_run_of,$(1)) --checks $(CHECKS_DIR) --pinout $(HANDOFF_DIR)/pinout.csv \
+	    --limits signoff/$(1).limits.toml --config signoff/$(1).toml $$(RUN_COMMIT_OPTION) --out $$@
+endef
+$(foreach grade,$(GRADES),$(eval $(call grade_reports,$(grade))))
 
-handoff: $(SIGNOFF_REPORT) $(HANDOFF_TIMING) $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/pinout.csv \
-         $(HANDOFF_DIR)/ir_report.txt $(HANDOFF_DIR)/checklist.csv
+handoff: $(SIGNOFF_REPORTS) $(HANDOFF_TIMING) $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/pinout.csv \
+         $(HANDOFF_REPORTS)
 	ls -l $(HANDOFF_DIR)
 
 # SIGN-OFF
 early: $(BUILD_DIR)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/signoff_early$(LEVEL_SUFFIX)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.def --out build/signoff_early$(GRADE_SUFFIX)
 
 # Bench stimulus and expected records, made by the reference model from tests/cases.
 CASE_FILES := $(sort $(wildcard tests/cases/*.json))
@@ -196,11 +240,11 @@ build/cases/done: build/cases/inputs.stamp
 cases: build/cases/done
 
 bench: cases
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench$(LEVEL_SUFFIX)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench$(GRADE_SUFFIX)
 
 # What CI judges of the function: the bench, its coverage and the mutants.
 function: cases
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function$(LEVEL_SUFFIX)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function$(GRADE_SUFFIX)
 
 # Directed peak-load runs with packets aligned so that their transforms come due together,
 # outside the sign-off bench: 16 (or 12) SF10 packets, and on lapwing16 the peak mix on 1,024 samples.
@@ -212,7 +256,7 @@ directed:
 
 # Checks of the placed netlist that need no routing.
 placed: $(BUILD_DIR)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) -D stage=3_place --only size,structure,crossings --out build/signoff_placed$(LEVEL_SUFFIX)
+	signoff run $(SIGNOFF_CONFIG) -D stage=3_place --only size,structure,crossings --out build/signoff_placed$(GRADE_SUFFIX)
 
 # Targets that the sign-off command does not measure.
 # Both run even where the first fails, and their outputs stay in build/checks for the checklist.
@@ -265,13 +309,19 @@ picture: $(BUILD_DIR)/6_final.odb
 	    openroad -exit -no_splash scripts/layout_picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(LOG_DIR)/picture.log; exit 1; }
 
-# The project's own checks run even where the sign-off command fails, each even where another
-# fails, and the target fails if any does. Their old outputs go first, so that the checklist
-# never reads those of an earlier run.
+# Every grade of the level is judged on the one layout, side by side, each with its own log beside
+# its run. The project's own checks run even where the sign-off command fails, each even where
+# another fails, and the target fails if any does. Their old outputs go first, so that the
+# checklist never reads those of an earlier run.
 signoff: gds cases
 	rm -f $(OWN_CHECK_OUTPUTS)
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff$(LEVEL_SUFFIX) || status=1; \
+	status=0; pids=""; \
+	for grade in $(GRADES); do \
+	  run=build/signoff$$( [ $$grade = lapwing ] || echo _$$grade ); \
+	  signoff run signoff/$$grade.toml --out $$run > build/signoff_$$grade.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(GRADES); do echo "== $$grade"; cat build/signoff_$$grade.log; done; \
 	$(MAKE) -k checks check-targets clock-report antenna-nets || status=1; \
 	exit $$status
 
@@ -282,4 +332,5 @@ ci: place
 	$(MAKE) bench
 
 clean:
-	rm -rf $(BUILD_DIR) $(addprefix build/,$(addsuffix $(LEVEL_SUFFIX),signoff signoff_early signoff_bench signoff_function signoff_placed checks))
+	rm -rf $(BUILD_DIR) build/checks$(LEVEL_SUFFIX) \
+	  $(foreach grade,$(GRADES),$(addprefix build/,$(addsuffix $(call suffix_of,$(grade)),signoff signoff_early signoff_bench signoff_function signoff_placed)))

@@ -11,14 +11,22 @@ set out $build_dir/handoff
 file mkdir $out
 set view $::env(HANDOFF_VIEW)
 
-# CONSTRAINTS AND NETLISTS
-# The SDC views are the modes as sign-off reads them, so this session loads
-# the constraints unchanged.
+# CONSTRAINTS
+# A grade's SDC views are its modes as sign-off reads them: the constraints
+# unchanged, at the grade's core period.
 if {$view eq "constraints"} {
+  set ::env(CORE_PERIOD_NS) $::env(HANDOFF_PERIOD)
   set kit_corners [list slow]
   flow_load 6_final {func shift} 1
-  write_sdc -mode func $out/${design_top}_func.sdc
-  write_sdc -mode shift $out/${design_top}_shift.sdc
+  write_sdc -mode func $out/$::env(HANDOFF_GRADE)_func.sdc
+  write_sdc -mode shift $out/$::env(HANDOFF_GRADE)_shift.sdc
+  exit
+}
+
+# NETLISTS
+if {$view eq "netlists"} {
+  set kit_corners [list slow]
+  flow_load 6_final {func shift} 1
   write_abstract_lef -bloat_occupied_layers $out/$design_top.lef
   # Bond pads, pad fillers and corner cells have neither function nor timing view.
   set physical_only {bondpad_70x70 sg13g2_Filler* sg13g2_Corner}

@@ -93,12 +93,18 @@ def sign_off_check(sources, name):
     return text[:300], status in ("pass", "n/a"), keys
 
 
+# The grade's core period is the limits' first functional entry for clk.
 def core_clock(sources):
+    bounds = [entry for entry in sources.limits.get("timing", {}).get("clock", [])
+              if "clk" in entry.get("name", []) and "func" in entry.get("modes", ["func"]) and "period_ns" in entry]
+    if not bounds:
+        raise ReportError("the limits give no functional period for clk")
+    period_limit = bounds[0]["period_ns"]
     period = sources.figure("period_clk_ns")
     slack = sources.figure("setup_slack_func_slow_1p08V_125C_ns")
     entry = sources.item("slack", "setup/func/slow_1p08V_125C")
-    return (f"period {period} ns, setup slack {slack:+.3f} ns ({entry['text'][:120]})",
-            period <= 8.474 and slack >= 0, [f"{sources.design}:slack:setup/func/slow_1p08V_125C"])
+    return (f"period {period} ns against {period_limit} ns, setup slack {slack:+.3f} ns ({entry['text'][:120]})",
+            period <= period_limit and slack >= 0, [f"{sources.design}:slack:setup/func/slow_1p08V_125C"])
 
 
 def hold(sources):
@@ -302,7 +308,7 @@ def verdict(sources):
 
 
 TARGETS = [
-    ("Core clock", "118 MHz (8.474 ns) at slow_1p08V_125C, setup slack at least 0 with 0.25 ns uncertainty and 5% OCV", core_clock, "signoff"),
+    ("Core clock", "the grade's period (118 MHz, 8.474 ns; 133 MHz grade 7.5 ns) at slow_1p08V_125C, setup slack at least 0 with 0.25 ns uncertainty and 5% OCV", core_clock, "signoff"),
     ("Hold", "slack at least 0 at every corner and mode, 50 ps uncertainty", hold, "signoff"),
     ("Sample and ring clocks", "smp_clk 16 MHz (62.5 ns), ring_clk 10 MHz (100 ns)", other_clocks, "signoff"),
     ("Asynchronous clocks", "every crossing synchronized or qualified, every path between clocks timed or bounded", asynchronous, "signoff"),
