@@ -88,3 +88,13 @@ define run_layout_views
 	    laypnr -exit -no_splash -threads $(THREADS) $(FLOW_DIR)/handoff.tcl > $(LOG_DIR)/$(1).log 2>&1 \
 	  || { tail -n 40 $(LOG_DIR)/$(1).log; exit 1; }
 endef
+
+# PATH CENSUS
+# $(1) database, $(2) slow-corner SPEF, $(3) period, $(4) window below the worst slack, $(5) output folder.
+define run_census
+	mkdir -p $(5) $(LOG_DIR)
+	env LEVEL=$(LEVEL) BUILD_DIR=$(BUILD_DIR) FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) CENSUS_DB=$(1) CENSUS_SPEF=$(2) \
+	    CENSUS_PERIOD_NS=$(3) CENSUS_WINDOW_NS=$(4) CENSUS_OUT=$(5) \
+	    laypnr -exit -no_splash -threads $(THREADS) scripts/path_census.tcl > $(LOG_DIR)/path_census.log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/path_census.log; exit 1; }
+endef
