@@ -49,7 +49,7 @@ FLOW_SHARED = $(filter-out $(addprefix $(FLOW_DIR)/,$(addsuffix .tcl,$(STAGE_SCR
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: gds handoff cases directed function check-targets clock-report antenna-nets kit-cell-drc census reset-report picture all synth units floorplan place cts route final equivalence early bench placed ci signoff clean FORCE
+.PHONY: gds handoff cases directed function check-targets clock-report path-census antenna-nets kit-cell-drc census reset-report picture all synth units floorplan place cts route final equivalence early bench placed ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: final equivalence units
@@ -302,6 +302,14 @@ reset-report: $(BUILD_DIR)/6_final.odb
 	python3 scripts/reset_report.py --def $(BUILD_DIR)/6_final.def --spef-prefix $(BUILD_DIR)/6_final \
 	    --out-dir $(REPORT_DIR) > $(REPORT_DIR)/reset.txt || { cat $(REPORT_DIR)/reset.txt; exit 1; }
 	cat $(REPORT_DIR)/reset.txt
+
+# Setup endpoints within a nanosecond of the worst at the slow corner, by group, at the period of
+# CENSUS_PERIOD_NS (the level's by default), from the flow's extracted wires.
+CENSUS_PERIOD_NS ?= $(CORE_PERIOD_NS)
+path-census: $(BUILD_DIR)/6_final.odb
+	$(call run_census,$(BUILD_DIR)/6_final.odb,$(BUILD_DIR)/6_final_slow.spef,$(CENSUS_PERIOD_NS),1.0,$(REPORT_DIR)/census_$(CENSUS_PERIOD_NS))
+	python3 scripts/path_census.py $(REPORT_DIR)/census_$(CENSUS_PERIOD_NS)/endpoints.tsv \
+	    --summary $(REPORT_DIR)/census_$(CENSUS_PERIOD_NS)/groups.tsv
 
 # The README's picture of the final layout.
 picture: $(BUILD_DIR)/6_final.odb
