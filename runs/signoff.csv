@@ -29,17 +29,39 @@ lapwing16,bench_fft1024_cycles,5180
 lapwing16,bench_fft_busy_pct,60
 lapwing16,bench_packets_in_flight,16
 lapwing16,bench_sample_overruns,0
-lapwing16,cell_area_um2,1.28401e+06
+lapwing16,cell_area_um2,1.29116e+06
 lapwing16,core_area_um2,3.52948e+06
 lapwing16,die_area_um2,6.76e+06
-lapwing16,excepted_endpoints,1086
+lapwing16,excepted_endpoints,1094
 lapwing16,exceptions,19
-lapwing16,hold_slack_ns,0.057373
+lapwing16,hold_slack_ns,0.055148
 lapwing16,max_delays_ns,8.474
 lapwing16,packets_short_of_contexts,0
 lapwing16,period_ns,8.474
-lapwing16,power_mw,48.4908
-lapwing16,setup_slack_ns,0.974841
-lapwing16,synth_cells,55719
+lapwing16,power_mw,48.3825
+lapwing16,setup_slack_ns,1.3938
+lapwing16,synth_cells,56090
 lapwing16,timed_endpoints,66337
-lapwing16,wire_length_um,4.93511e+06
+lapwing16,wire_length_um,5.03409e+06
+lapwing16_133,bench_busy_from_ns,1.07048e+07
+lapwing16_133,bench_busy_to_ns,1.44252e+07
+lapwing16_133,bench_contexts,16
+lapwing16_133,bench_cycles,2.19893e+06
+lapwing16_133,bench_fft1024_cycles,5180
+lapwing16_133,bench_fft_busy_pct,53
+lapwing16_133,bench_packets_in_flight,16
+lapwing16_133,bench_sample_overruns,0
+lapwing16_133,cell_area_um2,1.29116e+06
+lapwing16_133,core_area_um2,3.52948e+06
+lapwing16_133,die_area_um2,6.76e+06
+lapwing16_133,excepted_endpoints,1094
+lapwing16_133,exceptions,19
+lapwing16_133,hold_slack_ns,0.055148
+lapwing16_133,max_delays_ns,7.5
+lapwing16_133,packets_short_of_contexts,0
+lapwing16_133,period_ns,7.5
+lapwing16_133,power_mw,52.6361
+lapwing16_133,setup_slack_ns,0.419797
+lapwing16_133,synth_cells,56090
+lapwing16_133,timed_endpoints,66337
+lapwing16_133,wire_length_um,5.03409e+06
