@@ -247,11 +247,12 @@ function: cases
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function$(GRADE_SUFFIX)
 
 # Directed peak-load runs with packets aligned so that their transforms come due together,
-# outside the sign-off bench: 16 (or 12) SF10 packets, and on lapwing16 the peak mix on 1,024 samples.
+# outside the sign-off bench, at the core period of GRADE: 16 (or 12) SF10 packets, and on lapwing16
+# the peak mix on 1,024 samples.
 DIRECTED_CASES := sf10_aligned $(if $(filter lapwing16,$(LEVEL)),peak_mix_aligned)
 directed:
 	status=0; for case in $(DIRECTED_CASES); do \
-	  python3 tests/directed/run_directed.py --level $(LEVEL) --case $$case --threads $(THREADS) || status=1; \
+	  python3 tests/directed/run_directed.py --level $(LEVEL) --grade $(GRADE) --case $$case --threads $(THREADS) || status=1; \
 	done; exit $$status
 
 # Checks of the placed netlist that need no routing.

@@ -36,8 +36,9 @@ def require(path, what):
 
 
 # DESIGN
-def description(level):
-    name = "design.json" if level == "lapwing" else f"designs/{level}.json"
+def description(level, grade=None):
+    grade = grade or level
+    name = "design.json" if grade == "lapwing" else f"designs/{grade}.json"
     design = json.loads(require(ROOT / name, "design description").read_text())
     if design.get("top") != level:
         raise CannotRun(f"{name} describes the top {design.get('top')}, not {level}")
@@ -193,6 +194,7 @@ def judge(name, text, status):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, help="lapwing or a derivative with designs/LEVEL.json")
+    parser.add_argument("--grade", help="speed grade of the level, whose designs/GRADE.json gives the core period")
     parser.add_argument("--case", default="sf10_aligned", help="case NAME_cCONTEXTS.json or NAME.json here")
     parser.add_argument("--cases", type=Path, help="a case folder to run as it is, instead of generating one")
     parser.add_argument("--seed", type=int, default=1)
@@ -202,10 +204,12 @@ def main():
     args = parser.parse_args()
 
     design = description(args.level)
+    grade = args.grade or args.level
+    grade_design = description(args.level, grade)
     contexts = context_count(design)
     variant = min(contexts, 16)
     folder = ROOT / "build" / "directed" / args.level
-    name = f"{args.case if args.cases is None else args.cases} on {args.level}"
+    name = f"{args.case if args.cases is None else args.cases} on {grade}"
     print(f"directed {name}: {contexts} contexts")
     if shutil.which("verilator") is None:
         raise CannotRun("verilator not found on PATH")
@@ -218,14 +222,16 @@ def main():
         cases = args.cases.resolve() if args.cases.is_absolute() else (ROOT / args.cases)
     binary = build(design, folder, args.build_timeout, args.threads)
 
-    period = design["clocks"][0]["period_ns"]
+    # One bench build serves every grade of the level, each run at its grade's period.
+    period = grade_design["clocks"][0]["period_ns"]
     try:
         relative = cases.relative_to(ROOT)
     except ValueError:
         relative = cases
     command = [str(binary), f"+verilator+seed+{args.seed}", "+test=workload", f"+cases={relative}",
                f"+period_ns={period}"]
-    log = folder / args.case / "run.log" if args.cases is None else folder / "run_given_cases.log"
+    runs = folder if grade == args.level else folder / grade
+    log = runs / args.case / "run.log" if args.cases is None else runs / "run_given_cases.log"
     log.parent.mkdir(parents=True, exist_ok=True)
     print("run: " + " ".join(command))
     started = time.monotonic()
