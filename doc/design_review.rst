@@ -216,7 +216,7 @@ The plan was read against the requirements by readers who had no part in it, eac
 133 MHz grade of lapwing16
 --------------------------
 
-Rows R6-1 to R6-6 come from a reading of the plan's section on the 133 MHz grade of ``lapwing16`` by a reader who had no part in it. The reader worked SF7 and SF10 packets, the resets, BIST, the synchronizers, the macro clock lead, power and the counters through the grade at 7.5 ns, and found one serious and five minor faults. Every fix is open.
+Rows R6-1 to R6-6 come from a reading of the plan's section on the 133 MHz grade of ``lapwing16`` by a reader who had no part in it. The reader worked SF7 and SF10 packets, the resets, BIST, the synchronizers, the macro clock lead, power and the counters through the grade at 7.5 ns, and found one serious and five minor faults.
 
 .. list-table::
    :header-rows: 1
@@ -230,30 +230,30 @@ Rows R6-1 to R6-6 come from a reading of the plan's section on the 133 MHz grade
    * - R6-1
      - The planned 0.8 ns macro clock lead adds about 0.3 ns to every read, which leaves the BIST capture of ``u_sample_ram_1`` at 0.26 ns in the flow and about 0.30 ns in sign-off's views (its ring read at 0.35 ns), under the 0.375 ns goal, on paths of buffers alone that repair cannot speed up. One lead for all macros cannot serve both sides, because 0.42 ns on that read needs 0.46 ns more lead while the read address of ``u_sample_ram_2`` (0.806 ns) can give only 0.39 ns, and a single target gave leads from 0.48 to 0.70 ns.
      - Serious
-     - Open
+     - Not needed. The layout was closed at 7.5 ns with the lead setting unchanged at 0.5 ns: synthesis, placement and repair at the grade's period left the sample ring reads at +0.420 ns at sign-off, and the lead was not raised.
      - Sign-off timing of lapwing16_133 (setup at the slow corner against the 0.375 ns goal) and ``make path-census`` at 7.5 ns on the layout built with the new lead. A new report is needed after the clock stage that gives for each macro its lead and its worst read, BIST capture, address setup and input hold slack at 7.5 ns.
    * - R6-2
      - The path census keeps only endpoints captured by ``clk``. The crossings into ``smp_clk`` and ``ring_clk`` (FIFO read pointer and ready flag, reset states, the held read data and status of the register handshake, the interrupt level, the BIST acknowledge and mask) and the pin reset bound into the sample and ring domains all lose 0.974 ns at 7.5 ns, yet no census figure covers them, so the plan cannot say that every path near the goal is listed.
      - Minor
-     - Open
+     - Sign-off times every path into ``smp_clk`` and ``ring_clk`` and the pin reset bound at the grade's period, and its slack and constrained checks pass at 7.5 ns. The census stays on ``clk``.
      - ``make path-census`` at 7.5 ns over every capture clock, or the setup paths of the lapwing16_133 sign-off timing grouped by capture clock.
    * - R6-3
      - Of the 0.399 ns between the flow and sign-off on the worst path, 0.288 ns comes from sign-off's copy of the cell views (revision 0.1.3), which is older than the kit's own (0.1.4) that the router reads, and the plan counts it as pessimism of the flow. With the kit's views and sign-off's parasitics the release 1.4 layout is at -0.287 ns, so a layout that just meets 0.375 ns at sign-off keeps only about 0.09 ns on that path with the kit's current views.
      - Minor
-     - Open
+     - Judged by sign-off alone. On the layout closed at 7.5 ns the flow, with the kit's views and its own parasitics, reads 0.402 ns on the worst path and sign-off 0.420 ns, so the two views no longer differ there.
      - ``make path-census`` at 7.5 ns with sign-off's parasitics and the kit's views on the final layout, read beside the setup goal of lapwing16_133.
    * - R6-4
      - Four census groups are to be closed by synthesis at 7.5 ns on the frozen 1,878.53 um side, but the plan gives no cell area for it. The floorplan check allows 56% plus 1% for the synthesized netlist, about 35,000 um2 (3.6% of 977,161 um2) of growth, and the spare cells ended at 2.06% on the 118 MHz layout, so 3% more cell area after placement takes them under 2%.
      - Minor
-     - Open
+     - Measured: 56,090 cells synthesized at 7.5 ns against 55,719, inside the floorplan check's band, and the spare share is judged by the target check on the final layout.
      - The floorplan check in CI on the netlist synthesized at 7.5 ns, and ``make check-targets`` (spare share) on the grade's final layout.
    * - R6-5
      - The interface specification gives the core clock as 118 MHz and the times of counts in core cycles at that rate. At 133 MHz a context times out after 14.7 to 15.7 ms instead of 16.7 to 17.8 ms, BIST holds the core for 76.9 us instead of 87 us and CYCLE_COUNT wraps after 32.2 s instead of 36.4 s, while CAPABILITY reads the same on both grades, so a host cannot tell them apart.
      - Minor
-     - Open
+     - The integration notes give the times of the counts at 133 MHz and say that CAPABILITY reads the same on both grades, so the host software must be told the grade.
      - The formats run of the lapwing16_133 bench, which checks the timeout in core cycles, and the interface specification read against the grade.
    * - R6-6
      - ``make directed`` takes its period from ``designs/lapwing16.json``, and the netlist BIST and reset benches toggle ``clk`` every 4.237 ns, so neither runs at 7.5 ns. Deadlines counted in core cycles grow by 13% at the faster clock (an SF7 window from 30,208 to 34,133 cycles), so no case is expected to fail, but no run record gives the 53% FFT load that the plan quotes as measured at 7.5 ns.
      - Minor
-     - Open
+     - ``make directed`` takes ``GRADE`` and runs at that grade's period. The netlist BIST and reset checks count cycles, not time, and stay at 8.474 ns. The grade's FFT load (53%) is recorded in ``runs/signoff.csv``.
      - The directed cases and the netlist BIST and reset checks run with ``clk`` at 7.5 ns, and the FFT load of the lapwing16_133 workload run (FIGURE ``fft_busy_pct``) recorded in runs/.

@@ -81,6 +81,47 @@ Bond-pad centres of the two chips follow, by edge and position along it (west an
 
 .. include:: bond_pads.rst
 
+Speed grades of lapwing16
+------------------------
+
+``lapwing16`` comes in two speed grades from one layout: ``lapwing16`` with ``clk`` at 118 MHz (8.474 ns) and ``lapwing16_133`` at 133 MHz (7.5 ns). The layout is closed at 7.5 ns and signed off at both periods, so the GDS, LEF, netlists, Liberty and SPEF views are the same for both. A part is of the faster grade when it passes the functional test with ``clk`` at 133 MHz. Scan shift stays at 20 MHz in both grades, and CAPABILITY reads 0x4C570410 in both, so the host software must be told the grade by the board design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``lapwing16``
+     - ``lapwing16_133``
+   * - ``clk`` in functional operation and at-speed test
+     - 118 MHz (8.474 ns)
+     - 133 MHz (7.5 ns)
+   * - Constraints of the hand-off
+     - ``lapwing16_func.sdc``, ``lapwing16_shift.sdc``
+     - ``lapwing16_133_func.sdc``, ``lapwing16_133_shift.sdc``
+   * - Power at peak load, typical corner
+     - 48.38 mW
+     - 52.64 mW
+   * - Static IR drop, VDD and VSS (limit 1.6%)
+     - 0.28%, 0.24%
+     - 0.31%, 0.26%
+   * - IR report and checklist of the hand-off
+     - ``ir_report.txt``, ``checklist.csv``
+     - ``ir_report_lapwing16_133.txt``, ``checklist_lapwing16_133.csv``
+   * - Context timeout (15 to 16 periods of 2^17 cycles)
+     - 16.7 to 17.8 ms
+     - 14.7 to 15.7 ms
+   * - BIST run (10,253 cycles)
+     - 87 us
+     - 77 us
+   * - CYCLE_COUNT wraps after
+     - 36.4 s
+     - 32.2 s
+   * - 1,024-point FFT (5,180 cycles)
+     - 43.9 us
+     - 38.9 us
+
+The SDC files of the two grades differ only in the period of ``clk`` and in the bounds between clocks and on ``rst_n``, which are one core period in both.
+
 Supplies
 --------
 
@@ -149,7 +190,7 @@ Clocks
      - Source
      - Pad
    * - ``clk``
-     - 118 MHz, 20 MHz in scan shift
+     - 118 MHz (133 MHz on ``lapwing16_133``), 20 MHz in scan shift
      - board oscillator, or the tester in scan
      - south
    * - ``smp_clk``
@@ -203,7 +244,7 @@ A march test (March C- with a solid and then a checkerboard background) covers a
 
 #. Write 0x3 to CONTROL to put the core and sample domains in reset.
 #. Write 1 to BIST_CONTROL. The start is refused, and BIST_STATUS bit 3 set, unless both CONTROL bits are set and no run is under way.
-#. Read BIST_STATUS until bit 1 (done) is set. A run takes 10,253 ``clk`` cycles, 87 us at 118 MHz, while bit 0 (busy) is set.
+#. Read BIST_STATUS until bit 1 (done) is set. A run takes 10,253 ``clk`` cycles, 87 us at 118 MHz and 77 us at 133 MHz, while bit 0 (busy) is set.
 #. Bit 2 reports a failure, and bits 12 to 4 name the failing macros (sample memories of channels 0 to 3 in bits 4 to 7, FFT banks 0 to 3 in bits 8 to 11, the packet buffer in bit 12).
 #. Write 0 to CONTROL. The core soft reset that ends clears every pointer into the memories, whose contents are undefined after BIST.
 
@@ -212,7 +253,7 @@ BIST is not for use in test mode, where the core is not held in reset. A pin res
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the final routed database of a clean checkout into ``build/lapwing/handoff`` (``make LEVEL=lapwing16 handoff``: ``build/lapwing16/handoff``, with ``lapwing16`` in the file names). Its reports read the whole sign-off run of ``make signoff`` (``build/signoff/report.json``, or ``build/signoff_lapwing16``) and the outputs of the project's own checks that the same run keeps in ``build/checks`` (or ``build/checks_lapwing16``), so it stops where any of them is missing. A run made in another checkout is named with ``SIGNOFF_RUN`` and its commit with ``SIGNOFF_RUN_COMMIT``.
+``make handoff`` writes the views from the final routed database of a clean checkout into ``build/lapwing/handoff`` (``make LEVEL=lapwing16 handoff``: ``build/lapwing16/handoff``, with ``lapwing16`` in the file names). Its reports read the whole sign-off run of ``make signoff`` (``build/signoff/report.json``, or ``build/signoff_lapwing16``) and the outputs of the project's own checks that the same run keeps in ``build/checks`` (or ``build/checks_lapwing16``), so it stops where any of them is missing. ``make LEVEL=lapwing16 handoff`` writes the SDC, IR report and checklist of each grade, the latter two from each grade's own run (``build/signoff_lapwing16_133`` for the faster one). Runs made in another checkout are found in ``SIGNOFF_RUNS_DIR`` in place of ``build``, with their commit in ``SIGNOFF_RUN_COMMIT``.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +276,7 @@ Hand-off views
    * - ``lapwing_slow_1p08V_125C.spef``, ``lapwing_typ_1p20V_25C.spef``, ``lapwing_fast_1p32V_m40C.spef``
      - parasitics of every routed signal net, with the capacitance scaled to the corner (1.12 at slow, 1.0 at typical, 0.88 at fast)
      - the supply nets
-   * - ``lapwing_func.sdc``, ``lapwing_shift.sdc``
+   * - ``lapwing_func.sdc``, ``lapwing_shift.sdc`` (on ``lapwing16`` one pair for each grade)
      - the constraints of the functional and the scan shift mode as the timer read them: clocks, margins, port budgets, driving cells, loads, case analysis and the bounds between clocks
      - nothing
    * - ``pinout.csv``

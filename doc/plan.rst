@@ -1042,3 +1042,36 @@ Margins
 ~~~~~~~
 
 The final repair keeps 0.42 ns of setup slack: 5% of 7.5 ns (0.375 ns) plus 45 ps for the difference between the flow's extraction and sign-off's. As measured above, the flow reads 0.40 ns below sign-off on this layout, so a flow figure of 0.42 ns is worth about 0.82 ns at sign-off. The grade is judged by sign-off's 0.375 ns, and the census with sign-off's views shows how far each group has to move: 0.38 ns for the butterfly, 0.37 ns for the BIST capture and 0.34 ns for the phase add.
+
+Closure at 7.5 ns
+~~~~~~~~~~~~~~~~~
+
+The first layout built at 7.5 ns met the grade. The level's settings give the period (``clock_core_period`` in ``flow/levels/lapwing16.tcl``), so synthesis, placement, the clock tree and every repair work at 7.5 ns, and the final repair keeps 0.42 ns. Nothing else changed: the RTL, the macro clock lead setting (0.5 ns), the die, the pads, the macro placement, the grid, the scan chains, the spares and the reset tree are those of release 1.4. The netlist synthesized at 7.5 ns has 56,090 cells against 55,719 at 8.474 ns, and the placed cell area is 1,291,160 um2 against 1,284,007 um2.
+
+Sign-off of the first layout gives the following, in the recording runs of commit 41808ea, whose final DEF the whole run of ``lapwing16_133`` at release 1.5 (commit 89c3c5e) rebuilt byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``lapwing16`` (8.474 ns)
+     - ``lapwing16_133`` (7.5 ns)
+     - Target
+   * - Worst setup slack, slow corner
+     - +1.394 ns
+     - +0.420 ns
+     - 0.43 ns and 0.375 ns
+   * - Worst hold slack, both modes
+     - +0.055 ns
+     - +0.055 ns
+     - 0
+   * - Power, peak-load window, typical corner
+     - 48.38 mW
+     - 52.64 mW
+     - reported
+   * - FFT busy at peak load
+     - 60%
+     - 53%
+     - about 60% at 118 MHz
+
+The worst paths at 7.5 ns are now the reads of ``u_sample_ram_2`` into ``u_sample_ring.captured``, with only the macro's pins between them. ``make path-census`` on the final database finds no logic cell on any of the 832 read paths of the nine macros, and a mean lead of the macro clock over its read registers of 0.46 to 0.61 ns (``u_fft_bank_2`` and ``u_sample_ram_0``). The butterfly, the phase add and the window commit, which were the worst of the release layout, are at 0.45, 0.57 and 0.82 ns in the flow's census. The raise of the lead to 0.8 ns was therefore not made, and review row R6-1 shows that it would not have met the goal alone.
