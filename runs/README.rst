@@ -376,3 +376,43 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - 0
      - 1,284,007
      - 19_after_release_1_4.rst
+   * - lapwing16 closed at 7.5 ns, recording runs of both grades
+     - 41808ea
+     - GDS, every check but DRC, LVS, antenna, coverage, mutants and gate-level simulation
+     - +0.420 at 7.5 ns, +1.394 at 8.474 ns
+     - 0
+     - +0.055
+     - 203 tracks over the adjusted capacity in 157 gcell edges, none over the real one
+     - 0
+     - 1,291,160
+     - 20_release_1_5.rst
+   * - Release 1.5 whole runs, first attempt, all three configurations side by side
+     - 89c3c5e
+     - ended by the kernel in DRC (out of memory), all finished checks passed
+     - \-
+     - \-
+     - \-
+     - as the recording runs (same final DEF); lapwing as release 1.4
+     - 0
+     - \-
+     - 20_release_1_5.rst
+   * - Release 1.5 whole run, lapwing16_133
+     - 89c3c5e
+     - GDS, whole run, not ended at this record
+     - +0.420
+     - 0
+     - +0.055
+     - as the recording runs (same final DEF)
+     - 0
+     - 1,291,160
+     - 20_release_1_5.rst
+   * - Release 1.5 whole runs, second attempt, lapwing and lapwing16
+     - 89c3c5e
+     - ended by the kernel in DRC (out of memory), all finished checks passed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 20_release_1_5.rst
