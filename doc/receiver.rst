@@ -24,17 +24,19 @@ Each of the 16 streams (channel, SF) cuts its channel into windows of N samples 
 A stream keeps the bin of its last passing window and a match count from 0 to 7:
 
 - a window below the threshold sets the count to 0,
-- a passing window whose bin is within one of the stored bin (modulo N) adds one to a nonzero count,
+- a passing window whose bin is within two of the stored bin (modulo N) adds one to a nonzero count,
 - any other passing window sets the count to 1,
 - a passing window stores its bin.
 
-The detection fires once, when the count goes from 3 to 4. Its first symbol start is
+A detection fires at every passing window that leaves the count at 4 or more, so a run of matching windows gives one detection a window for as long as it lasts. Its first symbol start is
 
    det_start = window_start + N - p
 
 which aligns the preamble upchirps to bin 0. The frequency offset stays folded into this timing until the start of frame.
 
-A detection matches a context when both have the same channel and SF, the context is in state PREAMBLE or SYNC, and (det_start - start) mod N lies in {-1, 0, 1}. A context in one of those states is never more than about ten symbols old, which covers the "timing within one symbol" condition of the specification. A matching detection changes no timing, because the context's own tracking is finer. It only restarts the context's timeout, and when the context has a job in flight it is discarded without effect. A detection that matches no context takes the lowest free context with P = det_start x 2^24 and zero frequency and drift. With no free context it is dropped and counted.
+Windows match within two bins, not one, because the windows are dechirped without fraction or frequency correction. At a timing fraction near one half the dechirped preamble turns by nearly 180 degrees where the symbol boundary cuts the window. When the tone then lies on a whole bin, that bin is nearly empty, and the peak falls on either neighbour, changing from window to window.
+
+A detection matches a context when both have the same channel and SF, the context is in state PREAMBLE or SYNC, and (det_start - start) mod N lies in {-2, ..., 2}. Two samples cover a detection from a window whose peak fell on a neighbour of the context's bin. A matching detection changes no timing, because the context's own tracking is finer. It marks the context, and the next fine-sync decision of a marked context in PREAMBLE counts from 0. It also restarts the context's timeout, unless the context has a job in flight. A context in PREAMBLE therefore reaches the preamble limit only after ten symbols without a matching detection, and a run of upchirps that goes on from the tail of one packet into the preamble of the next keeps one context until the next packet's sync word. A detection that matches no context takes the lowest free context with P = det_start x 2^24 and zero frequency and drift. With no free context it is dropped and counted.
 
 Context states
 --------------
@@ -98,7 +100,7 @@ The old drift is used for the advance. The correction and the other updates depe
    * - PREAMBLE
      - \|ps\| <= 2
      - -((ps x 512 + q) << 15)
-     - count + 1, FREE at count 10
+     - count + 1, from 0 when marked, FREE at count 10
    * - PREAMBLE
      - else \|e0\| <= 2, e0 = (p - s0) mod N signed
      - -((e0 x 512 + q) << 15)
@@ -159,10 +161,10 @@ Four units carry out these notes. ``peak_search`` takes the FFT stream and runs 
      - ``result_valid``, ``result_bin``, ``result_magnitude``, ``result_below``, ``result_above``
    * - fine_sync
      - context_table
-     - the write port ``write_*``: timing, drift, frequency, state, count, blocks left, pending flag, and the level, timestamp and symbol slot with their enables
+     - the write port ``write_*``: timing, drift, frequency, state, count, blocks left, pending flag, whether the decision saw the detection mark, and the level, timestamp and symbol slot with their enables
    * - context_table
      - fine_sync, job_scheduler
-     - per-context fields ``context_*`` (state, count, CR, blocks left, channel, SF, timing, frequency, drift, wants a job, up reference)
+     - per-context fields ``context_*`` (state, count, detection mark, CR, blocks left, channel, SF, timing, frequency, drift, wants a job, up reference)
    * - job_scheduler
      - context_table
      - ``issue_valid``, ``issue_context``, ``issue_accept``, ``abort_valid``, ``abort_context``
@@ -212,7 +214,7 @@ The context table grows by about 550 cells for each context. Each unit met the 8
 Known behaviour
 ---------------
 
-- The zero nibbles that fill the last payload block can give several upchirps of value 0 in a row, which a detection stream sees as a preamble. The context that it takes is freed at the sync check, so no record results.
+- The zero nibbles that fill the last payload block can give several upchirps of value 0 in a row, which a detection stream sees as a preamble. The context that it takes is freed at the sync check, so no record results. When another packet's preamble follows on the same symbol grid, that context goes on into it and decodes it.
 - At 1 sample per chip the cubic interpolator cannot follow the chirp near the band edges. A timing fraction of one half costs 2.6 dB of peak magnitude.
 
 Model results

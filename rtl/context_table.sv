@@ -24,6 +24,7 @@ module context_table
   input  logic [15:0] write_drift,
   input  logic [2:0]  write_state,
   input  logic [3:0]  write_count,
+  input  logic        write_refresh,
   input  logic [6:0]  write_blocks_left,
   input  logic        write_pending,
   input  logic        write_level_enable,
@@ -45,6 +46,7 @@ module context_table
   output logic [NUM_CONTEXTS-1:0][15:0] context_drift,
   output logic [NUM_CONTEXTS-1:0][2:0]  context_state,
   output logic [NUM_CONTEXTS-1:0][3:0]  context_count,
+  output logic [NUM_CONTEXTS-1:0]       context_refresh,
   output logic [NUM_CONTEXTS-1:0][1:0]  context_cr_minus_1,
   output logic [NUM_CONTEXTS-1:0][6:0]  context_blocks_left,
 
@@ -91,6 +93,7 @@ module context_table
   logic [1:0]     cr_minus_1 [NUM_CONTEXTS];
   logic [6:0]     blocks_left [NUM_CONTEXTS];
   logic [3:0]     timeout [NUM_CONTEXTS];
+  logic           refresh [NUM_CONTEXTS];  // matched by a detection since the last write
 
   // DATA FIELDS ON GATED CLOCKS
   logic [31:0]    start [NUM_CONTEXTS];
@@ -118,6 +121,7 @@ module context_table
     assign context_drift[i] = drift[i];
     assign context_state[i] = state[i];
     assign context_count[i] = count[i];
+    assign context_refresh[i] = refresh[i];
     assign context_cr_minus_1[i] = cr_minus_1[i];
     assign context_blocks_left[i] = blocks_left[i];
   end
@@ -172,7 +176,7 @@ module context_table
   assign alignment = (scan_start[9:0] - probe_start) & alignment_mask;
   assign probe_matches = probe_channel == scan_channel && probe_sf_index == scan_sf_index
                          && (probe_state == CONTEXT_PREAMBLE || probe_state == CONTEXT_SYNC)
-                         && (alignment <= 10'd1 || alignment == alignment_mask);
+                         && (alignment <= 10'd2 || alignment >= alignment_mask - 10'd1);
   assign scan_last = scan_index == INDEX_BITS'(NUM_CONTEXTS - 1);
 
   logic [2:0] scan_view_state;
@@ -279,6 +283,7 @@ module context_table
   logic [NUM_CONTEXTS-1:0] expire;
   logic [NUM_CONTEXTS-1:0] issue_hit;
   logic [NUM_CONTEXTS-1:0] absorb_hit;
+  logic [NUM_CONTEXTS-1:0] match_hit;
   logic                    handoff;
   logic [INDEX_BITS-1:0]   selected;
 
@@ -293,8 +298,20 @@ module context_table
     assign expire[i] = tick && timeout[i] == 4'd15 && wants_job[i];
     assign issue_hit[i] = issue_valid && issue_context == 5'(i) && wants_job[i]
                           && !expire[i] && !abort_hit[i];
-    assign absorb_hit[i] = absorb_now && match_index == INDEX_BITS'(i)
-                           && !in_flight[i];
+    assign match_hit[i] = absorb_now && match_index == INDEX_BITS'(i);
+    assign absorb_hit[i] = match_hit[i] && !in_flight[i];
+
+    // A match marks the context even while its job is in flight. A write clears the mark only
+    // when fine sync had seen it, since a match can fall between the decision and the write.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        refresh[i] <= 1'b0;
+      end else if (match_hit[i]) begin
+        refresh[i] <= 1'b1;
+      end else if (allocate_hit[i] || (write_hit[i] && write_refresh)) begin
+        refresh[i] <= 1'b0;
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

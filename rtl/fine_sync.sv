@@ -24,6 +24,7 @@ module fine_sync
   // Control fields of every context
   input  logic [NUM_CONTEXTS-1:0][2:0] context_state,
   input  logic [NUM_CONTEXTS-1:0][3:0] context_count,
+  input  logic [NUM_CONTEXTS-1:0]      context_refresh,
   input  logic [NUM_CONTEXTS-1:0][1:0] context_cr_minus_1,
   input  logic [NUM_CONTEXTS-1:0][6:0] context_blocks_left,
 
@@ -36,6 +37,7 @@ module fine_sync
   output logic [15:0] write_drift,
   output logic [2:0]  write_state,
   output logic [3:0]  write_count,
+  output logic        write_refresh,
   output logic [6:0]  write_blocks_left,
   output logic        write_pending,
   output logic        write_level_enable,
@@ -76,6 +78,7 @@ module fine_sync
   logic [9:0]         bin_mask;
   context_state_t     state;
   logic [3:0]         count;
+  logic               refresh;
   logic [1:0]         cr_minus_1;
   logic [6:0]         blocks_left;
   logic signed [10:0] peak_signed;
@@ -90,6 +93,7 @@ module fine_sync
 
   context_state_t     next_state;
   logic [3:0]         next_count;
+  logic [3:0]         preamble_count;
   logic [6:0]         next_blocks_left;
   logic               next_pending;
   logic [2:0]         correction_kind;
@@ -121,12 +125,14 @@ module fine_sync
   always_comb begin
     selected_state = '0;
     count = '0;
+    refresh = 1'b0;
     cr_minus_1 = '0;
     blocks_left = '0;
     for (int i = 0; i < NUM_CONTEXTS; i++) begin
       if (tag == 5'(i)) begin
         selected_state = selected_state | context_state[i];
         count = count | context_count[i];
+        refresh = refresh | context_refresh[i];
         cr_minus_1 = cr_minus_1 | context_cr_minus_1[i];
         blocks_left = blocks_left | context_blocks_left[i];
       end
@@ -141,6 +147,8 @@ module fine_sync
   assign sync_near_0 = magnitude_within(sync_offset_0, 11'd2);
   assign sync_near_1 = magnitude_within(sync_offset_1, 11'd2);
   assign within_quarter = magnitude_within(peak_signed, points >> 2);
+  // A detection that matched the context since its last write restarts the preamble count.
+  assign preamble_count = refresh ? 4'd0 : count;
   assign block_end = state == CONTEXT_HEADER ? 4'd7 : 4'd4 + 4'(cr_minus_1);
 
   always_comb begin
@@ -156,8 +164,8 @@ module fine_sync
         if (peak_near) begin
           correction_kind = CORRECT_UPCHIRP;
           residual_bins = peak_signed;
-          next_count = count + 4'd1;
-          if (count + 4'd1 >= 4'(PREAMBLE_LIMIT)) begin
+          next_count = preamble_count + 4'd1;
+          if (preamble_count + 4'd1 >= 4'(PREAMBLE_LIMIT)) begin
             next_state = CONTEXT_FREE;
           end
         end else if (sync_near_0) begin
@@ -224,6 +232,7 @@ module fine_sync
   logic [7:0]         level;
   context_state_t     decided_state;
   logic [3:0]         decided_count;
+  logic               decided_refresh;
   logic [6:0]         decided_blocks_left;
   logic               decided_pending;
   logic [2:0]         decided_kind;
@@ -246,6 +255,7 @@ module fine_sync
       level <= '0;
       decided_state <= CONTEXT_FREE;
       decided_count <= '0;
+      decided_refresh <= 1'b0;
       decided_blocks_left <= '0;
       decided_pending <= 1'b0;
       decided_kind <= CORRECT_NONE;
@@ -264,6 +274,7 @@ module fine_sync
         level <= level_shifted > 16'd255 ? 8'd255 : level_shifted[7:0];
         decided_state <= next_state;
         decided_count <= next_count;
+        decided_refresh <= refresh;
         decided_blocks_left <= next_blocks_left;
         decided_pending <= next_pending;
         decided_kind <= correction_kind;
@@ -370,6 +381,7 @@ module fine_sync
       write_drift <= '0;
       write_state <= '0;
       write_count <= '0;
+      write_refresh <= 1'b0;
       write_blocks_left <= '0;
       write_pending <= 1'b0;
       write_level_enable <= 1'b0;
@@ -398,6 +410,7 @@ module fine_sync
         end
         write_state <= decided_state;
         write_count <= decided_count;
+        write_refresh <= decided_refresh;
         write_blocks_left <= decided_blocks_left;
         write_pending <= decided_pending;
         write_level <= level;

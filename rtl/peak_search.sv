@@ -337,7 +337,7 @@ module peak_search
   assign last_count = stream_count[stream];
   assign bin_mask = 10'(points - 11'd1);
   assign distance = (result_bin - last_bin) & bin_mask;
-  assign near = distance <= 10'd1 || distance == bin_mask;
+  assign near = distance <= 10'd2 || distance >= bin_mask - 10'd1;
 
   always_comb begin
     if (!passed) begin
@@ -369,7 +369,7 @@ module peak_search
       detection_channel <= '0;
       detection_sf_index <= '0;
     end else begin
-      detection_valid <= check_valid && next_count == 3'd4 && last_count == 3'd3;
+      detection_valid <= check_valid && next_count >= 3'd4;
       detection_channel <= job.channel;
       detection_sf_index <= job.sf_index;
     end

@@ -16,6 +16,7 @@ $(VECTORS)/jobs.hex: make_vectors.py $(wildcard $(ROOT)/model/lapwing/*.py)
 	python3 make_vectors.py --out $(VECTORS)
 
 $(BUILD)/control/Vreceiver_control_tb: $(RTL) $(BENCH) receiver_control_tb.sv
+	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/control --top-module receiver_control_tb \
 	  $(RTL) $(BENCH) receiver_control_tb.sv
 
@@ -23,6 +24,7 @@ control: $(BUILD)/control/Vreceiver_control_tb $(VECTORS)/jobs.hex
 	$(BUILD)/control/Vreceiver_control_tb +vectors=$(VECTORS)
 
 $(BUILD)/control_%/Vreceiver_control_tb: $(RTL) $(BENCH) receiver_control_tb.sv
+	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/control_$* --top-module receiver_control_tb \
 	  -GNUM_CONTEXTS=$* $(RTL) $(BENCH) receiver_control_tb.sv
 
@@ -30,6 +32,7 @@ control_12 control_24: control_%: $(BUILD)/control_%/Vreceiver_control_tb $(VECT
 	$(BUILD)/control_$*/Vreceiver_control_tb +vectors=$(VECTORS)
 
 $(BUILD)/table/Vcontext_table_tb: $(RTL) $(BENCH) context_table_tb.sv
+	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/table --top-module context_table_tb \
 	  $(RTL) $(BENCH) context_table_tb.sv
 

@@ -23,6 +23,7 @@ module context_table_tb;
   logic [15:0] write_drift = '0;
   logic [2:0]  write_state = '0;
   logic [3:0]  write_count = '0;
+  logic        write_refresh = 1'b0;
   logic [6:0]  write_blocks_left = '0;
   logic        write_pending = 1'b0;
   logic        write_level_enable = 1'b0;
@@ -43,6 +44,7 @@ module context_table_tb;
   logic [NUM_CONTEXTS-1:0][15:0] context_drift;
   logic [NUM_CONTEXTS-1:0][2:0]  context_state;
   logic [NUM_CONTEXTS-1:0][3:0]  context_count;
+  logic [NUM_CONTEXTS-1:0]       context_refresh;
   logic [NUM_CONTEXTS-1:0][1:0]  context_cr_minus_1;
   logic [NUM_CONTEXTS-1:0][6:0]  context_blocks_left;
 

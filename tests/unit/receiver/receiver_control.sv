@@ -56,6 +56,7 @@ module receiver_control
   logic [NUM_CONTEXTS-1:0][15:0] context_drift;
   logic [NUM_CONTEXTS-1:0][2:0]  context_state;
   logic [NUM_CONTEXTS-1:0][3:0]  context_count;
+  logic [NUM_CONTEXTS-1:0]       context_refresh;
   logic [NUM_CONTEXTS-1:0][1:0]  context_cr_minus_1;
   logic [NUM_CONTEXTS-1:0][6:0]  context_blocks_left;
 
@@ -84,6 +85,7 @@ module receiver_control
   logic [15:0] write_drift;
   logic [2:0]  write_state;
   logic [3:0]  write_count;
+  logic        write_refresh;
   logic [6:0]  write_blocks_left;
   logic        write_pending;
   logic        write_level_enable;
@@ -158,6 +160,7 @@ module receiver_control
     .result_above           (result_above),
     .context_state          (context_state),
     .context_count          (context_count),
+    .context_refresh        (context_refresh),
     .context_cr_minus_1     (context_cr_minus_1),
     .context_blocks_left    (context_blocks_left),
     .write_valid            (write_valid),
@@ -168,6 +171,7 @@ module receiver_control
     .write_drift            (write_drift),
     .write_state            (write_state),
     .write_count            (write_count),
+    .write_refresh          (write_refresh),
     .write_blocks_left      (write_blocks_left),
     .write_pending          (write_pending),
     .write_level_enable     (write_level_enable),
@@ -198,6 +202,7 @@ module receiver_control
     .write_drift            (write_drift),
     .write_state            (write_state),
     .write_count            (write_count),
+    .write_refresh          (write_refresh),
     .write_blocks_left      (write_blocks_left),
     .write_pending          (write_pending),
     .write_level_enable     (write_level_enable),
@@ -217,6 +222,7 @@ module receiver_control
     .context_drift          (context_drift),
     .context_state          (context_state),
     .context_count          (context_count),
+    .context_refresh        (context_refresh),
     .context_cr_minus_1     (context_cr_minus_1),
     .context_blocks_left    (context_blocks_left),
     .issue_valid            (issue_valid),
