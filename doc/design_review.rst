@@ -256,4 +256,4 @@ Rows R6-1 to R6-6 come from a reading of the plan's section on the 133 MHz grade
      - ``make directed`` takes its period from ``designs/lapwing16.json``, and the netlist BIST and reset benches toggle ``clk`` every 4.237 ns, so neither runs at 7.5 ns. Deadlines counted in core cycles grow by 13% at the faster clock (an SF7 window from 30,208 to 34,133 cycles), so no case is expected to fail, but no run record gives the 53% FFT load that the plan quotes as measured at 7.5 ns.
      - Minor
      - ``make directed`` takes ``GRADE`` and runs at that grade's period. The netlist BIST and reset checks count cycles, not time, and stay at 8.474 ns. The grade's FFT load (53%) is recorded in ``runs/signoff.csv``.
-     - The directed cases and the netlist BIST and reset checks run with ``clk`` at 7.5 ns, and the FFT load of the lapwing16_133 workload run (FIGURE ``fft_busy_pct``) recorded in runs/.
+     - The directed cases of ``make directed GRADE=lapwing16_133`` with ``clk`` at 7.5 ns, the netlist BIST and reset checks with ``clk`` at 8.474 ns, and the FFT load of the lapwing16_133 workload run (FIGURE ``fft_busy_pct``) recorded in runs/.

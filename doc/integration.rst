@@ -244,7 +244,7 @@ A march test (March C- with a solid and then a checkerboard background) covers a
 
 #. Write 0x3 to CONTROL to put the core and sample domains in reset.
 #. Write 1 to BIST_CONTROL. The start is refused, and BIST_STATUS bit 3 set, unless both CONTROL bits are set and no run is under way.
-#. Read BIST_STATUS until bit 1 (done) is set. A run takes 10,253 ``clk`` cycles, 87 us at 118 MHz and 77 us at 133 MHz, while bit 0 (busy) is set.
+#. Read BIST_STATUS until bit 1 (done) is set. A run takes 10,253 ``clk`` cycles, 87 us at 118 MHz and 77 us at 133 MHz, while bit 0 (busy) is set. Busy clears 3 ``ring_clk`` cycles after done is set, and a start before then is refused.
 #. Bit 2 reports a failure, and bits 12 to 4 name the failing macros (sample memories of channels 0 to 3 in bits 4 to 7, FFT banks 0 to 3 in bits 8 to 11, the packet buffer in bit 12).
 #. Write 0 to CONTROL. The core soft reset that ends clears every pointer into the memories, whose contents are undefined after BIST.
 

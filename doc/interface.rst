@@ -196,7 +196,7 @@ Packet records
 
 The packet buffer holds 512 words as 16 blocks of 32 words. A record of W words takes ceil(W / 32) blocks, which are reserved when the packet's header is decoded. When they are not free, the packet is dropped and counted in RECORDS_DROPPED. Sixteen records of up to 120 payload bytes always fit together.
 
-A record becomes visible to the host when it is closed, and records are read in the order in which they were closed. The host reads a record word by word through RECORD_DATA. The chip follows the record's blocks itself, so the host sees a plain sequence of 2 + ceil(length / 4) words. When the last word has been read, the record's blocks are free. Reading RECORD_DATA with no record waiting returns 0.
+A record becomes visible to the host when it is closed, and records are read in the order in which they were closed. The host reads a record word by word through RECORD_DATA. The chip follows the record's blocks itself, so the host sees a plain sequence of 2 + ceil(length / 4) words. When the last word has been read, the record's blocks are free. Reading RECORD_DATA with no record waiting returns 0. Word 0 can be 0, so a host reads RECORD_COUNT before RECORD_DATA.
 
 .. list-table::
    :header-rows: 1
@@ -227,13 +227,15 @@ A record becomes visible to the host when it is closed, and records are read in 
      - zero
    * - 0
      - 7:0
-     - signal level (receiver notes)
+     - signal level (receiver notes), about the packet's amplitude in LSB at whole-sample timing, and up to 3 dB lower at a fraction of one half
    * - 1
      - 31:0
-     - timestamp: sample index of the first sample of the first header symbol
+     - timestamp: sample index of the first sample of the first header symbol, exact for a packet on whole-sample timing without noise, and otherwise within about one sample
    * - 2 + m
      - 8b+7:8b
      - payload byte 4m + b, unwhitened
+
+Bytes past the payload length in the last word read 0.
 
 A record with status timeout or aborted holds the payload bytes that were decoded. The rest of its words are undefined. A packet without a CRC is closed with status good.
 
@@ -277,16 +279,18 @@ A frame is 12 nibbles with the frame marker high on each, nibble 0 first, and at
    * - 3
      - unknown command
 
+Latencies count from the ``ring_clk`` edge at which the chip takes a nibble to the edge at which the next node takes the nibble that follows from it.
+
 Forwarding and answers:
 
 - A request whose hop count is not zero is forwarded with the hop count less one, nibble for nibble, exactly two ``ring_clk`` cycles later. A hop count of 15 leaves as 14.
 - A response (command nibble 8 or more) is forwarded unchanged, also two cycles later.
 - A request with hop count zero is for this chip. It is not forwarded. If all 12 nibbles arrived, the chip sends a response frame, which starts within 64 ``ring_clk`` cycles after the request's last nibble.
-- A frame whose marker falls before its twelfth nibble is cut. A cut frame is forwarded as far as it came, and a cut request for this chip gets no answer and has no effect.
+- A frame whose marker falls before its twelfth nibble is cut. A cut frame is forwarded as far as it came, and a cut request for this chip gets no answer and has no effect. A frame cut after a first nibble of 0 is dropped.
 
-The host keeps at most one request in flight, so a response never meets a forwarded frame. A frame that arrives while this chip is sending its own response is dropped whole, and a second request to this chip before its response is swallowed without an answer.
+The host keeps at most one request in flight, so a response never meets a forwarded frame. A frame that arrives while this chip is sending its own response is dropped whole, and a second request to this chip before its response is swallowed without an answer and not carried out.
 
-The response carries the read data for a read that completed. In every other case it echoes the request's data field. When several faults apply, the status is the first of unknown command, no register, core in reset. The chip answers a request for itself 5 to 12 ``ring_clk`` cycles after its last nibble. After ``rst_n`` is released, the host waits 5 ``ring_clk`` cycles before its first frame.
+The response carries the read data for a read that completed. In every other case it echoes the request's data field. When several faults apply, the status is the first of unknown command, no register, core in reset. The chip answers a request for itself 5 to 12 ``ring_clk`` cycles after its last nibble. A frame that arrives before the answer delays it until that frame has passed. After ``rst_n`` is released, the host waits 5 ``ring_clk`` cycles before its first frame.
 
 Registers
 ---------
@@ -337,13 +341,13 @@ Registers are 32 bits wide, and unlisted bits read as zero. An address that the 
      - 0
      - core domain in reset
      - read
-     - 1
+     - 0
    * -
      -
      - 1
      - sample domain in reset
      - read
-     - 1
+     - 0
    * -
      -
      - 2
@@ -395,7 +399,7 @@ Registers are 32 bits wide, and unlisted bits read as zero. An address that the 
    * -
      -
      - 11:8
-     - detection enables, bit 8 + s for SF 7 + s
+     - detection enables, bit 8 + s for SF 7 + s. A packet already found goes on when its SF's detection is disabled.
      - read, write
      - 0xF
    * - 0x11
@@ -578,7 +582,7 @@ Where two requests can meet on one register, memory or unit, the outcome is fixe
    * - Requests
      - Outcome
    * - Two requests on the ring
-     - The host keeps one request in flight. A second request to this chip before its response is swallowed without an answer, and a frame that arrives while the chip sends its response is dropped whole.
+     - The host keeps one request in flight. A second request to this chip before its response is swallowed without an answer and not carried out, and a frame that arrives while the chip sends its response is dropped whole.
    * - A ring read or write of a core register and the core logic updating it
      - The access is carried out in one core cycle. A read returns the value before that cycle's update, and a write takes effect at the end of the cycle.
    * - A write that clears a counter and an event of that counter in one cycle
@@ -628,4 +632,4 @@ In operation ``test_mode`` and ``scan_en`` are held low and ``scan_in`` is ignor
 BIST
 ----
 
-With both CONTROL bits set, a write of 1 to BIST_CONTROL starts a march test of all nine memories. BIST_STATUS shows busy, then done, with the fail bit and a mask of failing macros (bits 4 to 7 the sample rings of channels 0 to 3, bits 8 to 11 the FFT banks, bit 12 the packet buffer). A start at any other time, or during a run, is refused and sets bit 3, which the next accepted start clears. Done stays set until the next accepted start, and fail is the OR of the mask. The march is March C- with a solid and then a checkerboard background. Memory contents are undefined after BIST, and the core soft reset that follows clears every pointer into them. BIST is not for use in test mode, where the core is not held in reset.
+With both CONTROL bits set, a write of 1 to BIST_CONTROL starts a march test of all nine memories. BIST_STATUS shows busy, then done, with the fail bit and a mask of failing macros (bits 4 to 7 the sample rings of channels 0 to 3, bits 8 to 11 the FFT banks, bit 12 the packet buffer). A start at any other time, or during a run, is refused and sets bit 3, which the next accepted start clears. At the end of a run done, fail and the mask are set together, and busy (BIST_STATUS bit 0 and RESET_STATUS bit 2) clears 3 ``ring_clk`` cycles later, when the handshake with the BIST controller has ended. In those cycles BIST_STATUS reads 0x3 (more with a failure), RESET_STATUS can already show the core and sample domains out of reset (0x4 or 0x6 when CONTROL was cleared during the run), and a start is refused. Done stays set until the next accepted start, and fail is the OR of the mask. The march is March C- with a solid and then a checkerboard background. Memory contents are undefined after BIST, and the core soft reset that follows clears every pointer into them. BIST is not for use in test mode, where the core is not held in reset.

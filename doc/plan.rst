@@ -116,7 +116,7 @@ Memories
      - 1
      - ``u_packet_ram``
 
-The macros sit behind the ``sram_512x64`` and ``sram_512x32`` wrappers in ``lapwing_core``, so that the BIST controller reaches all of them. ``A_DLY`` is tied to 1 and the bit masks are tied on. The macro area is 4 x 784.48 x 191.34 plus 5 x 416.64 x 191.34, that is 999,012 um2.
+The macros sit behind the ``sram_512x64`` and ``sram_512x32`` wrappers in ``lapwing_core``, so that the BIST controller reaches all of them. ``A_DLY`` is tied to 1 and the bit masks are tied on. Both enables of a macro are low in the cycle before each edge of its BIST enable, in the cycle of the edge and in the one after it, which ``sram_enable_checker`` asserts in simulation. The macro area is 4 x 784.48 x 191.34 plus 5 x 416.64 x 191.34, that is 999,012 um2.
 
 SRAM read budget. The clock-to-output time at the slow corner is 6.38 to 6.56 ns over the load and slew table. With the 5% derate that becomes 6.89 ns, which leaves 8.474 - 6.89 - 0.25 = 1.33 ns for the flop setup and the clock skew. Every read therefore lands in a flop placed at the macro's pins, with no logic in between. The clock tree feeds the macro clock pins about 0.5 ns ahead of the register leaves, which the address and write paths can afford, since they start at flops and have about 5 ns to spare.
 
@@ -691,7 +691,7 @@ Ring overwrite. A demodulation job is ready when the ring holds 2^SF + 4 samples
 
 Fine-sync deadline. The assertion in ``fine_sync`` counts from the clock edge that samples ``out_last``, the registered flag of the FFT's last output pair of a demodulation job, and fails when the fine-sync write has not come by the 24th clock after it. The write comes at the 20th clock, and the context holds the update from the 21st, so the margin is 4 clocks by the assertion's count. We measured the 20 clocks with a probe on the receiver unit bench at 16 contexts, for every one of its 139 demodulation jobs (the probe is not part of the repository). The pipeline has a fixed length and its own write port, and allocation waits for a clock without a fine-sync write, so there is no contention at any number of contexts. Two results are at least one SF7 transform (497 cycles) apart, so the nine-step divider is always free. The scheduler change does not touch this path.
 
-Packet buffer at 16 contexts. The buffer has 16 blocks of 32 words, and a record of up to 120 payload bytes (2 + 30 words) takes one block. With 16 contexts, 16 open records of 120 bytes fill all 16 blocks with none to spare (``lapwing`` keeps four). A closed record keeps its block until the host reads its last word. When every context holds a record, the host must therefore read a closed record before the next packet in the context that closed it reaches its header, or that packet finds no block and is counted in RECORDS_DROPPED. A detection can take the freed context at once, and its header is decoded at least 12.25 symbols later (sync word, 2.25 down-chirps and the eight header symbols). We estimate the time left to the host as about 3.1 ms at SF7 and 500 kHz, and 25 ms at SF10.
+Packet buffer at 16 contexts. The buffer has 16 blocks of 32 words, and a record of up to 120 payload bytes (2 + 30 words) takes one block. With 16 contexts, 16 open records of 120 bytes fill all 16 blocks with none to spare (``lapwing`` keeps four). A closed record keeps its block until the host reads its last word. When every context holds a record, the host must therefore read a closed record before the next packet in the context that closed it reaches its header, or that packet finds no block and is counted in RECORDS_DROPPED. A detection can take the freed context at once, and its header is decoded at least 12 symbols later (sync word, two down-chirps and the eight header symbols). We estimate the time left to the host as about 3.07 ms at SF7 and 500 kHz, and 24.6 ms at SF10.
 
 Context select and the phase add. The select by context lies in the scheduler, between the registered ``ready_context`` and the job register, two register stages ahead of the 24-bit phase add in ``dechirp``, which starts from the ``fraction_ahead`` and ``job_drift`` registers. With detection first, the commit of a window (its drop-limit compare) now also gates the job register's load and the issue to the context table. The router's timing of the final layouts at the slow corner, with extracted wires and propagated clocks, gives the following paths.
 

@@ -124,7 +124,7 @@ The old drift is used for the advance. The correction and the other updates depe
 
 A failed test frees the context. s0 = 8 x (SYNC_WORD >> 4) and s1 = 8 x (SYNC_WORD & 15). The high nibble of the sync word must be nonzero, or the first sync symbol cannot be told from the preamble. Shifts of negative values are arithmetic, ``freq`` wraps at 24 bits and ``start`` at 32 bits.
 
-In the preamble and the sync word the whole residual, integer bins included, goes into the timing, so when the start of frame arrives the upchirp residual u is zero and the timing error equals the frequency offset F. A downchirp dechirped with the up reference then peaks at v = F + timing error = 2F. After the first downchirp the context moves both its timing and its frequency by v0/2, and after the second by v1/4. Together that is the average of the two downchirps, which is the split timing = (v - u)/2, frequency = (u + v)/2 with u = 0. Frequency offsets up to N/4 bins are unambiguous, and we guarantee N/8.
+In the preamble and the sync word the whole residual, integer bins included, goes into the timing, so when the start of frame arrives the upchirp residual u is zero and the timing error equals the frequency offset F. A downchirp dechirped with the up reference then peaks at v = F + timing error = 2F. After the first downchirp the context moves both its timing and its frequency by v0/2, and after the second by v1/4. Together that is the average of the two downchirps, which is the split timing = (v - u)/2, frequency = (u + v)/2 with u = 0. A packet with a frequency offset above N/8 bins fails the SFD0 test and is abandoned without a record or a count.
 
 From the header on, a proportional gain of 1/2 on the timing and an integral gain of 1/16 on the drift form a critically damped loop with a double pole at 0.75 per symbol. The loop follows a sample-clock error of 20 ppm, which moves an SF10 symbol by 0.02 samples. The frequency is not tracked after the start of frame, because a small remaining offset is absorbed as a constant timing offset.
 
@@ -225,4 +225,4 @@ The model decodes every case of ``tests/model`` at 10 dB in-band SNR: SF7 to SF1
 Test cases
 ----------
 
-``model/make_case.py CASE.json --bus FILE --records FILE`` writes the sample-bus stream of a case and the records that the model expects; its ``--help`` lists the JSON keys. A case names the channels (rate, noise) and the packets (channel, SF, CR, payload, start, frequency offset, drift and amplitude or SNR). The bus file holds one sample a line as ``gap_channel_IIQQ`` in hex, where gap is the number of idle bus clocks before the I byte and the Q byte follows on the next clock. The records file lists each record as its word count followed by its words, x for an undefined word, and ends with a zero count. Records are in the model's closing order, which the chip can change for records that close within a few hundred microseconds of each other.
+``model/make_case.py CASE.json --bus FILE --records FILE`` writes the sample-bus stream of a case and the records that the model expects; its ``--help`` lists the JSON keys. A case names the channels (rate, noise) and the packets (channel, SF, CR, payload, start, frequency offset, drift and amplitude or SNR). A timing offset samples the continuous chirp phi(t), whose phase restarts at each symbol, at t = n - start, and a frequency offset of F bins adds F t / N cycles, as the model's modulator does. The bus file holds one sample a line as ``gap_channel_IIQQ`` in hex, where gap is the number of idle bus clocks before the I byte and the Q byte follows on the next clock. The records file lists each record as its word count followed by its words, x for an undefined word, and ends with a zero count. Records are in the model's closing order, which the chip can change for records that close within a few hundred microseconds of each other.
