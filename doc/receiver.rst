@@ -14,7 +14,7 @@ Every job ends in a spectrum X(k) of N points. The peak search computes for each
 
 which is a 16-bit unsigned value with an error of at most 12% against the true modulus. The peak p is the bin of the largest magnitude, the lowest bin on a tie. We keep its magnitude m0, the magnitudes of its neighbours (p-1) mod N and (p+1) mod N, called below and above, and the sum S of all N magnitudes (26 bits).
 
-A detection window passes the threshold when (m0 << SF) > (S << 2), so the peak must exceed four times the mean magnitude. In white noise at three levels from 6 to 60 LSB rms the model saw no detection in 400,000 samples each.
+A detection window passes the threshold when (m0 << SF) > (S << 2), so the peak must exceed four times the mean magnitude. In white noise at 6, 19 and 60 LSB rms (0.55% of samples clipped at the last) the model sees no detection in 4,000,000 samples at each level and SF, although up to 3% of single windows pass the threshold (``scripts/false_detections.py --samples 4000000``).
 
 Detection
 ---------
@@ -220,7 +220,7 @@ Known behaviour
 Model results
 -------------
 
-The model decodes every case of ``tests/model`` at 10 dB in-band SNR: SF7 to SF10 at every CR, timing offsets with random fractions, frequency offsets up to N/8 bins and sample-clock errors up to 20 ppm, and four packets of different SF overlapping on one channel. Over five random packets per point with those offsets, decoding held down to -5 dB SNR at SF7, -8 dB at SF8, -11 dB at SF9 (four of five) and -14 dB at SF10 (four of five).
+The model decodes every case of ``tests/model`` at 10 dB in-band SNR: SF7 to SF10 at every CR, timing offsets with random fractions, frequency offsets up to N/8 bins and sample-clock errors up to 20 ppm, and four packets of different SF overlapping on one channel. Over five random packets per point with those offsets, decoding held down to -5 dB SNR at SF7, -8 dB at SF8, -11 dB at SF9 (four of five) and -14 dB at SF10 (four of five). These low-SNR figures were measured with the one-bin window match and the single detection of release 1.5 and have not been run again. One clean packet decodes at every point of a grid of 16,696 at SF7 to SF10, with starts at eighths of a symbol and timing fractions in sixteenths, and frequency offsets within N/8 bins that put the dechirped preamble on a whole bin or halfway between two (``scripts/detection_sweep.py``).
 
 Test cases
 ----------
