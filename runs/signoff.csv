@@ -7,20 +7,20 @@ lapwing,bench_fft1024_cycles,5180
 lapwing,bench_fft_busy_pct,56
 lapwing,bench_packets_in_flight,12
 lapwing,bench_sample_overruns,0
-lapwing,cell_area_um2,1.1699e+06
+lapwing,cell_area_um2,1.17332e+06
 lapwing,core_area_um2,3.41588e+06
 lapwing,die_area_um2,6.6049e+06
-lapwing,excepted_endpoints,1062
+lapwing,excepted_endpoints,1130
 lapwing,exceptions,19
-lapwing,hold_slack_ns,0.052293
+lapwing,hold_slack_ns,0.032334
 lapwing,max_delays_ns,8.474
 lapwing,packets_short_of_contexts,0
 lapwing,period_ns,8.474
-lapwing,power_mw,45.3279
-lapwing,setup_slack_ns,0.681997
-lapwing,synth_cells,52422
-lapwing,timed_endpoints,59751
-lapwing,wire_length_um,4.49691e+06
+lapwing,power_mw,45.5369
+lapwing,setup_slack_ns,0.865197
+lapwing,synth_cells,52144
+lapwing,timed_endpoints,59835
+lapwing,wire_length_um,4.52532e+06
 lapwing16,bench_busy_from_ns,1.07624e+07
 lapwing16,bench_busy_to_ns,1.44306e+07
 lapwing16,bench_contexts,16
@@ -29,20 +29,20 @@ lapwing16,bench_fft1024_cycles,5180
 lapwing16,bench_fft_busy_pct,60
 lapwing16,bench_packets_in_flight,16
 lapwing16,bench_sample_overruns,0
-lapwing16,cell_area_um2,1.29116e+06
+lapwing16,cell_area_um2,1.28771e+06
 lapwing16,core_area_um2,3.52948e+06
 lapwing16,die_area_um2,6.76e+06
-lapwing16,excepted_endpoints,1094
+lapwing16,excepted_endpoints,1118
 lapwing16,exceptions,19
-lapwing16,hold_slack_ns,0.055148
+lapwing16,hold_slack_ns,0.050256
 lapwing16,max_delays_ns,8.474
 lapwing16,packets_short_of_contexts,0
 lapwing16,period_ns,8.474
-lapwing16,power_mw,48.3825
-lapwing16,setup_slack_ns,1.3938
-lapwing16,synth_cells,56090
-lapwing16,timed_endpoints,66337
-lapwing16,wire_length_um,5.03409e+06
+lapwing16,power_mw,48.4189
+lapwing16,setup_slack_ns,1.37894
+lapwing16,synth_cells,56079
+lapwing16,timed_endpoints,66445
+lapwing16,wire_length_um,4.93601e+06
 lapwing16_133,bench_busy_from_ns,1.07048e+07
 lapwing16_133,bench_busy_to_ns,1.44252e+07
 lapwing16_133,bench_contexts,16
@@ -51,17 +51,17 @@ lapwing16_133,bench_fft1024_cycles,5180
 lapwing16_133,bench_fft_busy_pct,53
 lapwing16_133,bench_packets_in_flight,16
 lapwing16_133,bench_sample_overruns,0
-lapwing16_133,cell_area_um2,1.29116e+06
+lapwing16_133,cell_area_um2,1.28771e+06
 lapwing16_133,core_area_um2,3.52948e+06
 lapwing16_133,die_area_um2,6.76e+06
-lapwing16_133,excepted_endpoints,1094
+lapwing16_133,excepted_endpoints,1118
 lapwing16_133,exceptions,19
-lapwing16_133,hold_slack_ns,0.055148
+lapwing16_133,hold_slack_ns,0.050256
 lapwing16_133,max_delays_ns,7.5
 lapwing16_133,packets_short_of_contexts,0
 lapwing16_133,period_ns,7.5
-lapwing16_133,power_mw,52.6361
-lapwing16_133,setup_slack_ns,0.419797
-lapwing16_133,synth_cells,56090
-lapwing16_133,timed_endpoints,66337
-lapwing16_133,wire_length_um,5.03409e+06
+lapwing16_133,power_mw,52.6511
+lapwing16_133,setup_slack_ns,0.404939
+lapwing16_133,synth_cells,56079
+lapwing16_133,timed_endpoints,66445
+lapwing16_133,wire_length_um,4.93601e+06
