@@ -416,3 +416,33 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - \-
      - \-
      - 20_release_1_5.rst
+   * - Release 1.6, detection mend, lapwing whole run
+     - 81f0ccc
+     - SIGNOFF OPEN (top_layer listed), DRC and LVS clean
+     - +0.865
+     - 0
+     - +0.032
+     - \-
+     - 0
+     - 1,173,322
+     - 21_release_1_6.rst
+   * - Release 1.6, lapwing16_133 whole run (7.5 ns)
+     - 81f0ccc
+     - SIGNOFF OPEN (top_layer listed), DRC and LVS clean
+     - +0.405
+     - 0
+     - +0.050
+     - \-
+     - 0
+     - 1,287,709
+     - 21_release_1_6.rst
+   * - Release 1.6, lapwing16 whole run (8.474 ns)
+     - 81f0ccc
+     - 26 checks passed, DRC not ended at this record
+     - +1.379
+     - 0
+     - +0.050
+     - \-
+     - \-
+     - 1,287,709
+     - 21_release_1_6.rst

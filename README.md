@@ -8,64 +8,73 @@ The specification is `doc/plan.rst` (units, memories, clocks, floorplan, the der
 
 ## Status
 
-Release 1.5 is commit 89c3c5e. It closes `lapwing16`'s layout at 7.5 ns, with the RTL, die, pads, macros, grid, scan chains, spares and reset tree of release 1.4, and judges that one layout as `lapwing16` at 118 MHz and as `lapwing16_133` at 133 MHz. `lapwing` has no change of RTL and rebuilt to the final DEF of release 1.4 byte for byte. **No configuration is signed off.** The whole `make signoff` run of commit 89c3c5e for the faster grade, from a fresh clone with an empty build folder, had not ended when this status was written:
+Release 1.6 is commit 81f0ccc. It mends two faults of the preamble detector that lost valid packets with no record and no count: a packet whose preamble continues a run of zero symbols at the end of the packet before it, and a preamble at a timing fraction near one half. The model and the RTL changed alike (`doc/receiver.rst`, Detection), both chips were laid out again from synthesis with the settings of release 1.5, and the specification's false or missing statements were corrected. Whole `make signoff` runs of commit 81f0ccc, each from a fresh clone with an empty build folder and one configuration a clone, gave:
 
-    (the run of lapwing16_133 had passed 27 checks, LVS and IR among them, with the top_layer item open, and was in its last DRC deck when this record was written)
+    SIGNOFF OPEN lapwing (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN lapwing16_133 (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+    (lapwing16: 26 checks passed, LVS, power, IR, mutants and coverage among them, with the routing top_layer item open; the run was in its DRC step when this status was written)
 
-The whole runs of `lapwing` and of `lapwing16` at 118 MHz did not finish. Both attempts ran the three configurations side by side, and both ran out of the machine's 47 GB in the final DRC step, where the kernel ended the sign-off runs (`runs/20_release_1_5.rst`). Every check that had finished passed, the routing `top_layer` item apart (`lapwing16`: 26 checks, LVS included; `lapwing`: 25 checks in the second attempt and LVS in the first), and the project's own checks of `lapwing` passed on the first attempt's build. The layout that `lapwing16` judges is the one that `lapwing16_133`'s run passed through DRC, and `lapwing`'s final DEF is that of release 1.4, whose whole runs gave SIGNOFF OPEN with DRC clean. These two whole runs stay open until they are run again one at a time. The `top_layer` item counts the 37 signal ports at their TopMetal2 bond pads as signal nets above Metal5, a fault of the command (see Open), so no run can give SIGNOFF PASS. The verdicts of earlier releases are in `runs/`.
+In both finished runs the only open item is the listed routing `top_layer`. DRC (the kit's main, density and extra rules and its antenna deck), LVS, the record and the goals passed. The run of `lapwing16` at 118 MHz was paused in DRC for memory while the other two finished, and had not ended at this record; every check it finished passed. Its final DEF is byte for byte the one whose GDS passed DRC in `lapwing16_133`'s run (sha256 8d41be75...).
 
-The figures below come from the recording runs of commit 41808ea, made on a layout whose final DEF is byte for byte that of the release build, and from the whole runs named above, unless a row says otherwise.
+The `top_layer` item counts the 37 signal ports at their TopMetal2 bond pads as signal nets above Metal5, a fault of the command (see Open), so no run can give SIGNOFF PASS. The run record is `runs/21_release_1_6.rst`, and the verdicts of earlier releases are in `runs/`.
+
+The figures below come from these whole runs and from the recording runs of the same commit. The rows of the project's own checks (routing layers, spares, fill, scan, BIST, reset and pad nets) come from those checks run on a build of commit 81f0ccc whose final DEFs are byte for byte those of the whole runs (sha256 5ee1505a... for `lapwing`, 8d41be75... for `lapwing16`), since the whole runs' own checks had not ended at this record.
 
 ## Targets
 
 | Target | Required | `lapwing` | `lapwing16`, 118 MHz | `lapwing16_133`, 133 MHz |
 |---|---|---|---|---|
-| Core clock, setup slack at the slow corner | 118 MHz (8.474 ns), 0.25 ns uncertainty, 5% OCV, at least 0.43 ns; the 133 MHz grade at 7.5 ns, at least 0.375 ns | +0.682 ns | +1.394 ns | +0.420 ns |
-| Hold | at least 0 at slow and fast, both modes | +0.052 ns | +0.055 ns | +0.055 ns |
-| Power, peak-load window, typical corner | at most 50.0 mW on `lapwing`; reported on the derivative | 45.21 mW | 48.38 mW | 52.64 mW |
-| Cell area, spares, ties and clock tree included | at most 1,180,000 um2 on `lapwing`; reported on the derivative | 1,169,900 um2, 64,393 cells | 1,291,160 um2, 70,060 cells | the same layout |
-| Static IR drop, VDD and VSS | 1.6% at the configuration's own peak-load power | 0.27%, 0.24% | 0.28%, 0.24% | 0.31%, 0.26% |
+| Core clock, setup slack at the slow corner | 118 MHz (8.474 ns), 0.25 ns uncertainty, 5% OCV, at least 0.43 ns; the 133 MHz grade at 7.5 ns, at least 0.375 ns | +0.865 ns | +1.379 ns | +0.405 ns |
+| Hold | at least 0 at slow and fast, both modes | +0.032 ns | +0.050 ns | +0.050 ns |
+| Power, peak-load window, typical corner | at most 50.0 mW on `lapwing`; reported on the derivative | 45.54 mW | 48.42 mW | 52.65 mW |
+| Cell area, spares, ties and clock tree included | at most 1,180,000 um2 on `lapwing`; reported on the derivative | 1,173,322 um2, 64,822 cells | 1,287,709 um2, 69,201 cells | the same layout |
+| Static IR drop, VDD and VSS | 1.6% at the configuration's own peak-load power | 0.30%, 0.24% | 0.30%, 0.25% | 0.32%, 0.28% |
 | Outline | square die, core at 56% at the RTL freeze | 2,570 um die, 1,848 um core | 2,600 um die, 1,878.72 x 1,878.66 um core | the same layout |
-| Cells | first estimate 32,000, corrected by unit in the plan | 52,422 synthesized | 56,090 synthesized at 7.5 ns | the same netlist |
+| Cells | first estimate 32,000, corrected by unit in the plan | 52,144 synthesized | 56,079 synthesized at 7.5 ns | the same netlist |
 | FFT busy at peak load | about 60% at 118 MHz | 56% | 60% | 53% |
 | FFT, 1,024 points | at most 5,300 cycles | 5,180 | 5,180 | 5,180 |
 | Contexts, packets in flight | 12 to 24 on `lapwing`, exactly 16 on the derivative | 12, 12 | 16, 16 | 16, 16 |
-| Sample overruns at peak load | 0 | 0 | 0; 0 in both aligned directed cases | 0; 0 in both aligned directed cases at 7.5 ns |
-| Final GDS | DRC clean with no waiver, LVS clean | DRC of this final DEF clean in release 1.4's whole runs (no waiver); LVS 24 of 24 | the layout of `lapwing16_133`'s run; LVS 25 of 25 | LVS 25 of 25; DRC still running at the time of this record |
-| Signal routing layers | Metal1 to Metal5 | 0 of 63,702 nets above Metal5; `top_layer` item open (tool) | 0 of 69,241 nets above Metal5; `top_layer` item open (tool) | the same layout; `top_layer` item open (tool) |
-| Spare cells | at least 2% of cell area, none of the core over 250 um from a group | 2.09%, 229.7 um | 2.07%, 44 groups, 245.2 um | the same layout |
+| Sample overruns at peak load | 0 | 0 | 0 | 0; 0 in both aligned directed cases at 7.5 ns |
+| Final GDS | DRC clean with no waiver, LVS clean | DRC clean, no waiver; LVS 24 of 24 | DRC not ended in its run (the same final DEF passed in `lapwing16_133`'s); LVS 25 of 25 | DRC clean, no waiver; LVS 25 of 25 |
+| Signal routing layers | Metal1 to Metal5 | 0 of 64,126 nets above Metal5; `top_layer` item open (tool) | 0 of 68,387 nets above Metal5; `top_layer` item open (tool) | the same layout; `top_layer` item open (tool) |
+| Spare cells | at least 2% of cell area, none of the core over 250 um from a group | 2.08%, 46 groups, 229.9 um | 2.08%, 44 groups, 247.6 um | the same layout |
 | Decap and filler | all free row space | 100.00%, 0 gaps | 100.00%, 0 gaps | the same layout |
-| Scan | four chains shifted on the final netlist | 4 chains of 2,553 flops, 51,064 bits compared, 0 mismatches | 4 chains of 2,854 flops, 57,084 bits compared, 0 mismatches | the same netlist |
+| Scan | four chains shifted on the final netlist | 10,226 flops on 4 chains, 51,146 bits compared, 0 mismatches | 11,434 flops on 4 chains, 57,186 bits compared, 0 mismatches | the same netlist |
 | BIST | a stuck cell in each macro fails that macro alone | clean macros pass, each of the nine stuck cells fails its own macro | clean macros pass, each of the nine stuck cells fails its own macro | the same netlist |
 | Reset | no control output unknown after reset | 73 outputs known in all 4,152 samples after reset | 73 outputs known in all 4,152 samples after reset | the same netlist |
 | Pad nets | each pad net reaches a gate and a wire | 37 of 37 | 37 of 37 | the same layout |
 | Bench | every run passes | 11 of 11 runs, 16 of 16 items | 12 of 12 runs, 17 of 17 items | 12 of 12 runs at 7.5 ns, 17 of 17 items |
-| Coverage | 90% of lines and branches | pass (98.4% of lines, 96.7% of branches at release 1.4, same RTL and bench) | pass (98.2%, 96.4% at 174c999, same RTL and bench) | pass (3 of 3 items) |
-| Mutants | 85% of all, 70% of control | 27 of 30 (survivors 4, 10, 23), control 19 of 20 (101) | 27 of 30 (4, 10, 23), control 19 of 20 (106) | 27 of 30 (4, 10, 23), control 19 of 20 (106) |
+| Coverage | 90% of lines and branches | 98.6% of lines, 96.8% of branches | pass, 3 of 3 items | 98.4% of lines, 96.6% of branches |
+| Mutants | 85% of all, 70% of control | 27 of 30 (survivors 4, 10, 23), control 19 of 20 (101) | pass; survivors 4, 10, 23, control 106 and 110 | 27 of 30 (4, 10, 23), control 18 of 20 (106, 110) |
 | Gate-level simulation, equivalence | every run on both netlists; final netlist equal to the synthesized one and to the RTL | 22 of 22; equiv 6 of 6, rtl 7 of 7 | 24 of 24; equiv 6 of 6, rtl 7 of 7 | 24 of 24; equiv 6 of 6, rtl 7 of 7 |
 
 `lapwing`'s first size estimate of 32,000 cells was made before trial synthesis; `doc/plan.rst` derives the corrected size by unit.
 
 ## Closed
 
-- `lapwing16` closed at 7.5 ns on the release 1.4 outline, pads, macro placement, grid, scan chains, spares and reset tree: +0.420 ns at 133 MHz against 0.375 ns, +1.394 ns at 118 MHz against 0.43 ns, hold +0.055 ns, with no RTL change.
-- One set of SDC files for both grades, with the core period as a variable; `make handoff` writes each grade's SDC.
-- `lapwing` rebuilt to the final DEF of release 1.4 byte for byte; its power and cell area stay under their goals.
-- `lapwing16_133`'s whole run: every check but the listed `top_layer` item, with DRC of the final GDS. On the other two configurations every check that finished in their runs (all but DRC on `lapwing16`, all but DRC with LVS in the first attempt on `lapwing`).
-- Peak load at 16 contexts at 133 MHz: 16 packets in flight with no overrun in the bench and in the aligned directed cases.
+- The two packet losses of preamble detection, in the model and on both chips at both grades. The bench's new segments (in the core_reset run) failed on the RTL of release 1.5 and pass now, and `scripts/detection_sweep.py` decodes all of 16,696 clean packets at SF7 to SF10 over timing fractions and offsets within N/8 bins, where the earlier model lost 695. White noise still gives no detection in 4,000,000 samples at each of three levels (`scripts/false_detections.py`).
+- The specification's statements on the register ring, BIST, RESET_STATUS, packet records, detection enables, offsets above N/8, the fractional signal model, the SRAM enable rule, the start of frame at 16 contexts and review row R6-6.
+- Both layouts closed again after the mend: `lapwing16` +0.405 ns at 133 MHz against 0.375 ns and +1.379 ns at 118 MHz against 0.43 ns, `lapwing` +0.865 ns, hold at least +0.032 ns, and `lapwing`'s power and cell area under their goals (45.54 mW, 1,173,322 um2).
+- One set of SDC files for both grades, with the core period as a variable.
+- Whole runs of commit 81f0ccc: `lapwing` and `lapwing16_133` with every check but the listed `top_layer` item, DRC of the final GDS and LVS included.
+- Peak load at 16 contexts at 133 MHz: 16 packets in flight with no overrun in the bench and in both aligned directed cases (`make directed GRADE=lapwing16_133`, commit 81f0ccc).
 
 ## Open
 
-- **Whole runs of `lapwing` and of `lapwing16` at 118 MHz.** Both attempts at commit 89c3c5e ran out of memory in the final DRC step with the three configurations side by side, and the sign-off runs were ended by the kernel before their verdicts. Every check that finished passed except the listed `top_layer` item. They are to be run again one configuration at a time (`runs/20_release_1_5.rst`).
-- **Routing top layer (tool), all three configurations.** The sign-off routing check counts the 37 signal ports, whose terminals lie on the TopMetal2 bond pads, as nets above Metal5 (command 1.6d). The wiring stays on Metal2 to Metal5; the project's floorplan check stands in (0 signal nets above Metal5, and it fails on a DEF with a signal wire on TopMetal1, `tests/layout`). The rows stand in `signoff/pending`.
-- **Setup margin of the 133 MHz grade.** +0.420 ns against 0.375 ns, 45 ps to spare, on the reads of `u_sample_ram_2` into `u_sample_ring.captured`: the macro's clock-to-output takes 6.78 ns of the 7.5 ns at the slow corner and only its pins lie on the path. More margin needs a larger macro clock lead, which the sample rings' read address bounds (design review R6-1).
-- **Equivalence to the RTL.** The sign-off `rtl` check passes on `lapwing16`'s netlist synthesized at 7.5 ns, but notes that 231 of its 36,170 compare points (in `u_dechirp.u_derotator_0`) rest on 20,000 random cycles rather than a proof. The final netlist's equivalence to the synthesized one (`equiv`) is proved.
+- **Whole run of `lapwing16` at 118 MHz.** Its run of commit 81f0ccc passed 26 checks with the `top_layer` item open, but its DRC step had not ended at this record: the three runs side by side needed more than the machine's 47 GB in DRC, so this run's decks were paused until the other two had finished. The final DEF is the one that passed DRC in `lapwing16_133`'s run.
+- **Hand-off views.** `make handoff` was not run for releases 1.5 and 1.6; the integration notes' last hand-off is that of release 1.4.
+- **Routing top layer (tool), all three configurations.** The sign-off routing check counts the 37 signal ports, whose terminals lie on the TopMetal2 bond pads, as nets above Metal5 (command 1.6d, tried again in every whole run of commit 81f0ccc). The wiring stays on Metal2 to Metal5; the project's floorplan check stands in (0 signal nets above Metal5, and it fails on a DEF with a signal wire on TopMetal1, `tests/layout`). The rows stand in `signoff/pending`.
+- **Setup margin of the 133 MHz grade.** +0.405 ns against 0.375 ns, 30 ps to spare, on the read of `u_fft_bank_2` into `u_mbist.fft_bank_capture`, where only the macro's pins lie on the path. More margin needs a larger macro clock lead (design review R6-1).
+- **Equivalence to the RTL.** The sign-off `rtl` check passes on both netlists but notes that 287 of 32,600 compare points on `lapwing` and 283 of 36,224 on `lapwing16` (in `u_dechirp.u_derotator_0` and `u_context_table.group_count`) rest on 20,000 random cycles rather than a proof. The final netlist's equivalence to the synthesized one (`equiv`) is proved.
 - **Markers in the kit's own cells.** Pad.fR, Pad.kR, Pad.d1R and metal1_pin_Offgrid lie inside the kit's pads, bond pads and SRAMs; none is waived (`runs/16_release_1_3.rst`).
-- **Bench time.** The bench runs took 116 s on `lapwing` (eleven runs), 202 s on `lapwing16` and 231 s on `lapwing16_133` (twelve runs each) in the release 1.5 runs, three sign-off runs side by side, against the 40 s aimed at. This stands in `signoff/pending`.
-- **Mutants.** Survivors 4, 10 and 23 over all modules on every configuration, and in control logic 101 on `lapwing` and 106 (the same `settled` mutant) on the derivative. Three of the contexts run's catches come from its watchdog, and the bench does not read which context a packet took.
+- **Bench time.** The bench runs took 205 s on `lapwing` (eleven runs), 343 s on `lapwing16` and 379 s on `lapwing16_133` (twelve runs each) in the whole runs of commit 81f0ccc, three side by side, against the 40 s aimed at. This stands in `signoff/pending`.
+- **Mutants.** Survivors 4, 10 and 23 over all modules on every configuration, and in control logic 101 on `lapwing` and 106 (the same `settled` mutant) on the derivative. On `lapwing16` and `lapwing16_133` control mutant 110 also survives: with `match_hit` stuck at 0 no detection marks a context, and no bench case fails without it. A case whose zero tail makes the preamble limit fall on the next packet's last preamble upchirp is still to be written. Three of the contexts run's catches come from its watchdog, and the bench does not read which context a packet took.
+- **DETECTIONS_DROPPED.** Each window of a matching run that finds no free context is counted, so one lost packet counts several times (the overload run expects 5 where it expected 1).
+- **Low-SNR model figures.** The receiver notes' decoding limits at -5 to -14 dB SNR were measured with release 1.5's detector and have not been run again.
 - **Overload case at 16 contexts.** The model frees a context at the end of its packet, the chip when its record finds no buffer space; no 16-context run drops a record (design review R5-2).
 - **Grade and host.** CAPABILITY reads the same on both grades, so the host software must be told the grade (design review R6-5).
-- **Not run.** The stricter copy of the kit's antenna deck, since both chips are flat. `make directed` stays out of CI and `make signoff` (its bench build takes about 15 minutes); it ran at 7.5 ns by hand. The netlist BIST and reset checks run at 8.474 ns only, since they count cycles.
+- **CI time.** `.ci/run` of commit 81f0ccc passed its 20 steps in 1,255 s, against the 1,200 s aim, while the whole runs of the release ran beside it.
+- **Not run.** The stricter copy of the kit's antenna deck, since both chips are flat. `make directed` stays out of CI and `make signoff` (its bench build takes about 15 minutes); it ran at 7.5 ns by hand on commit 81f0ccc. The netlist BIST and reset checks run at 8.474 ns only, since they count cycles.
 
 ## Building
 
@@ -73,6 +82,8 @@ One command rebuilds every result of a chip from the committed files, from synth
 
     make signoff                  # lapwing
     make LEVEL=lapwing16 signoff  # lapwing16's layout, judged as lapwing16 and lapwing16_133 side by side
+
+On a machine of 48 GB, two DRC steps of these chips side by side with a third run do not fit, so the release runs judge one configuration a clone, for example `make LEVEL=lapwing16 GRADE=lapwing16_133 GRADES=lapwing16_133 signoff`.
 
 `make handoff` then writes the hand-off views from the final database and those runs: GDS, LEF, Liberty and SPEF for each corner, netlists, an SDC pair for each grade, the pinout, and the IR report and checklist of each grade. `GRADE=lapwing16_133` picks the faster grade's configuration for the targets that judge one grade (`bench`, `function`, `early`, `placed`, `directed`). Other targets: `make path-census` (setup endpoints near the worst, by group), `make census`, `make reset-report`, `make cases`, `make final`, `make gds`, `make equivalence`, `make checks`, `make check-targets`, `make clock-report`, `make antenna-nets`, `make kit-cell-drc`, `make picture` and `make directed` (aligned peak-load cases). `build/` is a link to a folder under /var/cache that is made by hand, so that a CI or release run starts empty.
 
