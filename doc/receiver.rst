@@ -220,7 +220,7 @@ Known behaviour
 Model results
 -------------
 
-The model decodes every case of ``tests/model`` at 10 dB in-band SNR: SF7 to SF10 at every CR, timing offsets with random fractions, frequency offsets up to N/8 bins and sample-clock errors up to 20 ppm, and four packets of different SF overlapping on one channel. Over five random packets per point with those offsets, decoding held down to -5 dB SNR at SF7, -8 dB at SF8, -11 dB at SF9 (four of five) and -14 dB at SF10 (four of five). These low-SNR figures were measured with the one-bin window match and the single detection of release 1.5 and have not been run again. One clean packet decodes at every point of a grid of 16,696 at SF7 to SF10, with starts at eighths of a symbol and timing fractions in sixteenths, and frequency offsets within N/8 bins that put the dechirped preamble on a whole bin or halfway between two (``scripts/detection_sweep.py``).
+The model decodes every case of ``tests/model`` at 10 dB in-band SNR: SF7 to SF10 at every CR, timing offsets with random fractions, frequency offsets up to N/8 bins and sample-clock errors up to 20 ppm, and four packets of different SF overlapping on one channel. Over 200 random 8-byte packets per point with those offsets and CR 1 to 4, at least 80% decode down to -5 dB SNR at SF7, -8 dB at SF8, -11 dB at SF9 and -14 dB at SF10, and every packet down to -2, -5, -9 and -11 dB (``scripts/snr_limits.py --packets 200``). The packet's amplitude is 64 LSB in these runs, so at the 80% points 26% of the samples clip at SF7 and 82% at SF10. Most packets lost at low SNR give no detection, and more of them have a timing fraction near one half. One clean packet decodes at every point of a grid of 16,696 at SF7 to SF10, with starts at eighths of a symbol and timing fractions in sixteenths, and frequency offsets within N/8 bins that put the dechirped preamble on a whole bin or halfway between two (``scripts/detection_sweep.py``).
 
 Test cases
 ----------
