@@ -44,3 +44,22 @@ def test_limit_cases_need_the_detection_mark(monkeypatch):
     lost = sorted(re.findall(r"\w+_(?:noise|silence)\b", str(error.value)))
     assert lost == ["limit_on_last_upchirp_late_noise", "limit_on_last_upchirp_late_silence",
                     "limit_on_last_upchirp_noise", "limit_on_last_upchirp_silence"]
+
+
+def test_held_limit_case_needs_the_mark_of_context_13(monkeypatch):
+    # Thirteen contexts are held when the short zero tail is detected, so its context is number 13.
+    case = json.loads((ROOT / "tests" / "cases" / "contexts_c16.json").read_text())
+
+    class UnmarkedThirteen(receiver.Context):
+        @property
+        def refresh(self):
+            return self._refresh
+
+        @refresh.setter
+        def refresh(self, value):
+            self._refresh = value and self.number != 13
+
+    monkeypatch.setattr(receiver, "Context", UnmarkedThirteen)
+    with pytest.raises(gen_cases.CaseError) as error:
+        gen_cases.build(case, 16)
+    assert str(error.value).endswith("segment 1: limit_on_last_upchirp_held"), str(error.value)
