@@ -82,7 +82,7 @@ Bond-pad centres of the two chips follow, by edge and position along it (west an
 .. include:: bond_pads.rst
 
 Speed grades of lapwing16
-------------------------
+-------------------------
 
 ``lapwing16`` comes in two speed grades from one layout: ``lapwing16`` with ``clk`` at 118 MHz (8.474 ns) and ``lapwing16_133`` at 133 MHz (7.5 ns). The layout is closed at 7.5 ns and signed off at both periods, so the GDS, LEF, netlists, Liberty and SPEF views are the same for both. A part is of the faster grade when it passes the functional test with ``clk`` at 133 MHz. Scan shift stays at 20 MHz in both grades, and CAPABILITY reads 0x4C570410 in both, so the host software must be told the grade by the board design.
 
@@ -294,7 +294,7 @@ Each timing view is written in a session of its own with only its corner's libra
 Last hand-off
 -------------
 
-The views of release 1.4 were built by ``make handoff`` and ``make LEVEL=lapwing16 handoff`` on the build folders of the whole ``make signoff`` runs of the release, each from a fresh clone with an empty build folder, without redoing any layout step (``lapwing`` from commit 6c691ce, ``lapwing16`` from commit 3d2b997, which adds only ``lapwing16``'s recorded figures). In both runs every check passes except the routing top layer, which is listed, and the record check (below), and every own check passes. Their DRC ran the kit's main, density and extra rules and the kit's antenna deck.
+The views of release 1.7 were built by ``make handoff`` on the build folders of the whole ``make signoff`` runs of commit 81f0ccc, each from a fresh clone with an empty build folder, without redoing any layout step. ``lapwing16``'s views, IR report and checklist come from its run at 118 MHz, and ``lapwing16_133``'s IR report and checklist from that grade's run (``make LEVEL=lapwing16 GRADE=lapwing16_133 GRADES=lapwing16_133 handoff``), whose netlists, LEF, Liberty, SPEF and SDC files are byte for byte the same. In every run each check passes except the routing top layer, which is listed, and every own check passes. Their DRC ran the kit's main, density and extra rules and the kit's antenna deck.
 
 .. list-table::
    :header-rows: 1
@@ -302,26 +302,31 @@ The views of release 1.4 were built by ``make handoff`` and ``make LEVEL=lapwing
    * - Result
      - ``lapwing``
      - ``lapwing16``
+     - ``lapwing16_133``
    * - Static IR drop, VDD
-     - 3.28 mV, 0.27% (limit 1.6%)
-     - 3.45 mV, 0.29% (limit 1.6%)
+     - 3.64 mV, 0.30% (limit 1.6%)
+     - 3.56 mV, 0.30% (limit 1.6%)
+     - 3.90 mV, 0.32% (limit 1.6%)
    * - Static IR drop, VSS
-     - 2.85 mV, 0.24%
-     - 3.11 mV, 0.26%
+     - 2.87 mV, 0.24%
+     - 3.02 mV, 0.25%
+     - 3.30 mV, 0.28%
    * - Power for the IR drop
-     - 45.21 mW
-     - 48.49 mW
+     - 45.54 mW
+     - 48.42 mW
+     - 52.65 mW
    * - Setup slack at slow, hold slack over all corners
-     - +0.682 ns, +0.052 ns
-     - +0.975 ns, +0.057 ns
+     - +0.865 ns, +0.032 ns
+     - +1.379 ns, +0.050 ns
+     - +0.405 ns at 7.5 ns, +0.050 ns
    * - Cell area
-     - 1,169,900 um2 in 64,393 placed cells
-     - 1,284,007 um2 in 69,706 placed cells
+     - 1,173,322 um2 in 64,822 placed cells
+     - 1,287,709 um2 in 69,201 placed cells
+     - the same layout
    * - Checklist
-     - 55 rows: 52 pass, 1 listed (routing top layer), 2 miss (the verdict and the record check)
-     - 55 rows: 50 pass, 2 report (power and cell area), 1 listed, 2 miss (the same two)
-
-Both runs failed their record check, on recorded figures that lagged the design, which commit 444acca records again. The views themselves do not depend on that check.
+     - 55 rows: 53 pass, 2 listed (routing top layer and the verdict)
+     - 55 rows: 51 pass, 2 report (power and cell area), 2 listed
+     - 55 rows: 51 pass, 2 report, 2 listed
 
 Known limits
 ------------

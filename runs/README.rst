@@ -446,3 +446,23 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - \-
      - 1,287,709
      - 21_release_1_6.rst
+   * - Release 1.7, lapwing16 whole run (8.474 ns), alone
+     - 81f0ccc
+     - SIGNOFF OPEN (top_layer listed), DRC and LVS clean
+     - +1.379
+     - 0
+     - +0.050
+     - \-
+     - 0
+     - 1,287,709
+     - 22_release_1_7.rst
+   * - Release 1.7, function runs of lapwing16 and lapwing16_133 with the detection-mark segments
+     - 2d33247
+     - bench, coverage and mutants pass; control mutants 19 of 20 (110 caught)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 22_release_1_7.rst

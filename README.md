@@ -8,17 +8,17 @@ The specification is `doc/plan.rst` (units, memories, clocks, floorplan, the der
 
 ## Status
 
-Release 1.6 is commit 81f0ccc. It mends two faults of the preamble detector that lost valid packets with no record and no count: a packet whose preamble continues a run of zero symbols at the end of the packet before it, and a preamble at a timing fraction near one half. The model and the RTL changed alike (`doc/receiver.rst`, Detection), both chips were laid out again from synthesis with the settings of release 1.5, and the specification's false or missing statements were corrected. Whole `make signoff` runs of commit 81f0ccc, each from a fresh clone with an empty build folder and one configuration a clone, gave:
+Release 1.7 adds no change to the RTL, the constraints or the layout of release 1.6 (commit 81f0ccc), which mends two faults of the preamble detector that lost valid packets with no record and no count: a packet whose preamble continues a run of zero symbols at the end of the packet before it, and a preamble at a timing fraction near one half (`doc/receiver.rst`, Detection). Release 1.7 completes the sign-off of that commit with a whole run of `lapwing16` at 118 MHz, adds bench segments that catch a lost detection mark (commits c7e9dcf and 2d33247), measures the model's low-SNR limits again and builds the hand-off views of both chips. Whole `make signoff` runs of commit 81f0ccc, each from a fresh clone with an empty build folder and one configuration a clone, gave:
 
     SIGNOFF OPEN lapwing (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN lapwing16 (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF OPEN lapwing16_133 (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
-    (lapwing16: 26 checks passed, LVS, power, IR, mutants and coverage among them, with the routing top_layer item open; the run was in its DRC step when this status was written)
 
-In both finished runs the only open item is the listed routing `top_layer`. DRC (the kit's main, density and extra rules and its antenna deck), LVS, the record and the goals passed. The run of `lapwing16` at 118 MHz was paused in DRC for memory while the other two finished, and had not ended at this record; every check it finished passed. Its final DEF is byte for byte the one whose GDS passed DRC in `lapwing16_133`'s run (sha256 8d41be75...).
+In each run the only open item is the listed routing `top_layer`. DRC (the kit's main, density and extra rules and its antenna deck), LVS, the record and the goals passed. The `lapwing16` run ran alone in release 1.7, since three DRC steps side by side do not fit in the machine's memory, and its final DEF is byte for byte that of the other derivative run (sha256 8d41be75...).
 
-The `top_layer` item counts the 37 signal ports at their TopMetal2 bond pads as signal nets above Metal5, a fault of the command (see Open), so no run can give SIGNOFF PASS. The run record is `runs/21_release_1_6.rst`, and the verdicts of earlier releases are in `runs/`.
+The `top_layer` item counts the 37 signal ports at their TopMetal2 bond pads as signal nets above Metal5, a fault of the command (see Open), so no run can give SIGNOFF PASS. The run records are `runs/21_release_1_6.rst` and `runs/22_release_1_7.rst`, and the verdicts of earlier releases are in `runs/`.
 
-The figures below come from these whole runs and from the recording runs of the same commit. The rows of the project's own checks (routing layers, spares, fill, scan, BIST, reset and pad nets) come from those checks run on a build of commit 81f0ccc whose final DEFs are byte for byte those of the whole runs (sha256 5ee1505a... for `lapwing`, 8d41be75... for `lapwing16`), since the whole runs' own checks had not ended at this record.
+The figures below come from these whole runs and from the recording runs of commit 81f0ccc. The rows of the project's own checks (routing layers, spares, fill, scan, BIST, reset and pad nets) come from the checks that `make signoff` runs after the sign-off command in the same whole runs. `lapwing`'s pad-net check ended with its session and was run again on that run's build folder with `make antenna-nets`. The bench, coverage and mutant rows come from `make function` runs of the bench cases of release 1.7 (commit 2d33247 for the derivative, 0907589 for `lapwing`, whose bench the later commit does not change).
 
 ## Targets
 
@@ -35,7 +35,7 @@ The figures below come from these whole runs and from the recording runs of the 
 | FFT, 1,024 points | at most 5,300 cycles | 5,180 | 5,180 | 5,180 |
 | Contexts, packets in flight | 12 to 24 on `lapwing`, exactly 16 on the derivative | 12, 12 | 16, 16 | 16, 16 |
 | Sample overruns at peak load | 0 | 0 | 0 | 0; 0 in both aligned directed cases at 7.5 ns |
-| Final GDS | DRC clean with no waiver, LVS clean | DRC clean, no waiver; LVS 24 of 24 | DRC not ended in its run (the same final DEF passed in `lapwing16_133`'s); LVS 25 of 25 | DRC clean, no waiver; LVS 25 of 25 |
+| Final GDS | DRC clean with no waiver, LVS clean | DRC clean, no waiver; LVS 24 of 24 | DRC clean, no waiver; LVS 25 of 25 | DRC clean, no waiver; LVS 25 of 25 |
 | Signal routing layers | Metal1 to Metal5 | 0 of 64,126 nets above Metal5; `top_layer` item open (tool) | 0 of 68,387 nets above Metal5; `top_layer` item open (tool) | the same layout; `top_layer` item open (tool) |
 | Spare cells | at least 2% of cell area, none of the core over 250 um from a group | 2.08%, 46 groups, 229.9 um | 2.08%, 44 groups, 247.6 um | the same layout |
 | Decap and filler | all free row space | 100.00%, 0 gaps | 100.00%, 0 gaps | the same layout |
@@ -44,8 +44,8 @@ The figures below come from these whole runs and from the recording runs of the 
 | Reset | no control output unknown after reset | 73 outputs known in all 4,152 samples after reset | 73 outputs known in all 4,152 samples after reset | the same netlist |
 | Pad nets | each pad net reaches a gate and a wire | 37 of 37 | 37 of 37 | the same layout |
 | Bench | every run passes | 11 of 11 runs, 16 of 16 items | 12 of 12 runs, 17 of 17 items | 12 of 12 runs at 7.5 ns, 17 of 17 items |
-| Coverage | 90% of lines and branches | 98.6% of lines, 96.8% of branches | pass, 3 of 3 items | 98.4% of lines, 96.6% of branches |
-| Mutants | 85% of all, 70% of control | 27 of 30 (survivors 4, 10, 23), control 19 of 20 (101) | pass; survivors 4, 10, 23, control 106 and 110 | 27 of 30 (4, 10, 23), control 18 of 20 (106, 110) |
+| Coverage | 90% of lines and branches | 98.6% of lines, 96.8% of branches | 98.4% of lines, 96.6% of branches | 98.4% of lines, 96.6% of branches |
+| Mutants | 85% of all, 70% of control | 27 of 30 (survivors 4, 10, 23), control 19 of 20 (101) | 27 of 30 (4, 10, 23), control 19 of 20 (106) | 27 of 30 (4, 10, 23), control 19 of 20 (106) |
 | Gate-level simulation, equivalence | every run on both netlists; final netlist equal to the synthesized one and to the RTL | 22 of 22; equiv 6 of 6, rtl 7 of 7 | 24 of 24; equiv 6 of 6, rtl 7 of 7 | 24 of 24; equiv 6 of 6, rtl 7 of 7 |
 
 `lapwing`'s first size estimate of 32,000 cells was made before trial synthesis; `doc/plan.rst` derives the corrected size by unit.
@@ -56,24 +56,25 @@ The figures below come from these whole runs and from the recording runs of the 
 - The specification's statements on the register ring, BIST, RESET_STATUS, packet records, detection enables, offsets above N/8, the fractional signal model, the SRAM enable rule, the start of frame at 16 contexts and review row R6-6.
 - Both layouts closed again after the mend: `lapwing16` +0.405 ns at 133 MHz against 0.375 ns and +1.379 ns at 118 MHz against 0.43 ns, `lapwing` +0.865 ns, hold at least +0.032 ns, and `lapwing`'s power and cell area under their goals (45.54 mW, 1,173,322 um2).
 - One set of SDC files for both grades, with the core period as a variable.
-- Whole runs of commit 81f0ccc: `lapwing` and `lapwing16_133` with every check but the listed `top_layer` item, DRC of the final GDS and LVS included.
+- Whole runs of commit 81f0ccc of all three configurations with every check but the listed `top_layer` item, DRC of the final GDS and LVS included.
+- A lost detection mark: bench segments in which a short zero tail puts the preamble limit on the next packet's last upchirp, with few contexts in use and with thirteen held, so that the tail takes context 13. Control mutant 110 (the comparator of context 13 stuck at 0) is now caught on the derivative, and a hand-made mutant with every mark removed fails the core_reset run (`runs/22_release_1_7.rst`).
+- The low-SNR limits of the model, measured again with the mended detection over 200 packets a point (`scripts/snr_limits.py`): at least 80% decode down to -5, -8, -11 and -14 dB at SF7 to SF10, as before the mend.
+- Hand-off views of both chips, from the whole runs of commit 81f0ccc (`doc/integration.rst`, Last hand-off).
 - Peak load at 16 contexts at 133 MHz: 16 packets in flight with no overrun in the bench and in both aligned directed cases (`make directed GRADE=lapwing16_133`, commit 81f0ccc).
 
 ## Open
 
-- **Whole run of `lapwing16` at 118 MHz.** Its run of commit 81f0ccc passed 26 checks with the `top_layer` item open, but its DRC step had not ended at this record: the three runs side by side needed more than the machine's 47 GB in DRC, so this run's decks were paused until the other two had finished. The final DEF is the one that passed DRC in `lapwing16_133`'s run.
-- **Hand-off views.** `make handoff` was not run for releases 1.5 and 1.6; the integration notes' last hand-off is that of release 1.4.
 - **Routing top layer (tool), all three configurations.** The sign-off routing check counts the 37 signal ports, whose terminals lie on the TopMetal2 bond pads, as nets above Metal5 (command 1.6d, tried again in every whole run of commit 81f0ccc). The wiring stays on Metal2 to Metal5; the project's floorplan check stands in (0 signal nets above Metal5, and it fails on a DEF with a signal wire on TopMetal1, `tests/layout`). The rows stand in `signoff/pending`.
 - **Setup margin of the 133 MHz grade.** +0.405 ns against 0.375 ns, 30 ps to spare, on the read of `u_fft_bank_2` into `u_mbist.fft_bank_capture`, where only the macro's pins lie on the path. More margin needs a larger macro clock lead (design review R6-1).
 - **Equivalence to the RTL.** The sign-off `rtl` check passes on both netlists but notes that 287 of 32,600 compare points on `lapwing` and 283 of 36,224 on `lapwing16` (in `u_dechirp.u_derotator_0` and `u_context_table.group_count`) rest on 20,000 random cycles rather than a proof. The final netlist's equivalence to the synthesized one (`equiv`) is proved.
 - **Markers in the kit's own cells.** Pad.fR, Pad.kR, Pad.d1R and metal1_pin_Offgrid lie inside the kit's pads, bond pads and SRAMs; none is waived (`runs/16_release_1_3.rst`).
-- **Bench time.** The bench runs took 205 s on `lapwing` (eleven runs), 343 s on `lapwing16` and 379 s on `lapwing16_133` (twelve runs each) in the whole runs of commit 81f0ccc, three side by side, against the 40 s aimed at. This stands in `signoff/pending`.
-- **Mutants.** Survivors 4, 10 and 23 over all modules on every configuration, and in control logic 101 on `lapwing` and 106 (the same `settled` mutant) on the derivative. On `lapwing16` and `lapwing16_133` control mutant 110 also survives: with `match_hit` stuck at 0 no detection marks a context, and no bench case fails without it. A case whose zero tail makes the preamble limit fall on the next packet's last preamble upchirp is still to be written. Three of the contexts run's catches come from its watchdog, and the bench does not read which context a packet took.
+- **Bench time.** The bench runs took 240 s on `lapwing` (eleven runs), 383 s on `lapwing16` and 420 s on `lapwing16_133` (twelve runs each) in the function runs of release 1.7, beside a whole run, against the 40 s aimed at. This stands in `signoff/pending`.
+- **Mutants.** Survivors 4, 10 and 23 over all modules on every configuration, and in control logic 101 on `lapwing` and 106 (the same `settled` mutant) on the derivative. Four of the contexts run's catches on the derivative (90, 93, 96 and 110) come from its watchdog, and the bench does not read which context a packet took. The detection mark is tested on low-numbered contexts and on context 13 only, the one the mutant draw took.
 - **DETECTIONS_DROPPED.** Each window of a matching run that finds no free context is counted, so one lost packet counts several times (the overload run expects 5 where it expected 1).
-- **Low-SNR model figures.** The receiver notes' decoding limits at -5 to -14 dB SNR were measured with release 1.5's detector and have not been run again.
+- **Low-SNR model figures.** The packets of `scripts/snr_limits.py` have an amplitude of 64 LSB, so at the 80% points 26% (SF7) to 82% (SF10) of the samples clip, and the SF9 and SF10 figures describe a nearly hard-limited input.
 - **Overload case at 16 contexts.** The model frees a context at the end of its packet, the chip when its record finds no buffer space; no 16-context run drops a record (design review R5-2).
 - **Grade and host.** CAPABILITY reads the same on both grades, so the host software must be told the grade (design review R6-5).
-- **CI time.** `.ci/run` of commit 81f0ccc passed its 20 steps in 1,255 s, against the 1,200 s aim, while the whole runs of the release ran beside it.
+- **CI time.** `.ci/run` of commit 81f0ccc passed its 20 steps in 1,255 s, against the 1,200 s aim, while the whole runs of the release ran beside it. The bench segments of release 1.7 lengthen the core_reset and contexts runs, and `.ci/run` was not run by hand on them.
 - **Not run.** The stricter copy of the kit's antenna deck, since both chips are flat. `make directed` stays out of CI and `make signoff` (its bench build takes about 15 minutes); it ran at 7.5 ns by hand on commit 81f0ccc. The netlist BIST and reset checks run at 8.474 ns only, since they count cycles.
 
 ## Building
