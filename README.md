@@ -74,7 +74,7 @@ The figures below come from these whole runs and from the recording runs of comm
 - **Low-SNR model figures.** The packets of `scripts/snr_limits.py` have an amplitude of 64 LSB, so at the 80% points 26% (SF7) to 82% (SF10) of the samples clip, and the SF9 and SF10 figures describe a nearly hard-limited input.
 - **Overload case at 16 contexts.** The model frees a context at the end of its packet, the chip when its record finds no buffer space; no 16-context run drops a record (design review R5-2).
 - **Grade and host.** CAPABILITY reads the same on both grades, so the host software must be told the grade (design review R6-5).
-- **CI time.** `.ci/run` of commit 81f0ccc passed its 20 steps in 1,255 s, against the 1,200 s aim, while the whole runs of the release ran beside it. The bench segments of release 1.7 lengthen the core_reset and contexts runs, and `.ci/run` was not run by hand on them.
+- **CI time.** `.ci/run` of commit 78a54d5, with the longer core_reset and contexts runs of release 1.7, passed its 20 steps in 950 s from a fresh clone with an empty HOME on an otherwise idle machine, against the 1,200 s aim. Beside whole runs it took 1,255 s at commit 81f0ccc.
 - **Not run.** The stricter copy of the kit's antenna deck, since both chips are flat. `make directed` stays out of CI and `make signoff` (its bench build takes about 15 minutes); it ran at 7.5 ns by hand on commit 81f0ccc. The netlist BIST and reset checks run at 8.474 ns only, since they count cycles.
 
 ## Building
@@ -88,7 +88,7 @@ On a machine of 48 GB, two DRC steps of these chips side by side with a third ru
 
 `make handoff` then writes the hand-off views from the final database and those runs: GDS, LEF, Liberty and SPEF for each corner, netlists, an SDC pair for each grade, the pinout, and the IR report and checklist of each grade. `GRADE=lapwing16_133` picks the faster grade's configuration for the targets that judge one grade (`bench`, `function`, `early`, `placed`, `directed`). Other targets: `make path-census` (setup endpoints near the worst, by group), `make census`, `make reset-report`, `make cases`, `make final`, `make gds`, `make equivalence`, `make checks`, `make check-targets`, `make clock-report`, `make antenna-nets`, `make kit-cell-drc`, `make picture` and `make directed` (aligned peak-load cases). `build/` is a link to a folder under /var/cache that is made by hand, so that a CI or release run starts empty.
 
-`.ci/run` is what CI runs on every landing: lock, design and bench of all three configurations (`lapwing16_133`'s at 7.5 ns), `lapwing`'s coverage and mutants, and both chips through global placement with the floorplan check, equivalence and early sign-off, `lapwing16`'s at 7.5 ns and in both grades. `.ci/run` of commit bcf8a55 passed its 20 steps from a fresh clone with an empty HOME in 852 s, against the 1,200 s aim. It leaves out, for time, every layout step past global placement and so DRC, LVS, power and IR, the derivative's coverage and mutants (about 25 minutes a grade) and `make directed` (a 15-minute bench build).
+`.ci/run` is what CI runs on every landing: lock, design and bench of all three configurations (`lapwing16_133`'s at 7.5 ns), `lapwing`'s coverage and mutants, and both chips through global placement with the floorplan check, equivalence and early sign-off, `lapwing16`'s at 7.5 ns and in both grades. `.ci/run` of commit 78a54d5 passed its 20 steps from a fresh clone with an empty HOME in 950 s, against the 1,200 s aim. It leaves out, for time, every layout step past global placement and so DRC, LVS, power and IR, the derivative's coverage and mutants (about 25 minutes a grade) and `make directed` (a 15-minute bench build).
 
 ## Tools
 
