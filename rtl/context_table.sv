@@ -10,6 +10,7 @@ module context_table
 
   // Detections from the peak search
   input  logic        detection_valid,
+  input  logic        detection_first,
   input  logic [1:0]  detection_channel,
   input  logic [1:0]  detection_sf_index,
   input  logic [31:0] detection_start,
@@ -94,6 +95,7 @@ module context_table
   logic [6:0]     blocks_left [NUM_CONTEXTS];
   logic [3:0]     timeout [NUM_CONTEXTS];
   logic           refresh [NUM_CONTEXTS];  // matched by a detection since the last write
+  logic           discard [NUM_CONTEXTS];  // matched by a detection after a lower-numbered context
 
   // DATA FIELDS ON GATED CLOCKS
   logic [31:0]    start [NUM_CONTEXTS];
@@ -142,7 +144,9 @@ module context_table
 
   // DETECTION SCAN
   // A detection is compared with one context per clock. Only this scan takes
-  // contexts, so a context seen free stays free until the scan ends.
+  // contexts, so a context seen free stays free until the scan ends. The first matching
+  // context is marked; every later match tracks the same packet and is discarded. Only the
+  // first detection of a run is counted when it finds no context.
   typedef enum logic [1:0] {
     SCAN_IDLE,
     SCAN_RUN,
@@ -153,6 +157,7 @@ module context_table
   logic [1:0]            scan_channel;
   logic [1:0]            scan_sf_index;
   logic [31:0]           scan_start;
+  logic                  scan_first;
   logic [INDEX_BITS-1:0] scan_index;
   logic                  scan_last;
   logic                  probe_valid;
@@ -210,6 +215,7 @@ module context_table
       scan_channel <= '0;
       scan_sf_index <= '0;
       scan_start <= '0;
+      scan_first <= 1'b0;
       scan_index <= '0;
       probe_valid <= 1'b0;
       probe_index <= '0;
@@ -249,6 +255,7 @@ module context_table
             scan_channel <= detection_channel;
             scan_sf_index <= detection_sf_index;
             scan_start <= detection_start;
+            scan_first <= detection_first;
             scan_index <= '0;
             match_found <= 1'b0;
             free_found <= 1'b0;
@@ -263,7 +270,7 @@ module context_table
         end
         SCAN_ACT: begin
           if (act_ready && (match_found || !free_found || allocate_now)) begin
-            detection_dropped <= !match_found && !free_found;
+            detection_dropped <= !match_found && !free_found && scan_first;
             scan_state <= SCAN_IDLE;
           end
         end
@@ -284,6 +291,8 @@ module context_table
   logic [NUM_CONTEXTS-1:0] issue_hit;
   logic [NUM_CONTEXTS-1:0] absorb_hit;
   logic [NUM_CONTEXTS-1:0] match_hit;
+  logic [NUM_CONTEXTS-1:0] discard_hit;
+  logic [NUM_CONTEXTS-1:0] discard_now;
   logic                    handoff;
   logic [INDEX_BITS-1:0]   selected;
 
@@ -296,8 +305,11 @@ module context_table
     assign handoff_hit[i] = handoff && selected == INDEX_BITS'(i);
     assign abort_hit[i] = abort_valid && abort_context == 5'(i) && wants_job[i];
     assign expire[i] = tick && timeout[i] == 4'd15 && wants_job[i];
+    assign discard_hit[i] = probe_valid && probe_matches && match_found
+                            && probe_index == INDEX_BITS'(i);
+    assign discard_now[i] = discard[i] && wants_job[i];
     assign issue_hit[i] = issue_valid && issue_context == 5'(i) && wants_job[i]
-                          && !expire[i] && !abort_hit[i];
+                          && !expire[i] && !abort_hit[i] && !discard_now[i];
     assign match_hit[i] = absorb_now && match_index == INDEX_BITS'(i);
     assign absorb_hit[i] = match_hit[i] && !in_flight[i];
 
@@ -310,6 +322,19 @@ module context_table
         refresh[i] <= 1'b1;
       end else if (allocate_hit[i] || (write_hit[i] && write_refresh)) begin
         refresh[i] <= 1'b0;
+      end
+    end
+
+    // A discarded context is freed when it next waits for a job, so a job in flight ends first
+    // and its write is dropped. Only PREAMBLE and SYNC contexts match, and their writes close no
+    // block, so nothing is lost.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        discard[i] <= 1'b0;
+      end else if (discard_hit[i]) begin
+        discard[i] <= 1'b1;
+      end else if (allocate_hit[i] || discard_now[i]) begin
+        discard[i] <= 1'b0;
       end
     end
 
@@ -333,6 +358,11 @@ module context_table
         count[i] <= '0;
         cr_minus_1[i] <= '0;
         blocks_left[i] <= '0;
+        timeout[i] <= '0;
+      end else if (write_hit[i] && discard[i]) begin
+        state[i] <= CONTEXT_FREE;
+        in_flight[i] <= 1'b0;
+        pending[i] <= PENDING_NONE;
         timeout[i] <= '0;
       end else if (write_hit[i]) begin
         state[i] <= context_state_t'(write_state);
@@ -358,6 +388,9 @@ module context_table
             || (state[i] == CONTEXT_PAYLOAD && blocks_left[i] == 7'd0)) begin
           state[i] <= CONTEXT_FREE;
         end
+      end else if (discard_now[i]) begin
+        timeout[i] <= '0;
+        state[i] <= CONTEXT_FREE;
       end else if (abort_hit[i] || expire[i]) begin
         timeout[i] <= '0;
         if (state[i] == CONTEXT_PAYLOAD) begin

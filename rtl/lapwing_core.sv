@@ -288,6 +288,7 @@ module lapwing_core
   logic [4:0]  abort_context;
 
   logic        detection_valid;
+  logic        detection_first;
   logic [1:0]  detection_channel;
   logic [1:0]  detection_sf_index;
   logic [31:0] detection_start;
@@ -355,6 +356,7 @@ module lapwing_core
     .out_high           (fft_out_high),
     .out_last           (fft_out_last),
     .detection_valid    (detection_valid),
+    .detection_first    (detection_first),
     .detection_channel  (detection_channel),
     .detection_sf_index (detection_sf_index),
     .detection_start    (detection_start),
@@ -411,6 +413,7 @@ module lapwing_core
     .rst_n                  (core_rst_n),
     .scan_en                (scan_en),
     .detection_valid        (detection_valid),
+    .detection_first        (detection_first),
     .detection_channel      (detection_channel),
     .detection_sf_index     (detection_sf_index),
     .detection_start        (detection_start),

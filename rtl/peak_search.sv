@@ -16,6 +16,7 @@ module peak_search
 
   // Detection to the context table
   output logic        detection_valid,
+  output logic        detection_first,     // the run's first detection: its count reached 4
   output logic [1:0]  detection_channel,
   output logic [1:0]  detection_sf_index,
   output logic [31:0] detection_start,
@@ -366,10 +367,12 @@ module peak_search
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       detection_valid <= 1'b0;
+      detection_first <= 1'b0;
       detection_channel <= '0;
       detection_sf_index <= '0;
     end else begin
       detection_valid <= check_valid && next_count >= 3'd4;
+      detection_first <= next_count == 3'd4;
       detection_channel <= job.channel;
       detection_sf_index <= job.sf_index;
     end

@@ -10,6 +10,7 @@ module context_table_tb;
   always #4 clk = ~clk;
 
   logic        detection_valid = 1'b0;
+  logic        detection_first = 1'b1;
   logic [1:0]  detection_channel = '0;
   logic [1:0]  detection_sf_index = '0;
   logic [31:0] detection_start = '0;

@@ -67,6 +67,7 @@ module receiver_control
   logic [4:0]  abort_context;
 
   logic        detection_valid;
+  logic        detection_first;
   logic [1:0]  detection_channel;
   logic [1:0]  detection_sf_index;
   logic [31:0] detection_start;
@@ -134,6 +135,7 @@ module receiver_control
     .out_high           (out_high),
     .out_last           (out_last),
     .detection_valid    (detection_valid),
+    .detection_first    (detection_first),
     .detection_channel  (detection_channel),
     .detection_sf_index (detection_sf_index),
     .detection_start    (detection_start),
@@ -190,6 +192,7 @@ module receiver_control
     .rst_n                  (rst_n),
     .scan_en                (scan_en),
     .detection_valid        (detection_valid),
+    .detection_first        (detection_first),
     .detection_channel      (detection_channel),
     .detection_sf_index     (detection_sf_index),
     .detection_start        (detection_start),
