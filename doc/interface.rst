@@ -183,7 +183,7 @@ The number of payload nibbles after the header block is 2 x (length + 2 x CRC pr
 Receiver behaviour
 ------------------
 
-The chip looks for preambles on every channel at every SF in windows of N samples that start at sample indices divisible by N. A preamble is detected when four windows in a row show a peak above the threshold, each within two bins of the window before. Every further window of such a run is another detection. A detection takes a free demodulator context. A detection that matches a context still in its preamble or sync word (same channel and SF, timing within two samples) updates that context instead. The context then counts its preamble symbols afresh, so it stays in its preamble for as long as the run goes on, and it restarts its timeout unless it has a job in flight. A detection that finds no free context is counted in DETECTIONS_DROPPED.
+The chip looks for preambles on every channel at every SF in windows of N samples that start at sample indices divisible by N. A preamble is detected when four windows in a row show a peak above the threshold, each within two bins of the window before. Every further window of such a run is another detection. A detection takes a free demodulator context. A detection that matches a context still in its preamble or sync word (same channel and SF, timing within two samples) updates the lowest-numbered such context instead. The context then counts its preamble symbols afresh, so it stays in its preamble for as long as the run goes on, and it restarts its timeout unless it has a job in flight. Any other context that matches the same detection tracks the same packet and is freed, so a packet holds one context and gives one record. A run of matching windows is counted in DETECTIONS_DROPPED once, when its first detection finds no free context.
 
 A packet whose sync word does not match SYNC_WORD (each sync symbol within two bins of its value) is abandoned without a record or a count. The sync word's upper nibble must not be zero, since its first symbol would then look like a preamble chirp. The receiver's tracking, and the offsets within which it decodes a packet, are given in the receiver notes.
 
@@ -429,7 +429,7 @@ Registers are 32 bits wide, and unlisted bits read as zero. An address that the 
    * -
      -
      - 2
-     - detection dropped
+     - detection dropped (a run counted in DETECTIONS_DROPPED)
      - read, write 1 to clear
      - 0
    * -
@@ -477,7 +477,7 @@ Registers are 32 bits wide, and unlisted bits read as zero. An address that the 
    * - 0x19
      - DETECTIONS_DROPPED
      - 31:0
-     - detections that found no free context
+     - runs of matching windows whose first detection found no free context
      - read, write clears
      - 0
    * - 0x1A
@@ -608,9 +608,9 @@ Where two requests can meet on one register, memory or unit, the outcome is fixe
    * - The ring writer and a job whose samples it has overtaken
      - The job is dropped and counted in SAMPLE_OVERRUNS. For a demodulation job the packet is abandoned: its context is freed, or, where it has a record, the record is closed with status aborted. Drops of one cycle count once.
    * - Several detections and the contexts
-     - Detections arrive one at a time, at most one per detection job, and each is compared with every context in turn (NUM_CONTEXTS + 3 cycles) before the next job can end. The lowest-numbered matching context is chosen, and otherwise the lowest-numbered free one. A context freed during the comparison is not taken by that detection. A new context is taken in a cycle without a fine-sync write, which has the context table's data bus first.
+     - Detections arrive one at a time, at most one per detection job, and each is compared with every context in turn (NUM_CONTEXTS + 3 cycles) before the next job can end. The lowest-numbered matching context is chosen, and otherwise the lowest-numbered free one. Each later match is discarded: it is freed at once if it waits for a job, and otherwise at its fine-sync write, whose result is dropped. A context freed during the comparison is not taken by that detection. A new context is taken in a cycle without a fine-sync write, which has the context table's data bus first.
    * - The fine-sync write of a context and any other update of it
-     - A context takes at most one update a cycle, and the sources exclude each other by the context's state: a detection takes only a free context, the fine-sync write reaches only a context with a job in flight, abort and timeout only a context that waits for a job, the header result only one that waits for its header, and the block hand-off only one with a block pending. The order is therefore free. A detection that matches a context whose job is in flight restarts only the context's preamble count, at the write of that job or of the next one.
+     - A context takes at most one update a cycle, and the sources exclude each other by the context's state: a detection takes only a free context, the fine-sync write reaches only a context with a job in flight, abort, timeout and a discard only a context that waits for a job (a discard of a context with a job in flight acts at its write), the header result only one that waits for its header, and the block hand-off only one with a block pending. The order is therefore free. A detection that matches a context whose job is in flight restarts only the context's preamble count, at the write of that job or of the next one.
    * - A core register access and the core entering reset
      - The access either completes before the reset or answers with status 1. It is never carried out after the reset.
    * - The core soft reset and packet traffic
