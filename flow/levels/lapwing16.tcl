@@ -15,3 +15,8 @@ set clock_core_period 7.5
 # The final repair keeps the specification's 5% of the period (0.375 ns) and 45 ps for the
 # difference between the flow's extraction and the sign-off one.
 dict set final_eco_margin setup 0.42
+# Macro clock lead for the 7.5 ns period. At the common 0.5 ns, the read of u_fft_bank_2 into
+# its BIST capture came out at +0.299 ns in the flow after a small netlist change (the taps
+# land within about 0.2 ns of their placement-time estimate), while no macro input path was
+# under +0.89 ns. 0.15 ns more lead moves that margin to the reads.
+set cts_macro_advance 0.65
