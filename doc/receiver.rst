@@ -36,11 +36,7 @@ which aligns the preamble upchirps to bin 0. The frequency offset stays folded i
 
 Windows match within two bins, not one, because the windows are dechirped without fraction or frequency correction. At a timing fraction near one half the dechirped preamble turns by nearly 180 degrees where the symbol boundary cuts the window. When the tone then lies on a whole bin, that bin is nearly empty, and the peak falls on either neighbour, changing from window to window.
 
-A detection matches a context when both have the same channel and SF, the context is in state PREAMBLE or SYNC, and (det_start - start) mod N lies in {-2, ..., 2}. Two samples cover a detection from a window whose peak fell on a neighbour of the context's bin. A matching detection changes no timing, because the context's own tracking is finer. It marks the lowest-numbered matching context, and the next fine-sync decision of a marked context in PREAMBLE counts from 0. It also restarts that context's timeout, unless the context has a job in flight. A context in PREAMBLE therefore reaches the preamble limit only after ten symbols without a matching detection, and a run of upchirps that goes on from the tail of one packet into the preamble of the next keeps one context until the next packet's sync word.
-
-Every other context that matches the same detection tracks the same packet and is discarded. The chip frees a discarded context when it next waits for a job, so a job in flight ends first and its result is dropped. Only contexts in PREAMBLE or SYNC match, and their results close no block. Two contexts can reach one packet's timing because a fine-sync step in PREAMBLE moves the timing by up to three samples, one more than the match distance. A context that a zero tail took can thus be moved off the next packet's grid by a partial upchirp at the end of its job, while the next window's detection takes a second context. Both contexts are on the packet's timing after their next jobs, and the following detection of the run discards the second.
-
-A detection that matches no context takes the lowest free context with P = det_start x 2^24 and zero frequency and drift. With no free context it is dropped. Only the first detection of a run, the one that brings the match count to 4, is then counted in DETECTIONS_DROPPED, so one lost preamble counts once however long its run. A run whose first detection found a context is not counted when a later detection finds none, and a run whose first detection found none is counted even if a later one takes a context that has just been freed.
+A detection matches a context when both have the same channel and SF, the context is in state PREAMBLE or SYNC, and (det_start - start) mod N lies in {-2, ..., 2}. Two samples cover a detection from a window whose peak fell on a neighbour of the context's bin. A matching detection changes no timing, because the context's own tracking is finer. It marks the context, and the next fine-sync decision of a marked context in PREAMBLE counts from 0. It also restarts the context's timeout, unless the context has a job in flight. A context in PREAMBLE therefore reaches the preamble limit only after ten symbols without a matching detection, and a run of upchirps that goes on from the tail of one packet into the preamble of the next keeps one context until the next packet's sync word. A detection that matches no context takes the lowest free context with P = det_start x 2^24 and zero frequency and drift. With no free context it is dropped and counted.
 
 Context states
 --------------
@@ -218,13 +214,17 @@ The context table grows by about 550 cells for each context. Each unit met the 8
 Known behaviour
 ---------------
 
-- The zero nibbles that fill the last payload block can give several upchirps of value 0 in a row, which a detection stream sees as a preamble. The context that it takes is freed at the sync check, so no record results. When another packet's preamble follows on the same symbol grid, that context goes on into it and decodes it, and a second context that the preamble's detections take is discarded (see Detection).
+- The zero nibbles that fill the last payload block can give several upchirps of value 0 in a row, which a detection stream sees as a preamble. The context that it takes is freed at the sync check, so no record results. When another packet's preamble follows on the same symbol grid, that context goes on into it and decodes it.
 - At 1 sample per chip the cubic interpolator cannot follow the chirp near the band edges. A timing fraction of one half costs 2.6 dB of peak magnitude.
 
 Model results
 -------------
 
-The model decodes every case of ``tests/model`` at 10 dB in-band SNR: SF7 to SF10 at every CR, timing offsets with random fractions, frequency offsets up to N/8 bins and sample-clock errors up to 20 ppm, and four packets of different SF overlapping on one channel. Over 200 random 8-byte packets per point with those offsets and CR 1 to 4, at least 80% decode down to -5 dB SNR at SF7, -8 dB at SF8, -11 dB at SF9 and -14 dB at SF10, and every packet down to -2, -5, -9 and -11 dB (``scripts/snr_limits.py --packets 200``). The packet's amplitude is 64 LSB in these runs, so at the 80% points 26% of the samples clip at SF7 and 82% at SF10. Most packets lost at low SNR give no detection, and more of them have a timing fraction near one half. One clean packet decodes at every point of a grid of 16,696 at SF7 to SF10, with starts at eighths of a symbol and timing fractions in sixteenths, and frequency offsets within N/8 bins that put the dechirped preamble on a whole bin or halfway between two (``scripts/detection_sweep.py``).
+The model decodes every case of ``tests/model`` at 10 dB in-band SNR: SF7 to SF10 at every CR, timing offsets with random fractions, frequency offsets up to N/8 bins and sample-clock errors up to 20 ppm, and four packets of different SF overlapping on one channel. A packet counts as decoded in the runs below when exactly one intact record of it is closed, and a packet recorded twice fails the run.
+
+Over 200 random 8-byte packets per point with those offsets and CR 1 to 4, at least 80% decode down to -5 dB SNR at SF7, -8 dB at SF8, -11 dB at SF9 and -14 dB at SF10, and every packet down to -2, -5, -9 and -11 dB (``scripts/snr_limits.py --packets 200``). No packet of these 5,600 runs is recorded twice. The packet's amplitude is 64 LSB in these runs, so at the 80% points 26% of the samples clip at SF7 and 82% at SF10. Most packets lost at low SNR give no detection, and more of them have a timing fraction near one half.
+
+One clean packet is recorded once at every point of a grid of 16,696 at SF7 to SF10, with starts at eighths of a symbol and timing fractions in sixteenths, and frequency offsets within N/8 bins that put the dechirped preamble on a whole bin or halfway between two (``scripts/detection_sweep.py``). The 4,248 points of SF7 give the same result at 10 dB SNR (``--snr 10 --sf 7``). A packet whose preamble follows the zero tail of an empty-payload packet within three samples of its symbol grid is also recorded once, together with the first packet, in 4,000 random pairs at SF7 to SF10 with and without noise (``scripts/tail_pairs.py --random 4000 --seed 2``).
 
 Test cases
 ----------

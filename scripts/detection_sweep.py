@@ -1,15 +1,15 @@
 #!/usr/bin/env python3
-"""Decodes one packet at every point of a grid of start times and frequency offsets and lists the packets lost."""
+"""Decodes one packet at every point of a grid of start times and frequency offsets and lists the
+packets lost or recorded more than once."""
 
 import argparse
 import multiprocessing
+import re
 import sys
 import time
 from pathlib import Path
 
-sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
-
-from lapwing import case as cases  # noqa: E402
+MODEL = Path(__file__).resolve().parent.parent / "model"
 
 FRACTIONS = 16
 OFFSETS = 8
@@ -50,7 +50,21 @@ def grid(sf):
     return result
 
 
+def setup(model):
+    sys.path.insert(0, str(model))
+
+
+def copies_of_packet(problems):
+    """Intact records of the one packet sent, from the comparison's lines. A line that is
+    neither a lost nor a repeated packet counts as lost, so that it fails the run."""
+    if not problems:
+        return 1
+    repeated = re.fullmatch(r".* recorded (\d+) times", problems[0])
+    return int(repeated.group(1)) if len(problems) == 1 and repeated else 0
+
+
 def decode(task):
+    from lapwing import case as cases
     number, sf, start, cfo, phase, snr = task
     packet = {"channel": 0, "sf": sf, "cr": 1, "crc": True, "length": 4, "start": start,
               "cfo_bins": cfo}
@@ -63,10 +77,10 @@ def decode(task):
     case = {"seed": number, "channels": [channel], "packets": [packet]}
     streams, sent = cases.build_streams(case)
     rx, records = cases.run_receiver(case, streams)
-    lost = bool(cases.compare_with_sent(records, sent))
+    copies = copies_of_packet(cases.compare_with_sent(records, sent))
     phase = sent[0][0]["phase"]
-    return (sf, start, cfo, phase, lost, rx.counters["detections"], rx.counters["sync_words"],
-            len(records) - (not lost))
+    return (sf, start, cfo, phase, copies, rx.counters["detections"], rx.counters["sync_words"],
+            len(records) - copies, rx.counters.get("contexts_discarded", 0))
 
 
 def main():
@@ -74,42 +88,62 @@ def main():
     parser.add_argument("--sf", type=int, nargs="+", choices=range(7, 11), default=[7, 8, 9, 10])
     parser.add_argument("--snr", type=float, help="in-band SNR in dB (default no noise)")
     parser.add_argument("--processes", type=int, default=6)
+    parser.add_argument("--model", type=Path, default=MODEL,
+                        help="folder of the model package (default the project's)")
     arguments = parser.parse_args()
+    if not (arguments.model / "lapwing" / "case.py").is_file():
+        print(f"FAIL no lapwing/case.py under {arguments.model}")
+        return 1
+    model = arguments.model.resolve()
+    print(f"model {model / 'lapwing'}")
 
     summary = []
-    failed = False
+    lost_total = 0
+    repeated_total = 0
     for sf in arguments.sf:
         began = time.monotonic()
         tasks = [(number, sf, start, cfo, phase, arguments.snr)
                  for number, (start, cfo, phase) in enumerate(grid(sf))]
         try:
-            with multiprocessing.Pool(min(arguments.processes, 6)) as pool:
+            with multiprocessing.Pool(min(arguments.processes, 6), setup, (model,)) as pool:
                 results = pool.map(decode, tasks, chunksize=8)
         except Exception as error:
             print(f"FAIL SF{sf} run did not complete: {error}")
             return 1
         elapsed = time.monotonic() - began
 
+        # PACKETS LOST OR REPEATED
         points = 1 << sf
-        lost = [result for result in results if result[4]]
-        for _, start, cfo, phase, _, detections, sync_words, _ in lost:
+        for _, start, cfo, phase, copies, detections, sync_words, _, discarded in results:
+            if copies == 1:
+                continue
             offset = start - FIRST_SYMBOL * points
-            print(f"lost SF{sf} start {start:.3f} ({offset:.3f} past {FIRST_SYMBOL * points}) "
+            outcome = "lost" if copies == 0 else f"recorded {copies} times"
+            print(f"{outcome} SF{sf} start {start:.3f} ({offset:.3f} past {FIRST_SYMBOL * points}) "
                   f"offset {cfo:+.3f} bins phase {phase:.3f}: {detections} detections, "
-                  f"{sync_words} sync words")
+                  f"{sync_words} sync words, {discarded} contexts discarded")
+
+        lost = [result for result in results if result[4] == 0]
+        repeated = [result for result in results if result[4] > 1]
+        once = len(results) - len(lost) - len(repeated)
         unsynced = sum(1 for result in lost if result[6] == 0)
         others = sum(result[7] for result in results)
-        summary.append(f"SF{sf:<2} {len(results):6d} {len(results) - len(lost):7d} {len(lost):5d} "
+        summary.append(f"SF{sf:<2} {len(results):6d} {once:7d} {len(lost):5d} {len(repeated):6d} "
                        f"{unsynced:9d} {others:6d} {elapsed:7.0f}")
-        failed |= bool(lost)
+        lost_total += len(lost)
+        repeated_total += len(repeated)
 
     snr = "no noise" if arguments.snr is None else f"{arguments.snr:g} dB SNR"
     print(f"one 4-byte packet, CR 1, CRC on, {snr}")
-    print(f"{'SF':4} {'points':>6} {'decoded':>7} {'lost':>5} {'no sync':>9} {'others':>6} {'time s':>7}")
+    print(f"{'SF':4} {'points':>6} {'once':>7} {'lost':>5} {'twice':>6} {'no sync':>9} "
+          f"{'others':>6} {'time s':>7}")
     for line in summary:
         print(line)
-    print("FAIL packets lost" if failed else "PASS every packet decoded")
-    return 1 if failed else 0
+    if lost_total or repeated_total:
+        print(f"FAIL {lost_total} packets lost, {repeated_total} recorded more than once")
+        return 1
+    print("PASS every packet recorded once")
+    return 0
 
 
 if __name__ == "__main__":

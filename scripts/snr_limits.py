@@ -4,6 +4,7 @@
 import argparse
 import concurrent.futures
 import importlib
+import re
 import sys
 import time
 import traceback
@@ -57,9 +58,11 @@ def decode(task):
         samples_i, samples_q, _ = streams[0]
         clipped = float(np.mean((np.abs(samples_i + 0.5) > 127) | (np.abs(samples_q + 0.5) > 127)))
         rx, records = cases.run_receiver(case, streams)
-        decoded = not cases.compare_with_sent(records, sent)
-        return {"task": task, "decoded": decoded, "synced": rx.counters["sync_words"] > 0,
-                "clipped": clipped, "error": None}
+        problems = cases.compare_with_sent(records, sent)
+        repeated = [int(match.group(1)) for match in
+                    (re.fullmatch(r".* recorded (\d+) times", line) for line in problems) if match]
+        return {"task": task, "decoded": not problems, "copies": max(repeated, default=0),
+                "synced": rx.counters["sync_words"] > 0, "clipped": clipped, "error": None}
     except Exception:
         return {"task": task, "error": traceback.format_exc()}
 
@@ -114,6 +117,7 @@ def main():
 
     # DECODE
     crashed = []
+    repeated = []
     summary = []
     for sf in arguments.sf:
         top, bottom = SNR_RANGE_DB[sf]
@@ -132,17 +136,20 @@ def main():
 
         failures = [result for result in results if result["error"]]
         crashed.extend(failures)
+        repeated.extend(result for result in results if not result["error"] and result["copies"])
         rows = []
         print(f"\nSF{sf}, {arguments.packets} packets per point, {elapsed:.0f} s")
-        print(f"{'SNR dB':>6} {'packets':>7} {'decoded':>7} {'no sync':>7} {'clipped %':>9} {'crashed':>7}")
+        print(f"{'SNR dB':>6} {'packets':>7} {'decoded':>7} {'twice':>7} {'no sync':>7} "
+              f"{'clipped %':>9} {'crashed':>7}")
         for snr in levels:
             point = [result for result in results if result["task"][1] == snr]
             good = [result for result in point if not result["error"]]
             decoded = sum(result["decoded"] for result in good)
+            twice = sum(result["copies"] > 0 for result in good)
             unsynced = sum(not result["synced"] for result in good)
             clipped = 100 * np.mean([result["clipped"] for result in good]) if good else float("nan")
             rows.append((snr, decoded))
-            print(f"{snr:6d} {len(point):7d} {decoded:7d} {unsynced:7d} {clipped:9.1f} "
+            print(f"{snr:6d} {len(point):7d} {decoded:7d} {twice:7d} {unsynced:7d} {clipped:9.1f} "
                   f"{len(point) - len(good):7d}")
 
         needed = int(np.ceil(HOLD_FRACTION * arguments.packets))
@@ -156,13 +163,24 @@ def main():
     for sf, every, most, elapsed in summary:
         print(f"SF{sf:<2} {limit_text(every):>30} {limit_text(most):>30} {elapsed:7.0f}")
 
+    # A packet recorded twice is a receiver fault at any SNR, so it fails the run
+    for result in repeated:
+        sf, snr, number = result["task"]
+        packet = packet_case(sf, snr, number)["packets"][0]
+        print(f"recorded {result['copies']} times: SF{sf} {snr} dB packet {number}, CR {packet['cr']}, "
+              f"start {packet['start']:.3f}, offset {packet['cfo_bins']:+.3f} bins, "
+              f"clock {packet['drift_ppm']:+.2f} ppm")
+
     if crashed:
         for result in crashed[:3]:
             print(f"\ntask SF{result['task'][0]} {result['task'][1]} dB packet {result['task'][2]}:")
             print(result["error"].rstrip())
         print(f"FAIL {len(crashed)} tasks crashed")
+    if repeated:
+        print(f"FAIL {len(repeated)} packets recorded more than once")
+    if crashed or repeated:
         return 1
-    print("every task ran")
+    print("every task ran, no packet recorded more than once")
     return 0
 
 
