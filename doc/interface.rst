@@ -608,7 +608,7 @@ Where two requests can meet on one register, memory or unit, the outcome is fixe
    * - The ring writer and a job whose samples it has overtaken
      - The job is dropped and counted in SAMPLE_OVERRUNS. For a demodulation job the packet is abandoned: its context is freed, or, where it has a record, the record is closed with status aborted. Drops of one cycle count once.
    * - Several detections and the contexts
-     - Detections arrive one at a time, at most one per detection job, and each is compared with every context in turn (NUM_CONTEXTS + 3 cycles) before the next job can end. The lowest-numbered matching context is chosen, and otherwise the lowest-numbered free one. Each later match is discarded: it is freed at once if it waits for a job, and otherwise at its fine-sync write, whose result is dropped. A context freed during the comparison is not taken by that detection. A new context is taken in a cycle without a fine-sync write, which has the context table's data bus first.
+     - Detections arrive one at a time, at most one per detection job, and each is compared with every context in turn (NUM_CONTEXTS + 3 cycles) before the next job can end. The lowest-numbered matching context is chosen, and otherwise the lowest-numbered free one. Each later match is discarded: it is freed at once if it waits for a job, and otherwise by its fine-sync write, whose state and count are not taken. A context freed during the comparison is not taken by that detection. A new context is taken in a cycle without a fine-sync write, which has the context table's data bus first.
    * - The fine-sync write of a context and any other update of it
      - A context takes at most one update a cycle, and the sources exclude each other by the context's state: a detection takes only a free context, the fine-sync write reaches only a context with a job in flight, abort, timeout and a discard only a context that waits for a job (a discard of a context with a job in flight acts at its write), the header result only one that waits for its header, and the block hand-off only one with a block pending. The order is therefore free. A detection that matches a context whose job is in flight restarts only the context's preamble count, at the write of that job or of the next one.
    * - A core register access and the core entering reset

@@ -36,7 +36,11 @@ which aligns the preamble upchirps to bin 0. The frequency offset stays folded i
 
 Windows match within two bins, not one, because the windows are dechirped without fraction or frequency correction. At a timing fraction near one half the dechirped preamble turns by nearly 180 degrees where the symbol boundary cuts the window. When the tone then lies on a whole bin, that bin is nearly empty, and the peak falls on either neighbour, changing from window to window.
 
-A detection matches a context when both have the same channel and SF, the context is in state PREAMBLE or SYNC, and (det_start - start) mod N lies in {-2, ..., 2}. Two samples cover a detection from a window whose peak fell on a neighbour of the context's bin. A matching detection changes no timing, because the context's own tracking is finer. It marks the context, and the next fine-sync decision of a marked context in PREAMBLE counts from 0. It also restarts the context's timeout, unless the context has a job in flight. A context in PREAMBLE therefore reaches the preamble limit only after ten symbols without a matching detection, and a run of upchirps that goes on from the tail of one packet into the preamble of the next keeps one context until the next packet's sync word. A detection that matches no context takes the lowest free context with P = det_start x 2^24 and zero frequency and drift. With no free context it is dropped and counted.
+A detection matches a context when both have the same channel and SF, the context is in state PREAMBLE or SYNC, and (det_start - start) mod N lies in {-2, ..., 2}. Two samples cover a detection from a window whose peak fell on a neighbour of the context's bin. A matching detection changes no timing, because the context's own tracking is finer. It marks the lowest-numbered matching context, and the next fine-sync decision of a marked context in PREAMBLE counts from 0. It also restarts that context's timeout, unless the context has a job in flight. A context in PREAMBLE therefore reaches the preamble limit only after ten symbols without a matching detection, and a run of upchirps that goes on from the tail of one packet into the preamble of the next keeps one context until the next packet's sync word.
+
+Every other context that matches the same detection tracks the same packet and is discarded. The chip frees a discarded context when it next waits for a job. A context with a job in flight is freed by that job's fine-sync write, whose state and count are not taken. Only contexts in PREAMBLE or SYNC match, and their results close no block. Two contexts can reach one packet's timing because a fine-sync step in PREAMBLE moves the timing by up to three samples, one more than the match distance. A context that a zero tail took can thus be moved off the next packet's grid by a partial upchirp at the end of its job, while the next window's detection takes a second context. Both contexts are on the packet's timing after their next jobs, and the following detection of the run discards the second.
+
+A detection that matches no context takes the lowest free context with P = det_start x 2^24 and zero frequency and drift. With no free context it is dropped. Only the first detection of a run, the one that brings the match count to 4, is then counted in DETECTIONS_DROPPED, so one lost preamble counts once however long its run. A run whose first detection found a context is not counted when a later detection finds none, and a run whose first detection found none is counted even if a later one takes a context that has just been freed.
 
 Context states
 --------------
@@ -214,7 +218,7 @@ The context table grows by about 550 cells for each context. Each unit met the 8
 Known behaviour
 ---------------
 
-- The zero nibbles that fill the last payload block can give several upchirps of value 0 in a row, which a detection stream sees as a preamble. The context that it takes is freed at the sync check, so no record results. When another packet's preamble follows on the same symbol grid, that context goes on into it and decodes it.
+- The zero nibbles that fill the last payload block can give several upchirps of value 0 in a row, which a detection stream sees as a preamble. The context that it takes is freed at the sync check, so no record results. When another packet's preamble follows on the same symbol grid, that context goes on into it and decodes it, and a second context that the preamble's detections take is discarded (see Detection).
 - At 1 sample per chip the cubic interpolator cannot follow the chirp near the band edges. A timing fraction of one half costs 2.6 dB of peak magnitude.
 
 Model results
