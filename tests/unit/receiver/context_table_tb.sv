@@ -1,4 +1,4 @@
-// Directed checks of context allocation, matching, job-in-flight rules, hand-off, timeout and abort.
+// Directed checks of context allocation, matching and discards, job-in-flight rules, hand-off, timeout, abort and drops.
 module context_table_tb;
   import receiver_pkg::*;
 
@@ -79,6 +79,9 @@ module context_table_tb;
 
   int errors = 0;
   int drops = 0;
+  int drops_before;
+  logic [NUM_CONTEXTS-1:0][2:0] states_before;
+  int reused [6] = '{4, 6, 8, 9, 10, 11};
 
   always_ff @(posedge clk) begin
     if (detection_dropped) drops++;
@@ -138,6 +141,20 @@ module context_table_tb;
     write_level_enable <= 1'b0;
     write_timestamp_enable <= 1'b0;
     write_symbol_enable <= 1'b0;
+  endtask
+
+  task automatic place(input int number, input context_state_t state, input int count,
+                       input int start);
+    issue(number, 1'b1);
+    fine_write(number, state, count, 0, 1'b0, start, 1'b0, 1'b0, 0);
+  endtask
+
+  task automatic abandon(input int number);
+    @(negedge clk);
+    abort_valid <= 1'b1;
+    abort_context <= 5'(number);
+    @(negedge clk);
+    abort_valid <= 1'b0;
   endtask
 
   task automatic take_block(input int number, input int kind, input int status);
@@ -261,6 +278,105 @@ module context_table_tb;
 
     repeat (5) @(negedge clk);
     check(contexts_in_use == 8'd0, "contexts left in use");
+
+    // Near misses and later matches of one detection on channel 1, SF7
+    detect(1, 0, 2000);
+    detect(2, 0, 2020);
+    detect(1, 1, 2030);
+    for (int i = 3; i <= 10; i++) begin
+      detect(1, 0, 2040 + 10 * (i - 3));
+    end
+    place(1, CONTEXT_PREAMBLE, 3, 2002);
+    place(2, CONTEXT_PREAMBLE, 3, 2002);
+    place(3, CONTEXT_SFD0, 3, 2002);
+    place(4, CONTEXT_SYNC, 3, 2004);
+    place(5, CONTEXT_PREAMBLE, 3, 2005);
+    place(6, CONTEXT_PREAMBLE, 3, 2641);
+    place(7, CONTEXT_PREAMBLE, 3, 1999);
+    place(8, CONTEXT_PREAMBLE, 3, 2001);
+    place(9, CONTEXT_SYNC, 3, 2003);
+    place(10, CONTEXT_PREAMBLE, 3, 2130);
+    for (int i = 8; i <= 10; i++) begin
+      issue(i, 1'b1);
+    end
+    repeat (3) @(negedge clk);
+    check(contexts_in_use == 8'd11, $sformatf("%0d contexts in use before the discard", contexts_in_use));
+    states_before = context_state;
+
+    // Offsets from 2258 modulo 128: context 0 +2, 4 -2, 6 +1, 8 +1, 9 -1, 10 0, misses 5 -3 and 7 +3
+    detect(1, 0, 2258);
+    check(context_refresh[0], "lowest match not marked");
+    for (int i = 0; i < NUM_CONTEXTS; i++) begin
+      if (i == 4 || i == 6) begin
+        check(context_state[i] == CONTEXT_FREE, $sformatf("waiting later match %0d not freed", i));
+      end else begin
+        check(context_state[i] == states_before[i],
+              $sformatf("context %0d changed from state %0d to %0d", i, states_before[i], context_state[i]));
+      end
+    end
+    for (int i = 8; i <= 10; i++) begin
+      check(!context_refresh[i], $sformatf("later match %0d marked", i));
+      check(!context_wants_job[i], $sformatf("in-flight later match %0d wants a job", i));
+    end
+    check(contexts_in_use == 8'd9, $sformatf("%0d contexts in use after the discard", contexts_in_use));
+    issue(4, 1'b0);
+    issue(6, 1'b0);
+
+    // Writes of discarded contexts free them and are dropped
+    fine_write(8, CONTEXT_PREAMBLE, 9, 0, 1'b0, 2001, 1'b0, 1'b0, 0);
+    fine_write(9, CONTEXT_SYNC, 9, 0, 1'b0, 2003, 1'b0, 1'b0, 0);
+    fine_write(10, CONTEXT_SFD0, 9, 0, 1'b0, 2130, 1'b0, 1'b0, 0);
+    check(context_state[8] == CONTEXT_FREE && context_count[8] == 4'd3, "write of discarded context 8 kept");
+    check(context_state[9] == CONTEXT_FREE && context_count[9] == 4'd3, "write of discarded context 9 kept");
+    check(context_state[10] == CONTEXT_FREE && context_count[10] == 4'd3, "write of discarded context 10 kept");
+    repeat (3) @(negedge clk);
+    check(contexts_in_use == 8'd6, $sformatf("%0d contexts in use after the discarded writes", contexts_in_use));
+    for (int i = 8; i <= 10; i++) begin
+      issue(i, 1'b0);
+    end
+
+    // Lowest match with its job in flight keeps its own write
+    detect(1, 0, 2040);
+    place(4, CONTEXT_PREAMBLE, 3, 2001);
+    issue(0, 1'b1);
+    detect(1, 0, 2002);
+    check(context_state[4] == CONTEXT_FREE, "waiting later match not freed behind an in-flight match");
+    check(context_state[0] == CONTEXT_PREAMBLE && !context_wants_job[0], "in-flight lowest match changed");
+    fine_write(0, CONTEXT_SYNC, 1, 0, 1'b0, 2000, 1'b0, 1'b0, 0);
+    check(context_state[0] == CONTEXT_SYNC && context_count[0] == 4'd1, "write of the marked context dropped");
+    repeat (3) @(negedge clk);
+    check(contexts_in_use == 8'd6, $sformatf("%0d contexts in use after the marked write", contexts_in_use));
+
+    // Discarded contexts are taken again and start clean
+    for (int k = 0; k < 6; k++) begin
+      detect(3, 0, 5000 + 10 * k);
+      check(context_state[reused[k]] == CONTEXT_PREAMBLE && context_channel[reused[k]] == 2'd3
+            && context_start[reused[k]] == 32'(5000 + 10 * k) && context_count[reused[k]] == '0
+            && context_wants_job[reused[k]], $sformatf("context %0d not taken clean", reused[k]));
+    end
+    repeat (20) @(negedge clk);
+    check(contexts_in_use == 8'(NUM_CONTEXTS), $sformatf("%0d contexts in use after reuse", contexts_in_use));
+    for (int k = 0; k < 6; k++) begin
+      place(reused[k], CONTEXT_SYNC, 1, 5000 + 10 * k);
+      check(context_state[reused[k]] == CONTEXT_SYNC, $sformatf("reused context %0d lost its write", reused[k]));
+    end
+
+    // Full table: only a run's first detection is counted
+    drops_before = drops;
+    detection_first <= 1'b0;
+    detect(0, 3, 9000);
+    check(drops == drops_before, "later detection of a run counted");
+    detection_first <= 1'b1;
+    detect(0, 3, 9000);
+    check(drops == drops_before + 1, $sformatf("%0d drops for a run's first detection", drops - drops_before));
+    check(contexts_in_use == 8'(NUM_CONTEXTS), "dropped detection changed the table");
+
+    // Release every context
+    for (int i = 0; i < NUM_CONTEXTS; i++) begin
+      abandon(i);
+    end
+    repeat (5) @(negedge clk);
+    check(contexts_in_use == 8'd0, "contexts left in use after the discards");
     $display("%0d errors", errors);
     if (errors != 0) $fatal(1, "FAIL");
     $display("PASS");
