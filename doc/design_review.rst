@@ -230,7 +230,7 @@ Rows R6-1 to R6-6 come from a reading of the plan's section on the 133 MHz grade
    * - R6-1
      - The planned 0.8 ns macro clock lead adds about 0.3 ns to every read, which leaves the BIST capture of ``u_sample_ram_1`` at 0.26 ns in the flow and about 0.30 ns in sign-off's views (its ring read at 0.35 ns), under the 0.375 ns goal, on paths of buffers alone that repair cannot speed up. One lead for all macros cannot serve both sides, because 0.42 ns on that read needs 0.46 ns more lead while the read address of ``u_sample_ram_2`` (0.806 ns) can give only 0.39 ns, and a single target gave leads from 0.48 to 0.70 ns.
      - Serious
-     - Not needed. The layout was closed at 7.5 ns with the lead setting unchanged at 0.5 ns: synthesis, placement and repair at the grade's period left the sample ring reads at +0.420 ns at sign-off, and the lead was not raised.
+     - Not needed. The layout was closed at 7.5 ns with the lead setting unchanged at 0.5 ns: synthesis, placement and repair at the grade's period left the sample ring reads at +0.420 ns at sign-off, and the lead was not raised. In release 1.8 a change to the context table left the BIST capture of ``u_fft_bank_2`` at +0.299 ns in the flow with the 0.5 ns lead, and the derivative's lead went to 0.65 ns, within the 0.39 ns that the sample ring read address can give: +0.583 ns at sign-off.
      - Sign-off timing of lapwing16_133 (setup at the slow corner against the 0.375 ns goal) and ``make path-census`` at 7.5 ns on the layout built with the new lead. A new report is needed after the clock stage that gives for each macro its lead and its worst read, BIST capture, address setup and input hold slack at 7.5 ns.
    * - R6-2
      - The path census keeps only endpoints captured by ``clk``. The crossings into ``smp_clk`` and ``ring_clk`` (FIFO read pointer and ready flag, reset states, the held read data and status of the register handshake, the interrupt level, the BIST acknowledge and mask) and the pin reset bound into the sample and ring domains all lose 0.974 ns at 7.5 ns, yet no census figure covers them, so the plan cannot say that every path near the goal is listed.

@@ -294,7 +294,7 @@ Each timing view is written in a session of its own with only its corner's libra
 Last hand-off
 -------------
 
-The views of release 1.7 were built by ``make handoff`` on the build folders of the whole ``make signoff`` runs of commit 81f0ccc, each from a fresh clone with an empty build folder, without redoing any layout step. ``lapwing16``'s views, IR report and checklist come from its run at 118 MHz, and ``lapwing16_133``'s IR report and checklist from that grade's run (``make LEVEL=lapwing16 GRADE=lapwing16_133 GRADES=lapwing16_133 handoff``), whose netlists, LEF, Liberty, SPEF and SDC files are byte for byte the same. In every run each check passes except the routing top layer, which is listed, and every own check passes. Their DRC ran the kit's main, density and extra rules and the kit's antenna deck.
+Release 1.8 changes the RTL and both layouts, and its views have not been built yet, so the table below describes commit 81f0ccc and not the chips of release 1.8. The views of release 1.7 were built by ``make handoff`` on the build folders of the whole ``make signoff`` runs of commit 81f0ccc, each from a fresh clone with an empty build folder, without redoing any layout step. ``lapwing16``'s views, IR report and checklist come from its run at 118 MHz, and ``lapwing16_133``'s IR report and checklist from that grade's run (``make LEVEL=lapwing16 GRADE=lapwing16_133 GRADES=lapwing16_133 handoff``), whose netlists, LEF, Liberty, SPEF and SDC files are byte for byte the same. In every run each check passes except the routing top layer, which is listed, and every own check passes. Their DRC ran the kit's main, density and extra rules and the kit's antenna deck.
 
 .. list-table::
    :header-rows: 1

@@ -1075,3 +1075,5 @@ Sign-off of the first layout gives the following, in the recording runs of commi
      - about 60% at 118 MHz
 
 The worst paths at 7.5 ns are now the reads of ``u_sample_ram_2`` into ``u_sample_ring.captured``, with only the macro's pins between them. ``make path-census`` on the final database finds no logic cell on any of the 832 read paths of the nine macros, and a mean lead of the macro clock over its read registers of 0.46 to 0.61 ns (``u_fft_bank_2`` and ``u_sample_ram_0``). The butterfly, the phase add and the window commit, which were the worst of the release layout, are at 0.45, 0.57 and 0.82 ns in the flow's census. The raise of the lead to 0.8 ns was therefore not made, and review row R6-1 shows that it would not have met the goal alone.
+
+Release 1.8 changed ``context_table`` and ``peak_search`` (a discard flag a context and a first-detection flag), which moved the placement and the clock taps. At the common lead of 0.5 ns the flow's final worst setup slack at 7.5 ns fell to +0.299 ns, on the read of ``u_fft_bank_2`` into ``u_mbist.fft_bank_capture``. The tap of that macro arrived 0.05 ns after the BIST capture flops' own gated clock, against 0.49 ns ahead of the mean register leaf at the clock stage, since the taps are chosen on placement-time wires and land up to 0.2 ns off. Every macro input path then had at least +0.89 ns. The level's settings now give the derivative a lead of 0.65 ns (``cts_macro_advance`` in ``flow/levels/lapwing16.tcl``), which moves 0.15 ns from the input paths to the reads. The flow's final worst setup slack at 7.5 ns is +0.527 ns, with every macro read at +0.555 ns or more and every macro input at +0.964 ns or more (``make path-census``), and hold is +0.038 ns. Sign-off of the whole run of commit ec0d53e gives a worst setup slack of +0.583 ns at 7.5 ns. ``lapwing`` keeps the 0.5 ns lead.

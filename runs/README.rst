@@ -466,3 +466,23 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - \-
      - \-
      - 22_release_1_7.rst
+   * - Release 1.8, lapwing16 flow at 7.5 ns with the context-table change, macro lead 0.5 ns
+     - 3c5d618
+     - final (flow timing)
+     - +0.299
+     - 0
+     - +0.035
+     - \-
+     - \-
+     - 2,291,945 (with macros)
+     - 23_release_1_8.rst
+   * - Release 1.8, lapwing16 flow at 7.5 ns, macro lead 0.65 ns
+     - 6625d64
+     - final (flow timing)
+     - +0.527
+     - 0
+     - +0.038
+     - \-
+     - 0
+     - 2,281,481 (with macros)
+     - 23_release_1_8.rst
