@@ -486,3 +486,23 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - 0
      - 2,281,481 (with macros)
      - 23_release_1_8.rst
+   * - Release 1.8, lapwing whole run
+     - ec0d53e
+     - SIGNOFF FAIL (record: excepted endpoints; top_layer listed), DRC and LVS clean
+     - +0.884
+     - 0
+     - +0.050
+     - \-
+     - 0
+     - 1,177,689
+     - 23_release_1_8.rst
+   * - Release 1.8, lapwing16_133 whole run (7.5 ns)
+     - ec0d53e
+     - SIGNOFF FAIL (record: setup slack, excepted endpoints, wire length; top_layer listed), DRC and LVS clean
+     - +0.583
+     - 0
+     - +0.061
+     - \-
+     - 0
+     - 1,282,472
+     - 23_release_1_8.rst

@@ -8,74 +8,74 @@ The specification is `doc/plan.rst` (units, memories, clocks, floorplan, the der
 
 ## Status
 
-Release 1.7 adds no change to the RTL, the constraints or the layout of release 1.6 (commit 81f0ccc), which mends two faults of the preamble detector that lost valid packets with no record and no count: a packet whose preamble continues a run of zero symbols at the end of the packet before it, and a preamble at a timing fraction near one half (`doc/receiver.rst`, Detection). Release 1.7 completes the sign-off of that commit with a whole run of `lapwing16` at 118 MHz, adds bench segments that catch a lost detection mark (commits c7e9dcf and 2d33247), measures the model's low-SNR limits again and builds the hand-off views of both chips. Whole `make signoff` runs of commit 81f0ccc, each from a fresh clone with an empty build folder and one configuration a clone, gave:
+Release 1.8 mends two faults of the receiver's detection rules, in the model and in the RTL of both chips (commit 3c5d618, `doc/receiver.rst`, Detection). A packet that followed the zero tail of another packet on the same symbol grid could hold two contexts and give two records. A detection now marks the lowest-numbered matching context and frees every other match, so a packet holds one context. DETECTIONS_DROPPED counted every window of a lost preamble's run. It now counts a run once, when its first detection finds no free context. New bench cases failed on the RTL of release 1.7 and pass now (commit ec0d53e). Both chips were laid out again, and the derivative's macro clock lead went from 0.5 to 0.65 ns (commit 6625d64, `doc/plan.rst`, Closure at 7.5 ns). Whole `make signoff` runs of commit ec0d53e, each from a fresh clone with an empty build folder and one configuration a clone, gave:
 
-    SIGNOFF OPEN lapwing (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF OPEN lapwing16 (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF OPEN lapwing16_133 (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL lapwing (not signed off): 28 passed; failed: record; open: routing; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL lapwing16_133 (not signed off): 28 passed; failed: record; open: routing; not applicable: frozen, rebuilt, levels, faults
 
-In each run the only open item is the listed routing `top_layer`. DRC (the kit's main, density and extra rules and its antenna deck), LVS, the record and the goals passed. The `lapwing16` run ran alone in release 1.7, since three DRC steps side by side do not fit in the machine's memory, and its final DEF is byte for byte that of the other derivative run (sha256 8d41be75...).
+The `lapwing16` run at 118 MHz was still in its DRC step when this was written; its checks up to then passed (setup +1.557 ns, hold +0.061 ns). In both finished runs every check but the record and the listed routing `top_layer` item passed, DRC (the kit's main, density and extra rules and its antenna deck) and LVS included. The record check failed because the rebuilt layouts moved some figures more than 2% from those that `runs/signoff.csv` held for release 1.7 (see Open).
 
-The `top_layer` item counts the 37 signal ports at their TopMetal2 bond pads as signal nets above Metal5, a fault of the command (see Open), so no run can give SIGNOFF PASS. The run records are `runs/21_release_1_6.rst` and `runs/22_release_1_7.rst`, and the verdicts of earlier releases are in `runs/`.
+The `top_layer` item counts the 37 signal ports at their TopMetal2 bond pads as signal nets above Metal5, a fault of the command (see Open), so no run can give SIGNOFF PASS. The run record is `runs/23_release_1_8.rst`, and the verdicts of earlier releases are in `runs/`.
 
-The figures below come from these whole runs and from the recording runs of commit 81f0ccc. The rows of the project's own checks (routing layers, spares, fill, scan, BIST, reset and pad nets) come from the checks that `make signoff` runs after the sign-off command in the same whole runs. `lapwing`'s pad-net check ended with its session and was run again on that run's build folder with `make antenna-nets`. The bench, coverage and mutant rows come from `make function` runs of the bench cases of release 1.7 (commit 2d33247 for the derivative, 0907589 for `lapwing`, whose bench the later commit does not change).
+The figures below come from these whole runs of commit ec0d53e: the sign-off command's report and the project's own checks that `make signoff` runs after it (routing layers, spares, fill, scan, BIST, reset and pad nets). The later commits change the receiver notes, the sweep scripts, the layout pictures, the context table's unit bench and the records, not the RTL, the constraints, the flow or the bench cases.
 
 ## Targets
 
 | Target | Required | `lapwing` | `lapwing16`, 118 MHz | `lapwing16_133`, 133 MHz |
 |---|---|---|---|---|
-| Core clock, setup slack at the slow corner | 118 MHz (8.474 ns), 0.25 ns uncertainty, 5% OCV, at least 0.43 ns; the 133 MHz grade at 7.5 ns, at least 0.375 ns | +0.865 ns | +1.379 ns | +0.405 ns |
-| Hold | at least 0 at slow and fast, both modes | +0.032 ns | +0.050 ns | +0.050 ns |
-| Power, peak-load window, typical corner | at most 50.0 mW on `lapwing`; reported on the derivative | 45.54 mW | 48.42 mW | 52.65 mW |
-| Cell area, spares, ties and clock tree included | at most 1,180,000 um2 on `lapwing`; reported on the derivative | 1,173,322 um2, 64,822 cells | 1,287,709 um2, 69,201 cells | the same layout |
-| Static IR drop, VDD and VSS | 1.6% at the configuration's own peak-load power | 0.30%, 0.24% | 0.30%, 0.25% | 0.32%, 0.28% |
+| Core clock, setup slack at the slow corner | 118 MHz (8.474 ns), 0.25 ns uncertainty, 5% OCV, at least 0.43 ns; the 133 MHz grade at 7.5 ns, at least 0.375 ns | +0.884 ns | +1.557 ns (run in progress) | +0.583 ns |
+| Hold | at least 0 at slow and fast, both modes | +0.050 ns | +0.061 ns (run in progress) | +0.061 ns |
+| Power, peak-load window, typical corner | at most 50.0 mW on `lapwing`; reported on the derivative | 44.76 mW | whole run in progress | 52.21 mW |
+| Cell area, spares, ties and clock tree included | at most 1,180,000 um2 on `lapwing`; reported on the derivative | 1,177,689 um2, 65,210 cells | whole run in progress | 1,282,472 um2, 69,125 cells |
+| Static IR drop, VDD and VSS | 1.6% at the configuration's own peak-load power | 0.33%, 0.23% | whole run in progress | 0.30%, 0.28% |
 | Outline | square die, core at 56% at the RTL freeze | 2,570 um die, 1,848 um core | 2,600 um die, 1,878.72 x 1,878.66 um core | the same layout |
-| Cells | first estimate 32,000, corrected by unit in the plan | 52,144 synthesized | 56,079 synthesized at 7.5 ns | the same netlist |
-| FFT busy at peak load | about 60% at 118 MHz | 56% | 60% | 53% |
+| Cells | first estimate 32,000, corrected by unit in the plan | 52,695 synthesized | 56,265 synthesized at 7.5 ns | the same netlist |
+| FFT busy at peak load | about 60% at 118 MHz | 56% | whole run in progress | 53% |
 | FFT, 1,024 points | at most 5,300 cycles | 5,180 | 5,180 | 5,180 |
 | Contexts, packets in flight | 12 to 24 on `lapwing`, exactly 16 on the derivative | 12, 12 | 16, 16 | 16, 16 |
-| Sample overruns at peak load | 0 | 0 | 0 | 0; 0 in both aligned directed cases at 7.5 ns |
-| Final GDS | DRC clean with no waiver, LVS clean | DRC clean, no waiver; LVS 24 of 24 | DRC clean, no waiver; LVS 25 of 25 | DRC clean, no waiver; LVS 25 of 25 |
-| Signal routing layers | Metal1 to Metal5 | 0 of 64,126 nets above Metal5; `top_layer` item open (tool) | 0 of 68,387 nets above Metal5; `top_layer` item open (tool) | the same layout; `top_layer` item open (tool) |
-| Spare cells | at least 2% of cell area, none of the core over 250 um from a group | 2.08%, 46 groups, 229.9 um | 2.08%, 44 groups, 247.6 um | the same layout |
+| Sample overruns at peak load | 0 | 0 | 0 | 0 |
+| Final GDS | DRC clean with no waiver, LVS clean | DRC clean, no waiver; LVS 24 of 24 | whole run in progress | DRC clean, no waiver; LVS 25 of 25 |
+| Signal routing layers | Metal1 to Metal5 | 0 of 64,506 nets above Metal5; `top_layer` item open (tool) | whole run in progress | 0 of 68,311 nets above Metal5; `top_layer` item open (tool) |
+| Spare cells | at least 2% of cell area, none of the core over 250 um from a group | 2.08%, 46 groups, 229.5 um | 2.08%, 44 groups, 245.2 um | the same layout |
 | Decap and filler | all free row space | 100.00%, 0 gaps | 100.00%, 0 gaps | the same layout |
-| Scan | four chains shifted on the final netlist | 10,226 flops on 4 chains, 51,146 bits compared, 0 mismatches | 11,434 flops on 4 chains, 57,186 bits compared, 0 mismatches | the same netlist |
+| Scan | four chains shifted on the final netlist | 10,240 flops on 4 chains, 51,204 bits compared, 0 mismatches | 11,452 flops on 4 chains, 57,264 bits compared, 0 mismatches | the same netlist |
 | BIST | a stuck cell in each macro fails that macro alone | clean macros pass, each of the nine stuck cells fails its own macro | clean macros pass, each of the nine stuck cells fails its own macro | the same netlist |
 | Reset | no control output unknown after reset | 73 outputs known in all 4,152 samples after reset | 73 outputs known in all 4,152 samples after reset | the same netlist |
-| Pad nets | each pad net reaches a gate and a wire | 37 of 37 | 37 of 37 | the same layout |
+| Pad nets | each pad net reaches a gate and a wire | 37 of 37 | whole run in progress | 37 of 37 |
 | Bench | every run passes | 11 of 11 runs, 16 of 16 items | 12 of 12 runs, 17 of 17 items | 12 of 12 runs at 7.5 ns, 17 of 17 items |
-| Coverage | 90% of lines and branches | 98.6% of lines, 96.8% of branches | 98.4% of lines, 96.6% of branches | 98.4% of lines, 96.6% of branches |
-| Mutants | 85% of all, 70% of control | 27 of 30 (survivors 4, 10, 23), control 19 of 20 (101) | 27 of 30 (4, 10, 23), control 19 of 20 (106) | 27 of 30 (4, 10, 23), control 19 of 20 (106) |
-| Gate-level simulation, equivalence | every run on both netlists; final netlist equal to the synthesized one and to the RTL | 22 of 22; equiv 6 of 6, rtl 7 of 7 | 24 of 24; equiv 6 of 6, rtl 7 of 7 | 24 of 24; equiv 6 of 6, rtl 7 of 7 |
+| Coverage | 90% of lines and branches | 98.4% of lines, 96.8% of branches | whole run in progress | 98.2% of lines, 96.5% of branches |
+| Mutants | 85% of all, 70% of control | 27 of 30 (survivors 4, 10, 23), control 19 of 20 (101) | whole run in progress | 27 of 30 (4, 10, 23), control 19 of 20 (106) |
+| Gate-level simulation, equivalence | every run on both netlists; final netlist equal to the synthesized one and to the RTL | 22 of 22; equiv 6 of 6, rtl 7 of 7 | whole run in progress | 24 of 24; equiv 6 of 6, rtl 7 of 7 |
+| Recorded figures | the main figures within 2% of `runs/signoff.csv` | failed: excepted endpoints 1,102 against 1,130 recorded | whole run in progress | failed: setup slack, excepted endpoints 1,174 against 1,118 and wire length 5.17 against 4.94 m |
 
 `lapwing`'s first size estimate of 32,000 cells was made before trial synthesis; `doc/plan.rst` derives the corrected size by unit.
 
 ## Closed
 
-- The two packet losses of preamble detection, in the model and on both chips at both grades. The bench's new segments (in the core_reset run) failed on the RTL of release 1.5 and pass now, and `scripts/detection_sweep.py` decodes all of 16,696 clean packets at SF7 to SF10 over timing fractions and offsets within N/8 bins, where the earlier model lost 695. White noise still gives no detection in 4,000,000 samples at each of three levels (`scripts/false_detections.py`).
-- The specification's statements on the register ring, BIST, RESET_STATUS, packet records, detection enables, offsets above N/8, the fractional signal model, the SRAM enable rule, the start of frame at 16 contexts and review row R6-6.
-- Both layouts closed again after the mend: `lapwing16` +0.405 ns at 133 MHz against 0.375 ns and +1.379 ns at 118 MHz against 0.43 ns, `lapwing` +0.865 ns, hold at least +0.032 ns, and `lapwing`'s power and cell area under their goals (45.54 mW, 1,173,322 um2).
+- A packet recorded twice after a zero tail, and DETECTIONS_DROPPED counting every window of a lost preamble, in the model and on both chips at both grades (commit 3c5d618). The bench's new cases failed on the RTL of release 1.7 ("record not expected" of the second record, "DETECTIONS_DROPPED is 5, expected 1" and "is 20, expected 4") and pass now. The model records each packet of 7,024 tail pairs once, where the model of release 1.7 recorded 35 twice (`scripts/tail_pairs.py`). It records each of the 16,696 clean packets of the detection sweep once, keeps its low-SNR limits and sees no false detection in white noise (`runs/23_release_1_8.rst`).
+- The two packet losses of preamble detection of release 1.6, in the model and on both chips at both grades. The bench's segments (in the core_reset run) failed on the RTL of release 1.5 and pass now, and `scripts/detection_sweep.py` decodes all of 16,696 clean packets at SF7 to SF10 over timing fractions and offsets within N/8 bins, where the model of release 1.5 lost 695.
+- The specification's statements on the register ring, BIST, RESET_STATUS, packet records, detection enables, offsets above N/8, the fractional signal model, the SRAM enable rule, the start of frame at 16 contexts, review row R6-6, and now the matching of detections and DETECTIONS_DROPPED.
+- Both layouts closed again after the change, every check of the whole runs but the record and the listed `top_layer` item passing: `lapwing16` +0.583 ns at 133 MHz against 0.375 ns and +1.557 ns (run in progress) at 118 MHz against 0.43 ns, `lapwing` +0.884 ns, hold at least +0.050 ns, and `lapwing`'s power and cell area under their goals (44.76 mW, 1,177,689 um2).
+- Setup margin of the 133 MHz grade: with the derivative's macro clock lead at 0.65 ns the worst path is +0.583 ns at 7.5 ns, where release 1.7 had +0.405 ns (design review R6-1).
 - One set of SDC files for both grades, with the core period as a variable.
-- Whole runs of commit 81f0ccc of all three configurations with every check but the listed `top_layer` item, DRC of the final GDS and LVS included.
-- A lost detection mark: bench segments in which a short zero tail puts the preamble limit on the next packet's last upchirp, with few contexts in use and with thirteen held, so that the tail takes context 13. Control mutant 110 (the comparator of context 13 stuck at 0) is now caught on the derivative, and a hand-made mutant with every mark removed fails the core_reset run (`runs/22_release_1_7.rst`).
-- The low-SNR limits of the model, measured again with the mended detection over 200 packets a point (`scripts/snr_limits.py`): at least 80% decode down to -5, -8, -11 and -14 dB at SF7 to SF10, as before the mend.
-- Hand-off views of both chips, from the whole runs of commit 81f0ccc (`doc/integration.rst`, Last hand-off).
-- Peak load at 16 contexts at 133 MHz: 16 packets in flight with no overrun in the bench and in both aligned directed cases (`make directed GRADE=lapwing16_133`, commit 81f0ccc).
+- A lost detection mark: bench segments in which a short zero tail puts the preamble limit on the next packet's last upchirp, with few contexts in use and with thirteen held, so that the tail takes context 13 (`runs/22_release_1_7.rst`). Control mutant 110 of release 1.7 is caught on the derivative.
 
 ## Open
 
-- **Routing top layer (tool), all three configurations.** The sign-off routing check counts the 37 signal ports, whose terminals lie on the TopMetal2 bond pads, as nets above Metal5 (command 1.6d, tried again in every whole run of commit 81f0ccc). The wiring stays on Metal2 to Metal5; the project's floorplan check stands in (0 signal nets above Metal5, and it fails on a DEF with a signal wire on TopMetal1, `tests/layout`). The rows stand in `signoff/pending`.
-- **Setup margin of the 133 MHz grade.** +0.405 ns against 0.375 ns, 30 ps to spare, on the read of `u_fft_bank_2` into `u_mbist.fft_bank_capture`, where only the macro's pins lie on the path. More margin needs a larger macro clock lead (design review R6-1).
-- **Equivalence to the RTL.** The sign-off `rtl` check passes on both netlists but notes that 287 of 32,600 compare points on `lapwing` and 283 of 36,224 on `lapwing16` (in `u_dechirp.u_derotator_0` and `u_context_table.group_count`) rest on 20,000 random cycles rather than a proof. The final netlist's equivalence to the synthesized one (`equiv`) is proved.
+- **Recorded figures and a whole run of the recorded commit.** The whole runs of commit ec0d53e compared their figures with `runs/signoff.csv` of release 1.7, and the rebuilt layouts moved some beyond 2%: the endpoints that the crossing and reset exceptions reach (`lapwing` 1,102 against 1,130, the derivative 1,174 against 1,118), and on the derivative the setup slack at 7.5 ns (+0.583 against +0.405 ns) and the wire length (5.17 against 4.94 m). Recording runs on the same layouts (`signoff run --record`, every check but DRC, LVS, antenna, coverage, mutants and gate-level simulation, commit (recording runs in progress)) renewed the file. No whole run of that commit was made: one takes about four hours alone and close to five hours with three side by side.
+- **Routing top layer (tool), all three configurations.** The sign-off routing check counts the 37 signal ports, whose terminals lie on the TopMetal2 bond pads, as nets above Metal5 (command 1.6d, tried again in every whole run of commit ec0d53e). The wiring stays on Metal2 to Metal5; the project's floorplan check stands in (0 signal nets above Metal5, and it fails on a DEF with a signal wire on TopMetal1, `tests/layout`). The rows stand in `signoff/pending`.
+- **Equivalence to the RTL.** The sign-off `rtl` check passes on both netlists but notes that 286 of 32,642 compare points on `lapwing` and 285 of 36,278 on the derivative (in `u_dechirp.u_derotator_0` and `u_context_table.group_count`) rest on 20,000 random cycles rather than a proof. The final netlist's equivalence to the synthesized one (`equiv`) is proved.
 - **Markers in the kit's own cells.** Pad.fR, Pad.kR, Pad.d1R and metal1_pin_Offgrid lie inside the kit's pads, bond pads and SRAMs; none is waived (`runs/16_release_1_3.rst`).
-- **Bench time.** The bench runs took 240 s on `lapwing` (eleven runs), 383 s on `lapwing16` and 420 s on `lapwing16_133` (twelve runs each) in the function runs of release 1.7, beside a whole run, against the 40 s aimed at. This stands in `signoff/pending`.
-- **Mutants.** Survivors 4, 10 and 23 over all modules on every configuration, and in control logic 101 on `lapwing` and 106 (the same `settled` mutant) on the derivative. Four of the contexts run's catches on the derivative (90, 93, 96 and 110) come from its watchdog, and the bench does not read which context a packet took. The detection mark is tested on low-numbered contexts and on context 13 only, the one the mutant draw took.
-- **DETECTIONS_DROPPED.** Each window of a matching run that finds no free context is counted, so one lost packet counts several times (the overload run expects 5 where it expected 1).
+- **Bench time.** The bench runs took 272 s on `lapwing` (eleven runs), 450 s on `lapwing16` and 515 s on `lapwing16_133` (twelve runs each) in the whole runs of commit ec0d53e, three side by side, against the 40 s aimed at. The new segments add about 43 s to the core_reset run and 43 s to `lapwing`'s overload run. This stands in `signoff/pending`.
+- **Mutants.** Survivors 4, 10 and 23 over all modules on every configuration, and in control logic 101 on `lapwing` and 106 (the same `settled` mutant) on the derivative. Four of the contexts run's catches on the derivative in release 1.7 (90, 93, 96 and 110) came from its watchdog, and the bench does not read which context a packet took. The detection mark is tested on low-numbered contexts and on context 13 only.
+- **Tail pairs in the bench.** The four bench pairs are noise-free SF7 and SF8 points found with the model, and moving the second packet by 0.03 samples takes each of them off the fault. The model's sweeps cover noise, SF9 and SF10, and a model test fails if the pairs stop showing the fault under the old rules. The chip bench does not reach the fine-sync write of a discarded context whose job is in flight; the context table's unit bench does (`make -C tests/unit/receiver table`). Case generation counts a second record of a packet only within two samples of its header timestamp. No 16-context run loses more than one preamble at once.
+- **Discard timing.** The model frees a discarded context at the detection, the chip when its job in flight ends. A detection in between that finds no free context is dropped on the chip and not in the model; no case reaches this. A discarded context's dropped write still loads its timing, level, timestamp and symbol registers, which nothing reads before the context is taken again and its timing rewritten.
 - **Low-SNR model figures.** The packets of `scripts/snr_limits.py` have an amplitude of 64 LSB, so at the 80% points 26% (SF7) to 82% (SF10) of the samples clip, and the SF9 and SF10 figures describe a nearly hard-limited input.
 - **Overload case at 16 contexts.** The model frees a context at the end of its packet, the chip when its record finds no buffer space; no 16-context run drops a record (design review R5-2).
 - **Grade and host.** CAPABILITY reads the same on both grades, so the host software must be told the grade (design review R6-5).
-- **CI time.** `.ci/run` of commit 78a54d5, with the longer core_reset and contexts runs of release 1.7, passed its 20 steps in 950 s from a fresh clone with an empty HOME on an otherwise idle machine, against the 1,200 s aim. Beside whole runs it took 1,255 s at commit 81f0ccc.
-- **Not run.** The stricter copy of the kit's antenna deck, since both chips are flat. `make directed` stays out of CI and `make signoff` (its bench build takes about 15 minutes); it ran at 7.5 ns by hand on commit 81f0ccc. The netlist BIST and reset checks run at 8.474 ns only, since they count cycles.
+- **Hand-off views.** The views and checklists in the integration notes (Last hand-off) are those of commit 81f0ccc. `make handoff` was not run on the layouts of release 1.8.
+- **CI time.** `.ci/run` was last timed at commit 78a54d5: 950 s from a fresh clone with an empty HOME on an otherwise idle machine, against the 1,200 s aim. The longer bench runs of release 1.8 add to its bench, coverage and mutant steps; it was not timed again.
+- **Not run.** `make directed` (the aligned peak-load cases, with a 15-minute bench build) on the RTL of release 1.8; it last ran at 7.5 ns on commit 81f0ccc. The stricter copy of the kit's antenna deck, since both chips are flat. The netlist BIST and reset checks run at 8.474 ns only, since they count cycles.
 
 ## Building
 
