@@ -51,17 +51,17 @@ lapwing16_133,bench_fft1024_cycles,5180
 lapwing16_133,bench_fft_busy_pct,53
 lapwing16_133,bench_packets_in_flight,16
 lapwing16_133,bench_sample_overruns,0
-lapwing16_133,cell_area_um2,1.28771e+06
+lapwing16_133,cell_area_um2,1.28247e+06
 lapwing16_133,core_area_um2,3.52948e+06
 lapwing16_133,die_area_um2,6.76e+06
-lapwing16_133,excepted_endpoints,1118
+lapwing16_133,excepted_endpoints,1174
 lapwing16_133,exceptions,19
-lapwing16_133,hold_slack_ns,0.050256
+lapwing16_133,hold_slack_ns,0.060988
 lapwing16_133,max_delays_ns,7.5
 lapwing16_133,packets_short_of_contexts,0
 lapwing16_133,period_ns,7.5
-lapwing16_133,power_mw,52.6511
-lapwing16_133,setup_slack_ns,0.404939
-lapwing16_133,synth_cells,56079
-lapwing16_133,timed_endpoints,66445
-lapwing16_133,wire_length_um,4.93601e+06
+lapwing16_133,power_mw,52.2109
+lapwing16_133,setup_slack_ns,0.583013
+lapwing16_133,synth_cells,56265
+lapwing16_133,timed_endpoints,66553
+lapwing16_133,wire_length_um,5.17018e+06
