@@ -124,7 +124,7 @@ The path holds only the macro's pins and a buffer. The macro's clock tap arrived
 Whole runs
 ----------
 
-Whole ``make signoff`` runs of commit ec0d53e, each from a fresh clone with an empty build folder and one configuration a clone, ran side by side. ``lapwing`` and ``lapwing16_133`` started together and ``lapwing16`` 16 minutes later. The three DRC steps did not fit in the machine's memory together. A second swap file was added, and the ``lapwing16`` run's DRC processes were held twice, for 31 minutes in all, while memory was short. The runs took 4 h 40 min (lapwing) and about 5 h (lapwing16_133).
+Whole ``make signoff`` runs of commit ec0d53e, each from a fresh clone with an empty build folder and one configuration a clone, ran side by side. ``lapwing`` and ``lapwing16_133`` started together and ``lapwing16`` 16 minutes later. The three DRC steps did not fit in the machine's memory together. A second swap file was added, and the ``lapwing16`` run's DRC processes were held twice, for 31 minutes in all, while memory was short. The runs took 4 h 40 min (lapwing), 5 h 2 min (lapwing16_133) and 5 h 37 min (lapwing16).
 
 .. code-block:: text
 
@@ -134,9 +134,9 @@ Whole ``make signoff`` runs of commit ec0d53e, each from a fresh clone with an e
            fail excepted_endpoints: 1174, recorded as 1118 (within 0.02)
            fail setup_slack_ns: 0.58301, recorded as 0.40494 (within 0.15)
            fail wire_length_um: 5.1702e+06, recorded as 4.936e+06 (within 9.87e+04)
-   (lapwing16 at 118 MHz: the run was still in its DRC step when this record was written)
+   SIGNOFF OPEN lapwing16 (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
 
-Every check but the record and the listed routing ``top_layer`` item passed, DRC (4 of 4, 14,831 s and 15,817 s) and LVS included. The record check compares the main figures with ``runs/signoff.csv``, which held the figures of release 1.7, and the rebuilt layouts moved some of them beyond 2%. The count of endpoints that the crossing and reset exceptions reach follows the netlist. The derivative's setup slack moved with its larger macro clock lead, and its wire length grew by 4.7%. The recording runs that should have renewed the file before the whole runs were not made first. They were made afterwards, on the build folders of these runs, whose layouts are those of the whole runs (``signoff run --record`` with every check but DRC, LVS, antenna, coverage, mutants and gate-level simulation), and the renewed file is commit (recording runs in progress). No whole run of that commit was made.
+Every check but the record and the listed routing ``top_layer`` item passed, DRC (4 of 4, 14,831 s, 16,909 s and 15,817 s) and LVS included. The record check compares the main figures with ``runs/signoff.csv``, which held the figures of release 1.7, and the rebuilt layouts moved some of them beyond 2%. The count of endpoints that the crossing and reset exceptions reach follows the netlist. The derivative's setup slack moved with its larger macro clock lead, and its wire length grew by 4.7%. The recording runs that should have renewed the file before the whole runs were not made first. They were made afterwards, on the build folders of these runs, whose layouts are those of the whole runs (``signoff run --record`` with every check but DRC, LVS, antenna, coverage, mutants and gate-level simulation), and the renewed file is commit 33ed86e (lapwing, lapwing16) and b8c48c0 (lapwing16_133). No whole run of that commit was made. The ``lapwing16`` run's record check ran after the recording run in the same clone had rewritten that clone's ``runs/signoff.csv``, so it compared the run's figures with figures of the same layout and passed. Its OPEN verdict is therefore not a verdict of commit ec0d53e as committed, where its record check would have failed as the others did (excepted endpoints 1,174 against 1,118, wire length 5.17 against 4.94 m).
 
 .. list-table::
    :header-rows: 1
@@ -147,15 +147,15 @@ Every check but the record and the listed routing ``top_layer`` item passed, DRC
      - ``lapwing16_133`` (7.5 ns), 1.7 to 1.8
    * - Setup, slow corner
      - +0.865 to +0.884 ns
-     - +1.379 to +1.557 ns (run in progress)
+     - +1.379 to +1.557 ns
      - +0.405 to +0.583 ns (goal 0.375)
    * - Hold
      - +0.032 to +0.050 ns
-     - +0.050 to +0.061 ns (run in progress)
+     - +0.050 to +0.061 ns
      - +0.050 to +0.061 ns
    * - Power, peak-load window
      - 45.54 to 44.76 mW
-     - 48.42 to whole run in progress
+     - 48.42 to 47.99 mW
      - 52.65 to 52.21 mW
    * - Cell area
      - 1,173,322 to 1,177,689 um2 (goal 1,180,000)
@@ -167,19 +167,19 @@ Every check but the record and the listed routing ``top_layer`` item passed, DRC
      - the same netlist
    * - IR drop, VDD / VSS
      - 0.30 / 0.24 to 0.33 / 0.23%
-     - 0.30 / 0.25 to whole run in progress
+     - 0.30 / 0.25 to 0.28 / 0.26%
      - 0.32 / 0.28 to 0.30 / 0.28%
    * - Coverage, lines / branches
      - 98.6 / 96.8 to 98.4 / 96.8%
-     - 98.4 / 96.6 to whole run in progress
+     - 98.4 / 96.6 to 98.2 / 96.5%
      - 98.4 / 96.6 to 98.2 / 96.5%
    * - Mutants, all / control
      - 27/30, 19/20 (101) unchanged
-     - 27/30, 19/20 (106) to whole run in progress
+     - 27/30, 19/20 (106) to 27/30, 19/20 (106)
      - 27/30, 19/20 (106) unchanged
    * - FFT busy at peak load, overruns
      - 56%, 0
-     - 60%, 0 to whole run in progress
+     - 60%, 0 to 60%, 0
      - 53%, 0 unchanged
 
 The project's own checks that ``make signoff`` runs after the sign-off command passed in each run: scan shift (51,204 bits on ``lapwing``, 57,264 on the derivative, 0 mismatches), BIST, 73 outputs known in all 4,152 reset samples, 0 signal nets above Metal5, spares 2.08% (farthest point 229.5 um on ``lapwing``, 245.2 um on the derivative), fill 100% and 37 of 37 pad nets.

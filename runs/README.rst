@@ -506,3 +506,23 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - 0
      - 1,282,472
      - 23_release_1_8.rst
+   * - Release 1.8, lapwing16 whole run (8.474 ns), record read the renewed file
+     - ec0d53e
+     - SIGNOFF OPEN (top_layer listed), DRC and LVS clean
+     - +1.557
+     - 0
+     - +0.061
+     - \-
+     - 0
+     - 1,282,472
+     - 23_release_1_8.rst
+   * - Release 1.8, recording runs of all three configurations on the whole runs' builds
+     - ec0d53e
+     - renewed runs/signoff.csv (33ed86e, b8c48c0)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 23_release_1_8.rst

@@ -11,9 +11,10 @@ The specification is `doc/plan.rst` (units, memories, clocks, floorplan, the der
 Release 1.8 mends two faults of the receiver's detection rules, in the model and in the RTL of both chips (commit 3c5d618, `doc/receiver.rst`, Detection). A packet that followed the zero tail of another packet on the same symbol grid could hold two contexts and give two records. A detection now marks the lowest-numbered matching context and frees every other match, so a packet holds one context. DETECTIONS_DROPPED counted every window of a lost preamble's run. It now counts a run once, when its first detection finds no free context. New bench cases failed on the RTL of release 1.7 and pass now (commit ec0d53e). Both chips were laid out again, and the derivative's macro clock lead went from 0.5 to 0.65 ns (commit 6625d64, `doc/plan.rst`, Closure at 7.5 ns). Whole `make signoff` runs of commit ec0d53e, each from a fresh clone with an empty build folder and one configuration a clone, gave:
 
     SIGNOFF FAIL lapwing (not signed off): 28 passed; failed: record; open: routing; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN lapwing16 (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF FAIL lapwing16_133 (not signed off): 28 passed; failed: record; open: routing; not applicable: frozen, rebuilt, levels, faults
 
-The `lapwing16` run at 118 MHz was still in its DRC step when this was written; its checks up to then passed (setup +1.557 ns, hold +0.061 ns). In both finished runs every check but the record and the listed routing `top_layer` item passed, DRC (the kit's main, density and extra rules and its antenna deck) and LVS included. The record check failed because the rebuilt layouts moved some figures more than 2% from those that `runs/signoff.csv` held for release 1.7 (see Open).
+In every run every check but the record and the listed routing `top_layer` item passed, DRC (the kit's main, density and extra rules and its antenna deck) and LVS included. The record check of `lapwing` and `lapwing16_133` failed because the rebuilt layouts moved some figures more than 2% from those that `runs/signoff.csv` held for release 1.7. The `lapwing16` run's record check passed only because it read a file that a recording run in the same clone had renewed ten minutes before, so that verdict is not one of commit ec0d53e as committed (see Open).
 
 The `top_layer` item counts the 37 signal ports at their TopMetal2 bond pads as signal nets above Metal5, a fault of the command (see Open), so no run can give SIGNOFF PASS. The run record is `runs/23_release_1_8.rst`, and the verdicts of earlier releases are in `runs/`.
 
@@ -23,30 +24,30 @@ The figures below come from these whole runs of commit ec0d53e: the sign-off com
 
 | Target | Required | `lapwing` | `lapwing16`, 118 MHz | `lapwing16_133`, 133 MHz |
 |---|---|---|---|---|
-| Core clock, setup slack at the slow corner | 118 MHz (8.474 ns), 0.25 ns uncertainty, 5% OCV, at least 0.43 ns; the 133 MHz grade at 7.5 ns, at least 0.375 ns | +0.884 ns | +1.557 ns (run in progress) | +0.583 ns |
-| Hold | at least 0 at slow and fast, both modes | +0.050 ns | +0.061 ns (run in progress) | +0.061 ns |
-| Power, peak-load window, typical corner | at most 50.0 mW on `lapwing`; reported on the derivative | 44.76 mW | whole run in progress | 52.21 mW |
-| Cell area, spares, ties and clock tree included | at most 1,180,000 um2 on `lapwing`; reported on the derivative | 1,177,689 um2, 65,210 cells | whole run in progress | 1,282,472 um2, 69,125 cells |
-| Static IR drop, VDD and VSS | 1.6% at the configuration's own peak-load power | 0.33%, 0.23% | whole run in progress | 0.30%, 0.28% |
+| Core clock, setup slack at the slow corner | 118 MHz (8.474 ns), 0.25 ns uncertainty, 5% OCV, at least 0.43 ns; the 133 MHz grade at 7.5 ns, at least 0.375 ns | +0.884 ns | +1.557 ns | +0.583 ns |
+| Hold | at least 0 at slow and fast, both modes | +0.050 ns | +0.061 ns | +0.061 ns |
+| Power, peak-load window, typical corner | at most 50.0 mW on `lapwing`; reported on the derivative | 44.76 mW | 47.99 mW | 52.21 mW |
+| Cell area, spares, ties and clock tree included | at most 1,180,000 um2 on `lapwing`; reported on the derivative | 1,177,689 um2, 65,210 cells | 1,282,472 um2, 69,125 cells | 1,282,472 um2, 69,125 cells |
+| Static IR drop, VDD and VSS | 1.6% at the configuration's own peak-load power | 0.33%, 0.23% | 0.28%, 0.26% | 0.30%, 0.28% |
 | Outline | square die, core at 56% at the RTL freeze | 2,570 um die, 1,848 um core | 2,600 um die, 1,878.72 x 1,878.66 um core | the same layout |
 | Cells | first estimate 32,000, corrected by unit in the plan | 52,695 synthesized | 56,265 synthesized at 7.5 ns | the same netlist |
-| FFT busy at peak load | about 60% at 118 MHz | 56% | whole run in progress | 53% |
+| FFT busy at peak load | about 60% at 118 MHz | 56% | 60% | 53% |
 | FFT, 1,024 points | at most 5,300 cycles | 5,180 | 5,180 | 5,180 |
 | Contexts, packets in flight | 12 to 24 on `lapwing`, exactly 16 on the derivative | 12, 12 | 16, 16 | 16, 16 |
 | Sample overruns at peak load | 0 | 0 | 0 | 0 |
-| Final GDS | DRC clean with no waiver, LVS clean | DRC clean, no waiver; LVS 24 of 24 | whole run in progress | DRC clean, no waiver; LVS 25 of 25 |
-| Signal routing layers | Metal1 to Metal5 | 0 of 64,506 nets above Metal5; `top_layer` item open (tool) | whole run in progress | 0 of 68,311 nets above Metal5; `top_layer` item open (tool) |
+| Final GDS | DRC clean with no waiver, LVS clean | DRC clean, no waiver; LVS 24 of 24 | DRC clean, no waiver; LVS 25 of 25 | DRC clean, no waiver; LVS 25 of 25 |
+| Signal routing layers | Metal1 to Metal5 | 0 of 64,506 nets above Metal5; `top_layer` item open (tool) | 0 of 68,311 nets above Metal5; `top_layer` item open (tool) | 0 of 68,311 nets above Metal5; `top_layer` item open (tool) |
 | Spare cells | at least 2% of cell area, none of the core over 250 um from a group | 2.08%, 46 groups, 229.5 um | 2.08%, 44 groups, 245.2 um | the same layout |
 | Decap and filler | all free row space | 100.00%, 0 gaps | 100.00%, 0 gaps | the same layout |
 | Scan | four chains shifted on the final netlist | 10,240 flops on 4 chains, 51,204 bits compared, 0 mismatches | 11,452 flops on 4 chains, 57,264 bits compared, 0 mismatches | the same netlist |
 | BIST | a stuck cell in each macro fails that macro alone | clean macros pass, each of the nine stuck cells fails its own macro | clean macros pass, each of the nine stuck cells fails its own macro | the same netlist |
 | Reset | no control output unknown after reset | 73 outputs known in all 4,152 samples after reset | 73 outputs known in all 4,152 samples after reset | the same netlist |
-| Pad nets | each pad net reaches a gate and a wire | 37 of 37 | whole run in progress | 37 of 37 |
+| Pad nets | each pad net reaches a gate and a wire | 37 of 37 | 37 of 37 | 37 of 37 |
 | Bench | every run passes | 11 of 11 runs, 16 of 16 items | 12 of 12 runs, 17 of 17 items | 12 of 12 runs at 7.5 ns, 17 of 17 items |
-| Coverage | 90% of lines and branches | 98.4% of lines, 96.8% of branches | whole run in progress | 98.2% of lines, 96.5% of branches |
-| Mutants | 85% of all, 70% of control | 27 of 30 (survivors 4, 10, 23), control 19 of 20 (101) | whole run in progress | 27 of 30 (4, 10, 23), control 19 of 20 (106) |
-| Gate-level simulation, equivalence | every run on both netlists; final netlist equal to the synthesized one and to the RTL | 22 of 22; equiv 6 of 6, rtl 7 of 7 | whole run in progress | 24 of 24; equiv 6 of 6, rtl 7 of 7 |
-| Recorded figures | the main figures within 2% of `runs/signoff.csv` | failed: excepted endpoints 1,102 against 1,130 recorded | whole run in progress | failed: setup slack, excepted endpoints 1,174 against 1,118 and wire length 5.17 against 4.94 m |
+| Coverage | 90% of lines and branches | 98.4% of lines, 96.8% of branches | 98.2% of lines, 96.5% of branches | 98.2% of lines, 96.5% of branches |
+| Mutants | 85% of all, 70% of control | 27 of 30 (survivors 4, 10, 23), control 19 of 20 (101) | 27 of 30 (4, 10, 23), control 19 of 20 (106) | 27 of 30 (4, 10, 23), control 19 of 20 (106) |
+| Gate-level simulation, equivalence | every run on both netlists; final netlist equal to the synthesized one and to the RTL | 22 of 22; equiv 6 of 6, rtl 7 of 7 | 24 of 24; equiv 6 of 6, rtl 7 of 7 | 24 of 24; equiv 6 of 6, rtl 7 of 7 |
+| Recorded figures | the main figures within 2% of `runs/signoff.csv` | failed: excepted endpoints 1,102 against 1,130 recorded | passed, but against the lapwing16 rows that the recording run in the same clone had renewed shortly before (see Open) | failed: setup slack, excepted endpoints 1,174 against 1,118 and wire length 5.17 against 4.94 m |
 
 `lapwing`'s first size estimate of 32,000 cells was made before trial synthesis; `doc/plan.rst` derives the corrected size by unit.
 
@@ -55,14 +56,14 @@ The figures below come from these whole runs of commit ec0d53e: the sign-off com
 - A packet recorded twice after a zero tail, and DETECTIONS_DROPPED counting every window of a lost preamble, in the model and on both chips at both grades (commit 3c5d618). The bench's new cases failed on the RTL of release 1.7 ("record not expected" of the second record, "DETECTIONS_DROPPED is 5, expected 1" and "is 20, expected 4") and pass now. The model records each packet of 7,024 tail pairs once, where the model of release 1.7 recorded 35 twice (`scripts/tail_pairs.py`). It records each of the 16,696 clean packets of the detection sweep once, keeps its low-SNR limits and sees no false detection in white noise (`runs/23_release_1_8.rst`).
 - The two packet losses of preamble detection of release 1.6, in the model and on both chips at both grades. The bench's segments (in the core_reset run) failed on the RTL of release 1.5 and pass now, and `scripts/detection_sweep.py` decodes all of 16,696 clean packets at SF7 to SF10 over timing fractions and offsets within N/8 bins, where the model of release 1.5 lost 695.
 - The specification's statements on the register ring, BIST, RESET_STATUS, packet records, detection enables, offsets above N/8, the fractional signal model, the SRAM enable rule, the start of frame at 16 contexts, review row R6-6, and now the matching of detections and DETECTIONS_DROPPED.
-- Both layouts closed again after the change, every check of the whole runs but the record and the listed `top_layer` item passing: `lapwing16` +0.583 ns at 133 MHz against 0.375 ns and +1.557 ns (run in progress) at 118 MHz against 0.43 ns, `lapwing` +0.884 ns, hold at least +0.050 ns, and `lapwing`'s power and cell area under their goals (44.76 mW, 1,177,689 um2).
+- Both layouts closed again after the change, every check of the whole runs but the record and the listed `top_layer` item passing: `lapwing16` +0.583 ns at 133 MHz against 0.375 ns and +1.557 ns at 118 MHz against 0.43 ns, `lapwing` +0.884 ns, hold at least +0.050 ns, and `lapwing`'s power and cell area under their goals (44.76 mW, 1,177,689 um2).
 - Setup margin of the 133 MHz grade: with the derivative's macro clock lead at 0.65 ns the worst path is +0.583 ns at 7.5 ns, where release 1.7 had +0.405 ns (design review R6-1).
 - One set of SDC files for both grades, with the core period as a variable.
 - A lost detection mark: bench segments in which a short zero tail puts the preamble limit on the next packet's last upchirp, with few contexts in use and with thirteen held, so that the tail takes context 13 (`runs/22_release_1_7.rst`). Control mutant 110 of release 1.7 is caught on the derivative.
 
 ## Open
 
-- **Recorded figures and a whole run of the recorded commit.** The whole runs of commit ec0d53e compared their figures with `runs/signoff.csv` of release 1.7, and the rebuilt layouts moved some beyond 2%: the endpoints that the crossing and reset exceptions reach (`lapwing` 1,102 against 1,130, the derivative 1,174 against 1,118), and on the derivative the setup slack at 7.5 ns (+0.583 against +0.405 ns) and the wire length (5.17 against 4.94 m). Recording runs on the same layouts (`signoff run --record`, every check but DRC, LVS, antenna, coverage, mutants and gate-level simulation, commit (recording runs in progress)) renewed the file. No whole run of that commit was made: one takes about four hours alone and close to five hours with three side by side.
+- **Recorded figures and a whole run of the recorded commit.** The whole runs of commit ec0d53e compared their figures with `runs/signoff.csv` of release 1.7, and the rebuilt layouts moved some beyond 2%: the endpoints that the crossing and reset exceptions reach (`lapwing` 1,102 against 1,130, the derivative 1,174 against 1,118), and on the derivative the setup slack at 7.5 ns (+0.583 against +0.405 ns) and the wire length (5.17 against 4.94 m). The `lapwing16` run's record check passed because the recording run in its clone had already rewritten that clone's file, so it compared the run with figures of the same layout. Recording runs on the same layouts (`signoff run --record`, every check but DRC, LVS, antenna, coverage, mutants and gate-level simulation, commit 33ed86e and b8c48c0) renewed the file. No whole run of that commit was made: one takes about four hours alone and close to five hours with three side by side.
 - **Routing top layer (tool), all three configurations.** The sign-off routing check counts the 37 signal ports, whose terminals lie on the TopMetal2 bond pads, as nets above Metal5 (command 1.6d, tried again in every whole run of commit ec0d53e). The wiring stays on Metal2 to Metal5; the project's floorplan check stands in (0 signal nets above Metal5, and it fails on a DEF with a signal wire on TopMetal1, `tests/layout`). The rows stand in `signoff/pending`.
 - **Equivalence to the RTL.** The sign-off `rtl` check passes on both netlists but notes that 286 of 32,642 compare points on `lapwing` and 285 of 36,278 on the derivative (in `u_dechirp.u_derotator_0` and `u_context_table.group_count`) rest on 20,000 random cycles rather than a proof. The final netlist's equivalence to the synthesized one (`equiv`) is proved.
 - **Markers in the kit's own cells.** Pad.fR, Pad.kR, Pad.d1R and metal1_pin_Offgrid lie inside the kit's pads, bond pads and SRAMs; none is waived (`runs/16_release_1_3.rst`).
