@@ -72,6 +72,11 @@ module fine_sync
 
   // DECISION
   // Every test uses integer bins only, so the next state is known before the fraction.
+  // The preamble jobs put the whole upchirp residual into the timing, so until the start of frame
+  // the context samples off the packet's chips by the fraction of the frequency offset. A sync
+  // symbol's chirp wraps inside the window, and sampled half a chip off its peak can move by one
+  // bin. The sync symbols carry the same residual that the preamble jobs have already removed, so
+  // the sync decisions test the symbol value and leave the timing.
   logic [4:0]         tag;
   logic [1:0]         sf_index;
   logic [10:0]        points;
@@ -169,8 +174,6 @@ module fine_sync
             next_state = CONTEXT_FREE;
           end
         end else if (sync_near_0) begin
-          correction_kind = CORRECT_UPCHIRP;
-          residual_bins = sync_offset_0;
           next_state = CONTEXT_SYNC;
           next_count = '0;
         end else begin
@@ -179,8 +182,6 @@ module fine_sync
       end
       CONTEXT_SYNC: begin
         if (sync_near_1) begin
-          correction_kind = CORRECT_UPCHIRP;
-          residual_bins = sync_offset_1;
           next_state = CONTEXT_SFD0;
         end else begin
           next_state = CONTEXT_FREE;
