@@ -72,11 +72,6 @@ module fine_sync
 
   // DECISION
   // Every test uses integer bins only, so the next state is known before the fraction.
-  // The preamble jobs put the whole upchirp residual into the timing, so until the start of frame
-  // the context samples off the packet's chips by the fraction of the frequency offset. A sync
-  // symbol's chirp wraps inside the window, and sampled half a chip off its peak can move by one
-  // bin. The sync symbols carry the same residual that the preamble jobs have already removed, so
-  // the sync decisions test the symbol value and leave the timing.
   logic [4:0]         tag;
   logic [1:0]         sf_index;
   logic [10:0]        points;
@@ -94,6 +89,8 @@ module fine_sync
   logic               peak_near;
   logic               sync_near_0;
   logic               sync_near_1;
+  logic               sync_edge_0;
+  logic               sync_edge_1;
   logic               within_quarter;
 
   context_state_t     next_state;
@@ -151,6 +148,13 @@ module fine_sync
   assign peak_near = magnitude_within(peak_signed, 11'd2);
   assign sync_near_0 = magnitude_within(sync_offset_0, 11'd2);
   assign sync_near_1 = magnitude_within(sync_offset_1, 11'd2);
+
+  // A sync symbol's chirp wraps at chip N - s. Until the start of frame the context samples off the
+  // packet's chips by the fraction of the frequency offset, and near a half bin the part after the
+  // wrap turns by half a cycle. Where both parts are long the peak moves by a bin and its fraction
+  // is biased, so the residual is taken only where the wrap lies within N/8 of either end.
+  assign sync_edge_0 = {1'b0, sync_symbol_0} <= (points >> 3) || {1'b0, sync_symbol_0} >= points - (points >> 3);
+  assign sync_edge_1 = {1'b0, sync_symbol_1} <= (points >> 3) || {1'b0, sync_symbol_1} >= points - (points >> 3);
   assign within_quarter = magnitude_within(peak_signed, points >> 2);
   // A detection that matched the context since its last write restarts the preamble count.
   assign preamble_count = refresh ? 4'd0 : count;
@@ -174,6 +178,10 @@ module fine_sync
             next_state = CONTEXT_FREE;
           end
         end else if (sync_near_0) begin
+          if (sync_edge_0) begin
+            correction_kind = CORRECT_UPCHIRP;
+            residual_bins = sync_offset_0;
+          end
           next_state = CONTEXT_SYNC;
           next_count = '0;
         end else begin
@@ -182,6 +190,10 @@ module fine_sync
       end
       CONTEXT_SYNC: begin
         if (sync_near_1) begin
+          if (sync_edge_1) begin
+            correction_kind = CORRECT_UPCHIRP;
+            residual_bins = sync_offset_1;
+          end
           next_state = CONTEXT_SFD0;
         end else begin
           next_state = CONTEXT_FREE;
