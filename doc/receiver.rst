@@ -107,11 +107,11 @@ The old drift is used for the advance. The correction and the other updates depe
      - count + 1, from 0 when marked, FREE at count 10
    * - PREAMBLE
      - else \|e0\| <= 2, e0 = (p - s0) mod N signed
-     - -((e0 x 512 + q) << 15)
+     - -((e0 x 512 + q) << 15) if s0 is near an edge, else 0
      - state SYNC
    * - SYNC
      - \|e1\| <= 2, e1 = (p - s1) mod N signed
-     - -((e1 x 512 + q) << 15)
+     - -((e1 x 512 + q) << 15) if s1 is near an edge, else 0
      - level = min(255, m0 >> 4), state SFD0
    * - SFD0
      - \|ps\| <= N/4
@@ -128,7 +128,7 @@ The old drift is used for the advance. The correction and the other updates depe
 
 A failed test frees the context. s0 = 8 x (SYNC_WORD >> 4) and s1 = 8 x (SYNC_WORD & 15). The high nibble of the sync word must be nonzero, or the first sync symbol cannot be told from the preamble. Shifts of negative values are arithmetic, ``freq`` wraps at 24 bits and ``start`` at 32 bits.
 
-In the preamble and the sync word the whole residual, integer bins included, goes into the timing, so when the start of frame arrives the upchirp residual u is zero and the timing error equals the frequency offset F. A downchirp dechirped with the up reference then peaks at v = F + timing error = 2F. After the first downchirp the context moves both its timing and its frequency by v0/2, and after the second by v1/4. Together that is the average of the two downchirps, which is the split timing = (v - u)/2, frequency = (u + v)/2 with u = 0. A packet with a frequency offset above N/8 bins fails the SFD0 test and is abandoned without a record or a count.
+In the preamble the whole residual, integer bins included, goes into the timing, so the context's timing error equals the frequency offset F up to the start of frame. A sync symbol s is near an edge when s <= N/8 or s >= 7N/8. Its decision then also takes the residual into the timing, which follows a sample-clock error over the two symbols. Elsewhere the decision tests the value and leaves the timing, because the peak is not a reliable measure there. The chirp of s wraps at chip N - s, and when F lies near a half bin the context samples half a chip off the packet's chips, so the dechirped tone turns by half a cycle at the wrap. Where both parts of the window are long they nearly cancel in bin s, the peak falls on s - 1 or s + 1, and its fraction is biased even at smaller timing errors. The preamble (s = 0) wraps at the symbol boundary. Under SYNC_WORD 0x12 both sync symbols are near an edge at every SF, and at SF10 every sync symbol is. When the start of frame arrives the upchirp residual u is zero and the timing error equals F. A downchirp dechirped with the up reference then peaks at v = F + timing error = 2F. After the first downchirp the context moves both its timing and its frequency by v0/2, and after the second by v1/4. Together that is the average of the two downchirps, which is the split timing = (v - u)/2, frequency = (u + v)/2 with u = 0. A packet with a frequency offset above N/8 bins fails the SFD0 test and is abandoned without a record or a count.
 
 From the header on, a proportional gain of 1/2 on the timing and an integral gain of 1/16 on the drift form a critically damped loop with a double pole at 0.75 per symbol. The loop follows a sample-clock error of 20 ppm, which moves an SF10 symbol by 0.02 samples. The frequency is not tracked after the start of frame, because a small remaining offset is absorbed as a constant timing offset.
 
@@ -228,7 +228,9 @@ The model decodes every case of ``tests/model`` at 10 dB in-band SNR: SF7 to SF1
 
 Over 200 random 8-byte packets per point with those offsets and CR 1 to 4, at least 80% decode down to -5 dB SNR at SF7, -8 dB at SF8, -11 dB at SF9 and -14 dB at SF10, and every packet down to -2, -5, -9 and -11 dB (``scripts/snr_limits.py --packets 200``). No packet of these 5,600 runs is recorded twice. The packet's amplitude is 64 LSB in these runs, so at the 80% points 26% of the samples clip at SF7 and 82% at SF10. Most packets lost at low SNR give no detection, and more of them have a timing fraction near one half.
 
-One clean packet is recorded once at every point of a grid of 16,696 at SF7 to SF10, with starts at eighths of a symbol and timing fractions in sixteenths, and frequency offsets within N/8 bins that put the dechirped preamble on a whole bin or halfway between two (``scripts/detection_sweep.py``). The 4,248 points of SF7 give the same result at 10 dB SNR (``--snr 10 --sf 7``). A packet whose preamble follows the zero tail of an empty-payload packet within three samples of its symbol grid is also recorded once, together with the first packet, in 4,000 random pairs at SF7 to SF10 with and without noise (``scripts/tail_pairs.py --random 4000 --seed 2``).
+Under every one of the 240 allowed sync words, six noise-free 8-byte packets per SF at random CR, timing fraction and phase decode with their payload at SF7 to SF10, once with offsets drawn within N/8 bins and once with offsets at half bins (``scripts/sync_word_sweep.py``). At SF7 with half-bin offsets, 400 packets under each of 0x12, 0x34 and 0x5A decode too. The low-SNR limits above hold under 0x12. Under 0x34 and 0x5A the 80% points are the same, while at SF7 and SF8 one packet of 200 is lost at the top of the range (-2 and -5 dB), and every packet decodes down to -9 and -11 dB at SF9 and SF10 under 0x34 and to -8 and -12 dB under 0x5A (``--sync-word``).
+
+One clean packet is recorded once at every point of a grid of 16,696 at SF7 to SF10, under 0x12, 0x34 and 0x5A alike, with starts at eighths of a symbol and timing fractions in sixteenths, and frequency offsets within N/8 bins that put the dechirped preamble on a whole bin or halfway between two (``scripts/detection_sweep.py``). The 4,248 points of SF7 give the same result at 10 dB SNR (``--snr 10 --sf 7``). A packet whose preamble follows the zero tail of an empty-payload packet within three samples of its symbol grid is also recorded once, together with the first packet, in 4,000 random pairs at SF7 to SF10 with and without noise (``scripts/tail_pairs.py --random 4000 --seed 2``).
 
 Test cases
 ----------

@@ -50,6 +50,13 @@ def grid(sf):
     return result
 
 
+def sync_word(text):
+    value = int(text, 0)
+    if not 0x10 <= value <= 0xFF:
+        raise argparse.ArgumentTypeError(f"{text} is not a sync word with a non-zero upper nibble")
+    return value
+
+
 def setup(model):
     sys.path.insert(0, str(model))
 
@@ -65,7 +72,7 @@ def copies_of_packet(problems):
 
 def decode(task):
     from lapwing import case as cases
-    number, sf, start, cfo, phase, snr = task
+    number, sf, start, cfo, phase, snr, word = task
     packet = {"channel": 0, "sf": sf, "cr": 1, "crc": True, "length": 4, "start": start,
               "cfo_bins": cfo}
     channel = {"channel": 0, "rate_khz": 500}
@@ -74,7 +81,7 @@ def decode(task):
     if snr is not None:
         channel["noise"] = 64.0 / 10 ** (snr / 20)
         packet["snr_db"] = snr
-    case = {"seed": number, "channels": [channel], "packets": [packet]}
+    case = {"seed": number, "sync_word": word, "channels": [channel], "packets": [packet]}
     streams, sent = cases.build_streams(case)
     rx, records = cases.run_receiver(case, streams)
     copies = copies_of_packet(cases.compare_with_sent(records, sent))
@@ -87,6 +94,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--sf", type=int, nargs="+", choices=range(7, 11), default=[7, 8, 9, 10])
     parser.add_argument("--snr", type=float, help="in-band SNR in dB (default no noise)")
+    parser.add_argument("--sync-word", type=sync_word, default=0x12,
+                        help="sync word, hex like 0x5A (default 0x12)")
     parser.add_argument("--processes", type=int, default=6)
     parser.add_argument("--model", type=Path, default=MODEL,
                         help="folder of the model package (default the project's)")
@@ -102,7 +111,7 @@ def main():
     repeated_total = 0
     for sf in arguments.sf:
         began = time.monotonic()
-        tasks = [(number, sf, start, cfo, phase, arguments.snr)
+        tasks = [(number, sf, start, cfo, phase, arguments.snr, arguments.sync_word)
                  for number, (start, cfo, phase) in enumerate(grid(sf))]
         try:
             with multiprocessing.Pool(min(arguments.processes, 6), setup, (model,)) as pool:
@@ -134,7 +143,7 @@ def main():
         repeated_total += len(repeated)
 
     snr = "no noise" if arguments.snr is None else f"{arguments.snr:g} dB SNR"
-    print(f"one 4-byte packet, CR 1, CRC on, {snr}")
+    print(f"one 4-byte packet, CR 1, CRC on, sync word 0x{arguments.sync_word:02X}, {snr}")
     print(f"{'SF':4} {'points':>6} {'once':>7} {'lost':>5} {'twice':>6} {'no sync':>9} "
           f"{'others':>6} {'time s':>7}")
     for line in summary:

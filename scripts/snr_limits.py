@@ -32,12 +32,19 @@ def load_model(path):
     cases = importlib.import_module("lapwing.case")
 
 
+def sync_word(text):
+    value = int(text, 0)
+    if not 0x10 <= value <= 0xFF:
+        raise argparse.ArgumentTypeError(f"{text} is not a sync word with a non-zero upper nibble")
+    return value
+
+
 def seed_of(sf, snr, number):
     # The seed leaves out the packet count, so a longer run repeats the packets of a shorter one
     return np.random.SeedSequence([sf, snr + 100, number])
 
 
-def packet_case(sf, snr, number):
+def packet_case(sf, snr, number, word=0x12):
     rng = np.random.default_rng(seed_of(sf, snr, number))
     points = 1 << sf
     packet = {"channel": 0, "sf": sf, "cr": int(rng.integers(1, 5)), "crc": True,
@@ -47,13 +54,14 @@ def packet_case(sf, snr, number):
               "drift_ppm": float(rng.uniform(-DRIFT_LIMIT_PPM, DRIFT_LIMIT_PPM)),
               "snr_db": float(snr)}
     channel = {"channel": 0, "rate_khz": RATE_KHZ, "noise": 64.0 / 10 ** (snr / 20)}
-    return {"seed": int(rng.integers(1 << 32)), "channels": [channel], "packets": [packet]}
+    return {"seed": int(rng.integers(1 << 32)), "sync_word": word, "channels": [channel],
+            "packets": [packet]}
 
 
 def decode(task):
-    sf, snr, number = task
+    sf, snr, number, word = task
     try:
-        case = packet_case(sf, snr, number)
+        case = packet_case(sf, snr, number, word)
         streams, sent = cases.build_streams(case)
         samples_i, samples_q, _ = streams[0]
         clipped = float(np.mean((np.abs(samples_i + 0.5) > 127) | (np.abs(samples_q + 0.5) > 127)))
@@ -89,6 +97,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--sf", type=int, nargs="+", default=list(SPREADING_FACTORS))
     parser.add_argument("--packets", type=int, default=5, help="random packets per point")
+    parser.add_argument("--sync-word", type=sync_word, default=0x12,
+                        help="sync word, hex like 0x5A (default 0x12)")
     parser.add_argument("--processes", type=int, default=4, help="at most 6")
     parser.add_argument("--model", type=Path, default=REPOSITORY_MODEL,
                         help="folder that holds the lapwing package (default the repository's)")
@@ -113,7 +123,7 @@ def main():
     print(f"one {LENGTH_BYTES}-byte packet per run, CRC on, CR 1 to 4, start fraction random, "
           f"offset within +-N/8 bins, sample clock within +-{DRIFT_LIMIT_PPM:g} ppm, "
           f"{RATE_KHZ} kHz channel, in-band SNR with noise rms 64 / 10^(SNR/20) LSB "
-          f"and amplitude 64")
+          f"and amplitude 64, sync word 0x{arguments.sync_word:02X}")
 
     # DECODE
     crashed = []
@@ -122,7 +132,8 @@ def main():
     for sf in arguments.sf:
         top, bottom = SNR_RANGE_DB[sf]
         levels = list(range(top, bottom - 1, -1))
-        tasks = [(sf, snr, number) for snr in levels for number in range(arguments.packets)]
+        tasks = [(sf, snr, number, arguments.sync_word)
+                 for snr in levels for number in range(arguments.packets)]
         began = time.monotonic()
         # A worker that dies outright breaks the pool, which ends the run instead of waiting on a lost task
         try:
@@ -159,14 +170,15 @@ def main():
         print(f"at least {needed} of {arguments.packets} down to {limit_text(most)}")
         summary.append((sf, every, most, elapsed))
 
-    print(f"\n{'SF':4} {'all decoded':>30} {f'{HOLD_FRACTION:.0%} decoded':>30} {'time s':>7}")
+    print(f"\nsync word 0x{arguments.sync_word:02X}")
+    print(f"{'SF':4} {'all decoded':>30} {f'{HOLD_FRACTION:.0%} decoded':>30} {'time s':>7}")
     for sf, every, most, elapsed in summary:
         print(f"SF{sf:<2} {limit_text(every):>30} {limit_text(most):>30} {elapsed:7.0f}")
 
     # A packet recorded twice is a receiver fault at any SNR, so it fails the run
     for result in repeated:
-        sf, snr, number = result["task"]
-        packet = packet_case(sf, snr, number)["packets"][0]
+        sf, snr, number, word = result["task"]
+        packet = packet_case(sf, snr, number, word)["packets"][0]
         print(f"recorded {result['copies']} times: SF{sf} {snr} dB packet {number}, CR {packet['cr']}, "
               f"start {packet['start']:.3f}, offset {packet['cfo_bins']:+.3f} bins, "
               f"clock {packet['drift_ppm']:+.2f} ppm")
