@@ -526,3 +526,63 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - \-
      - \-
      - 23_release_1_8.rst
+   * - Release 1.9, bench of the sync-word cases on the RTL of release 1.8, all three configurations
+     - a37b361 with fine_sync of d514842
+     - bench: 15 of 16, 16 of 17, 16 of 17 (record_race)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 24_release_1_9.rst
+   * - Release 1.9, lapwing flow
+     - 0134d44
+     - final (flow timing)
+     - +0.589
+     - 0
+     - +0.021
+     - \-
+     - \-
+     - \-
+     - 24_release_1_9.rst
+   * - Release 1.9, lapwing16 flow at 7.5 ns
+     - 0134d44
+     - final (flow timing)
+     - +0.549
+     - 0
+     - +0.014
+     - \-
+     - \-
+     - \-
+     - 24_release_1_9.rst
+   * - Release 1.9, lapwing recording run (no DRC, LVS, antenna, coverage, mutants, gate-level simulation)
+     - a37b361
+     - SIGNOFF PARTIAL (top_layer listed), bench 16 of 16; renewed runs/signoff.csv (2eecd7d)
+     - +0.901
+     - 0
+     - +0.041
+     - \-
+     - \-
+     - 1,175,432
+     - 24_release_1_9.rst
+   * - Release 1.9, lapwing16 recording run (8.474 ns)
+     - a37b361
+     - SIGNOFF PARTIAL (top_layer listed), bench 17 of 17; renewed runs/signoff.csv (2eecd7d)
+     - +1.530
+     - 0
+     - +0.037
+     - \-
+     - \-
+     - 1,288,088
+     - 24_release_1_9.rst
+   * - Release 1.9, lapwing16_133 recording run (7.5 ns)
+     - a37b361
+     - SIGNOFF PARTIAL (top_layer listed), bench 17 of 17; renewed runs/signoff.csv (2eecd7d)
+     - +0.556
+     - 0
+     - +0.037
+     - \-
+     - \-
+     - 1,288,088
+     - 24_release_1_9.rst

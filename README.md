@@ -8,17 +8,36 @@ The specification is `doc/plan.rst` (units, memories, clocks, floorplan, the der
 
 ## Status
 
-Release 1.8 mends two faults of the receiver's detection rules, in the model and in the RTL of both chips (commit 3c5d618, `doc/receiver.rst`, Detection). A packet that followed the zero tail of another packet on the same symbol grid could hold two contexts and give two records. A detection now marks the lowest-numbered matching context and frees every other match, so a packet holds one context. DETECTIONS_DROPPED counted every window of a lost preamble's run. It now counts a run once, when its first detection finds no free context. New bench cases failed on the RTL of release 1.7 and pass now (commit ec0d53e). Both chips were laid out again, and the derivative's macro clock lead went from 0.5 to 0.65 ns (commit 6625d64, `doc/plan.rst`, Closure at 7.5 ns). Whole `make signoff` runs of commit ec0d53e, each from a fresh clone with an empty build folder and one configuration a clone, gave:
+Release 1.9 mends the sync-word decisions of fine sync, in the model and in the RTL of both chips (commit 0134d44, `doc/receiver.rst`, Fine sync). Under a SYNC_WORD whose sync symbols lie away from the band edges, noise-free SF7 and SF8 packets near half-bin frequency offsets were closed with a CRC error or wrong bytes, because the sync symbol's peak moved by a bin and that residual moved the context's timing by about a sample. A sync decision now takes the residual into the timing only where the sync symbol lies within N/8 of either end of the band, which holds for SYNC_WORD 0x12 at every SF. New bench cases (commits e9ee9d2 and a37b361) failed on the RTL of release 1.8 and pass now on all three configurations. The model decodes every noise-free packet of a sweep over all 240 allowed sync words, and keeps its detection sweep, low-SNR limits, tail pairs and false-detection figures (`runs/24_release_1_9.rst`).
+
+Both chips were laid out again by the flow from the new RTL, with no ECO script or metal patch. Recording runs on these layouts (`signoff run --record` with every check but DRC, LVS, antenna, coverage, mutants and gate-level simulation) renewed `runs/signoff.csv` in commit 2eecd7d and gave:
+
+    SIGNOFF PARTIAL lapwing (not signed off): 22 passed; open: routing; not applicable: record; not run: coverage, mutants, gatesim, frozen, antenna, drc, lvs, rebuilt, levels, faults
+    SIGNOFF PARTIAL lapwing16 (not signed off): 22 passed; open: routing; not applicable: record; not run: coverage, mutants, gatesim, frozen, antenna, drc, lvs, rebuilt, levels, faults
+    SIGNOFF PARTIAL lapwing16_133 (not signed off): 22 passed; open: routing; not applicable: record; not run: coverage, mutants, gatesim, frozen, antenna, drc, lvs, rebuilt, levels, faults
+
+| Figure of the release 1.9 layouts (recording runs on the layouts of commit a37b361) | `lapwing` | `lapwing16`, 118 MHz | `lapwing16_133`, 133 MHz |
+|---|---|---|---|
+| Setup slack at the slow corner | +0.901 ns | +1.530 ns | +0.556 ns |
+| Hold slack | +0.041 ns | +0.037 ns | +0.037 ns |
+| Power, peak-load window, typical corner | 45.05 mW | 47.82 mW | 51.99 mW |
+| Cell area | 1,175,432 um2, 64,768 cells | 1,288,088 um2, 69,472 cells | the same layout |
+| Static IR drop, worst of VDD and VSS | 0.27% | 0.29% | 0.32% |
+| Synthesized cells | 52,854 | 56,327 | the same netlist |
+| Bench | 16 of 16 items | 17 of 17 items | 17 of 17 items at 7.5 ns |
+| FFT busy at peak load | 56% | 60% | 53% |
+
+No whole `make signoff` run of this release has been made to its end, so no configuration has a verdict of release 1.9 yet (see Open). The last whole runs are those of commit ec0d53e, which carries the RTL of release 1.8. Each from a fresh clone with an empty build folder and one configuration a clone, they gave:
 
     SIGNOFF FAIL lapwing (not signed off): 28 passed; failed: record; open: routing; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF OPEN lapwing16 (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF FAIL lapwing16_133 (not signed off): 28 passed; failed: record; open: routing; not applicable: frozen, rebuilt, levels, faults
 
-In every run every check but the record and the listed routing `top_layer` item passed, DRC (the kit's main, density and extra rules and its antenna deck) and LVS included. The record check of `lapwing` and `lapwing16_133` failed because the rebuilt layouts moved some figures more than 2% from those that `runs/signoff.csv` held for release 1.7. The `lapwing16` run's record check passed only because it read a file that a recording run in the same clone had renewed ten minutes before, so that verdict is not one of commit ec0d53e as committed (see Open).
+In those runs every check but the record and the listed routing `top_layer` item passed, DRC (the kit's main, density and extra rules and its antenna deck) and LVS included. The record check of `lapwing` and `lapwing16_133` failed because the rebuilt layouts moved some figures more than 2% from those that `runs/signoff.csv` then held. The `lapwing16` run's record check passed only because it read a file that a recording run in the same clone had renewed ten minutes before (`runs/23_release_1_8.rst`).
 
-The `top_layer` item counts the 37 signal ports at their TopMetal2 bond pads as signal nets above Metal5, a fault of the command (see Open), so no run can give SIGNOFF PASS. The run record is `runs/23_release_1_8.rst`, and the verdicts of earlier releases are in `runs/`.
+The `top_layer` item counts the 37 signal ports at their TopMetal2 bond pads as signal nets above Metal5, a fault of the command (see Open), so no run can give SIGNOFF PASS. The verdicts of earlier releases are in `runs/`.
 
-The figures below come from these whole runs of commit ec0d53e: the sign-off command's report and the project's own checks that `make signoff` runs after it (routing layers, spares, fill, scan, BIST, reset and pad nets). The later commits change the receiver notes, the sweep scripts, the layout pictures, the context table's unit bench and the records, not the RTL, the constraints, the flow or the bench cases.
+The table below comes from the whole runs of commit ec0d53e: the sign-off command's report and the project's own checks that `make signoff` runs after it (routing layers, spares, fill, scan, BIST, reset and pad nets). It describes the layouts of release 1.8, and the release 1.9 layouts' figures above replace its first rows once their whole runs are made.
 
 ## Targets
 
@@ -53,30 +72,31 @@ The figures below come from these whole runs of commit ec0d53e: the sign-off com
 
 ## Closed
 
+- Wrong records of clean packets under sync words whose sync symbols lie away from the band edges, near half-bin frequency offsets, in the model and in the bench of both chips at both grades (commit 0134d44). The bench's sixteen reported points and the eight under 0x12 (record_race run) failed on the RTL of release 1.8 ("record 11 word 0 is 0804802e ... status 1, expected 0800802a ... status 0") and pass now. The model's sweep over all 240 allowed sync words gives no wrong record of 11,520 noise-free packets at SF7 to SF10, where the model of release 1.8 gave 1,569 (`scripts/sync_word_sweep.py`, `runs/24_release_1_9.rst`).
 - A packet recorded twice after a zero tail, and DETECTIONS_DROPPED counting every window of a lost preamble, in the model and on both chips at both grades (commit 3c5d618). The bench's new cases failed on the RTL of release 1.7 ("record not expected" of the second record, "DETECTIONS_DROPPED is 5, expected 1" and "is 20, expected 4") and pass now. The model records each packet of 7,024 tail pairs once, where the model of release 1.7 recorded 35 twice (`scripts/tail_pairs.py`). It records each of the 16,696 clean packets of the detection sweep once, keeps its low-SNR limits and sees no false detection in white noise (`runs/23_release_1_8.rst`).
 - The two packet losses of preamble detection of release 1.6, in the model and on both chips at both grades. The bench's segments (in the core_reset run) failed on the RTL of release 1.5 and pass now, and `scripts/detection_sweep.py` decodes all of 16,696 clean packets at SF7 to SF10 over timing fractions and offsets within N/8 bins, where the model of release 1.5 lost 695.
 - The specification's statements on the register ring, BIST, RESET_STATUS, packet records, detection enables, offsets above N/8, the fractional signal model, the SRAM enable rule, the start of frame at 16 contexts, review row R6-6, and now the matching of detections and DETECTIONS_DROPPED.
-- Both layouts closed again after the change, every check of the whole runs but the record and the listed `top_layer` item passing: `lapwing16` +0.583 ns at 133 MHz against 0.375 ns and +1.557 ns at 118 MHz against 0.43 ns, `lapwing` +0.884 ns, hold at least +0.050 ns, and `lapwing`'s power and cell area under their goals (44.76 mW, 1,177,689 um2).
-- Setup margin of the 133 MHz grade: with the derivative's macro clock lead at 0.65 ns the worst path is +0.583 ns at 7.5 ns, where release 1.7 had +0.405 ns (design review R6-1).
+- Setup margin of the 133 MHz grade: with the derivative's macro clock lead at 0.65 ns the worst path is +0.583 ns at 7.5 ns in the whole run of commit ec0d53e and +0.556 ns in the recording run of the release 1.9 layout, where release 1.7 had +0.405 ns (design review R6-1).
 - One set of SDC files for both grades, with the core period as a variable.
 - A lost detection mark: bench segments in which a short zero tail puts the preamble limit on the next packet's last upchirp, with few contexts in use and with thirteen held, so that the tail takes context 13 (`runs/22_release_1_7.rst`). Control mutant 110 of release 1.7 is caught on the derivative.
 
 ## Open
 
-- **Recorded figures and a whole run of the recorded commit.** The whole runs of commit ec0d53e compared their figures with `runs/signoff.csv` of release 1.7, and the rebuilt layouts moved some beyond 2%: the endpoints that the crossing and reset exceptions reach (`lapwing` 1,102 against 1,130, the derivative 1,174 against 1,118), and on the derivative the setup slack at 7.5 ns (+0.583 against +0.405 ns) and the wire length (5.17 against 4.94 m). The `lapwing16` run's record check passed because the recording run in its clone had already rewritten that clone's file, so it compared the run with figures of the same layout. Recording runs on the same layouts (`signoff run --record`, every check but DRC, LVS, antenna, coverage, mutants and gate-level simulation, commit 33ed86e and b8c48c0) renewed the file. No whole run of that commit was made: one takes about four hours alone and close to five hours with three side by side.
-- **Routing top layer (tool), all three configurations.** The sign-off routing check counts the 37 signal ports, whose terminals lie on the TopMetal2 bond pads, as nets above Metal5 (command 1.6d, tried again in every whole run of commit ec0d53e). The wiring stays on Metal2 to Metal5; the project's floorplan check stands in (0 signal nets above Metal5, and it fails on a DEF with a signal wire on TopMetal1, `tests/layout`). The rows stand in `signoff/pending`.
-- **Equivalence to the RTL.** The sign-off `rtl` check passes on both netlists but notes that 286 of 32,642 compare points on `lapwing` and 285 of 36,278 on the derivative (in `u_dechirp.u_derotator_0` and `u_context_table.group_count`) rest on 20,000 random cycles rather than a proof. The final netlist's equivalence to the synthesized one (`equiv`) is proved.
+- **Whole runs of release 1.9.** Both layouts were built again from the RTL of commit 0134d44 and meet their timing, power and area targets in the recording runs above, whose figures `runs/signoff.csv` now holds (commit 2eecd7d). DRC, LVS, antenna, coverage, mutants, gate-level simulation and the project's own checks have not yet run on these layouts, and no whole `make signoff` run of commit 2eecd7d has ended, so no configuration has a verdict of this release. The whole runs of commit ec0d53e (release 1.8's RTL) gave SIGNOFF FAIL on `lapwing` and `lapwing16_133` for their record check alone, and their `lapwing16` verdict read a renewed file. One whole run takes about four hours alone and close to five hours with three side by side, most of it DRC.
+- **Routing top layer (tool), all three configurations.** The sign-off routing check counts the 37 signal ports, whose terminals lie on the TopMetal2 bond pads, as nets above Metal5 (command 1.6d, tried again in every whole run of commit ec0d53e and in the recording runs of release 1.9). The wiring stays on Metal2 to Metal5; the project's floorplan check stands in (0 signal nets above Metal5, and it fails on a DEF with a signal wire on TopMetal1, `tests/layout`). The rows stand in `signoff/pending`.
+- **Equivalence to the RTL.** The sign-off `rtl` check passes on both netlists but notes that 289 of 32,642 compare points on `lapwing` and 287 of 36,278 on the derivative (in `u_dechirp.u_derotator_0` and `u_context_table.group_count`) rest on 20,000 random cycles rather than a proof. The final netlist's equivalence to the synthesized one (`equiv`) is proved.
 - **Markers in the kit's own cells.** Pad.fR, Pad.kR, Pad.d1R and metal1_pin_Offgrid lie inside the kit's pads, bond pads and SRAMs; none is waived (`runs/16_release_1_3.rst`).
-- **Bench time.** The bench runs took 272 s on `lapwing` (eleven runs), 450 s on `lapwing16` and 515 s on `lapwing16_133` (twelve runs each) in the whole runs of commit ec0d53e, three side by side, against the 40 s aimed at. The new segments add about 43 s to the core_reset run and 43 s to `lapwing`'s overload run. This stands in `signoff/pending`.
+- **Bench time.** The bench runs took 272 s on `lapwing` (eleven runs), 450 s on `lapwing16` and 515 s on `lapwing16_133` (twelve runs each) in the whole runs of commit ec0d53e, three side by side, against the 40 s aimed at. The segments of release 1.8 added about 43 s to the core_reset run and 43 s to `lapwing`'s overload run. The sync-word segments of release 1.9 make the record_race run 30 ms of chip time long, below the core_reset run's 35 ms. This stands in `signoff/pending`.
 - **Mutants.** Survivors 4, 10 and 23 over all modules on every configuration, and in control logic 101 on `lapwing` and 106 (the same `settled` mutant) on the derivative. Four of the contexts run's catches on the derivative in release 1.7 (90, 93, 96 and 110) came from its watchdog, and the bench does not read which context a packet took. The detection mark is tested on low-numbered contexts and on context 13 only.
 - **Tail pairs in the bench.** The four bench pairs are noise-free SF7 and SF8 points found with the model, and moving the second packet by 0.03 samples takes each of them off the fault. The model's sweeps cover noise, SF9 and SF10, and a model test fails if the pairs stop showing the fault under the old rules. The chip bench does not reach the fine-sync write of a discarded context whose job is in flight; the context table's unit bench does (`make -C tests/unit/receiver table`). Case generation counts a second record of a packet only within two samples of its header timestamp. No 16-context run loses more than one preamble at once.
 - **Discard timing.** The model frees a discarded context at the detection, the chip when its job in flight ends. A detection in between that finds no free context is dropped on the chip and not in the model; no case reaches this. A discarded context's dropped write still loads its timing, level, timestamp and symbol registers, which nothing reads before the context is taken again and its timing rewritten.
+- **Sync decisions.** Where a sync symbol lies away from the band edges, the two sync decisions leave the timing, so a sample-clock error walks uncorrected over those two symbols (at most 0.02 samples at 20 ppm, at SF9). The formats run's packet with a -1000 ppm clock, fifty times the error that the model's sweeps use, is sent under 0x12 only; a sync word away from the edges was not tried at such an error. Under 0x34 and 0x5A the model loses one packet of 200 at the top of the low-SNR range at SF7 and SF8 (-2 and -5 dB), so the every-packet limit is not reached there for those sync words; the 80% points are those of 0x12. The receiver control unit bench (`tests/unit/receiver`) drives SYNC_WORD 0x12 only, so the new rule is tested on the chip bench and in the model.
 - **Low-SNR model figures.** The packets of `scripts/snr_limits.py` have an amplitude of 64 LSB, so at the 80% points 26% (SF7) to 82% (SF10) of the samples clip, and the SF9 and SF10 figures describe a nearly hard-limited input.
 - **Overload case at 16 contexts.** The model frees a context at the end of its packet, the chip when its record finds no buffer space; no 16-context run drops a record (design review R5-2).
 - **Grade and host.** CAPABILITY reads the same on both grades, so the host software must be told the grade (design review R6-5).
-- **Hand-off views.** The views and checklists in the integration notes (Last hand-off) are those of commit 81f0ccc. `make handoff` was not run on the layouts of release 1.8.
-- **CI time.** `.ci/run` was last timed at commit 78a54d5: 950 s from a fresh clone with an empty HOME on an otherwise idle machine, against the 1,200 s aim. The longer bench runs of release 1.8 add to its bench, coverage and mutant steps; it was not timed again.
-- **Not run.** `make directed` (the aligned peak-load cases, with a 15-minute bench build) on the RTL of release 1.8; it last ran at 7.5 ns on commit 81f0ccc. The stricter copy of the kit's antenna deck, since both chips are flat. The netlist BIST and reset checks run at 8.474 ns only, since they count cycles.
+- **Hand-off views.** The views and checklists in the integration notes (Last hand-off) are those of commit 81f0ccc. `make handoff` was not run on the layouts of release 1.8 or 1.9; it needs the whole runs.
+- **CI time.** `.ci/run` was last timed here at commit 78a54d5: 950 s from a fresh clone with an empty HOME on an otherwise idle machine, against the 1,200 s aim. The CI run at the landing of commit d514842 (release 1.8) passed in 1,486 s, over the aim. Release 1.9's cases lengthen the record_race run, which stays shorter than the core_reset run.
+- **Not run.** `make directed` (the aligned peak-load cases, with a 15-minute bench build) on the RTL of release 1.8 or 1.9; it last ran at 7.5 ns on commit 81f0ccc. The stricter copy of the kit's antenna deck, since both chips are flat. The netlist BIST and reset checks run at 8.474 ns only, since they count cycles.
 
 ## Building
 
