@@ -177,4 +177,6 @@ Not run
 -------
 
 - Whole ``make signoff`` runs of commit 2eecd7d, which holds the renewed record: none had ended when this record was written, so DRC, LVS, antenna, coverage, mutants, gate-level simulation and the project's own checks (scan, BIST, reset, spares, fill, routing layers, pad nets) have not run on the release 1.9 layouts.
-- ``make handoff``, ``make directed`` and a timed ``.ci/run``.
+- ``make handoff`` and a timed ``.ci/run``.
+
+``make directed`` ran from fresh clones of commit 71f95cc, on ``lapwing`` at 8.474 ns and on ``lapwing16_133`` at 7.5 ns, and passed: no sample overrun, no window skipped and no job dropped, with 12 SF10 packets in flight on ``lapwing`` (FFT busy 58%), 16 on the derivative (59%), and the derivative's peak mix on 1,024 samples (55%). The longest SF10 window wait was 38,783 core cycles on ``lapwing`` and 31,623 on the derivative.

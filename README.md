@@ -96,7 +96,7 @@ The table below comes from the whole runs of commit ec0d53e: the sign-off comman
 - **Grade and host.** CAPABILITY reads the same on both grades, so the host software must be told the grade (design review R6-5).
 - **Hand-off views.** The views and checklists in the integration notes (Last hand-off) are those of commit 81f0ccc. `make handoff` was not run on the layouts of release 1.8 or 1.9; it needs the whole runs.
 - **CI time.** `.ci/run` was last timed here at commit 78a54d5: 950 s from a fresh clone with an empty HOME on an otherwise idle machine, against the 1,200 s aim. The CI run at the landing of commit d514842 (release 1.8) passed in 1,486 s, over the aim. Release 1.9's cases lengthen the record_race run, which stays shorter than the core_reset run.
-- **Not run.** `make directed` (the aligned peak-load cases, with a 15-minute bench build) on the RTL of release 1.8 or 1.9; it last ran at 7.5 ns on commit 81f0ccc. The stricter copy of the kit's antenna deck, since both chips are flat. The netlist BIST and reset checks run at 8.474 ns only, since they count cycles.
+- **Not run.** `make directed` on `lapwing16` at 118 MHz; it ran on commit 71f95cc for `lapwing` and at 7.5 ns for `lapwing16_133` and passed (no sample overrun with 12 and 16 SF10 packets in flight and in the peak mix). The stricter copy of the kit's antenna deck, since both chips are flat. The netlist BIST and reset checks run at 8.474 ns only, since they count cycles.
 
 ## Building
 
