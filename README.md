@@ -27,7 +27,7 @@ Both chips were laid out again by the flow from the new RTL, with no ECO script 
 | Bench | 16 of 16 items | 17 of 17 items | 17 of 17 items at 7.5 ns |
 | FFT busy at peak load | 56% | 60% | 53% |
 
-No whole `make signoff` run of this release has been made to its end, so no configuration has a verdict of release 1.9 yet (see Open). The last whole runs are those of commit ec0d53e, which carries the RTL of release 1.8. Each from a fresh clone with an empty build folder and one configuration a clone, they gave:
+No whole `make signoff` run of this release has been made to its end, so no configuration has a verdict of release 1.9 yet (see Open). Whole runs of commit 2eecd7d, one configuration a clone, rebuilt both layouts byte for byte and had passed every check but DRC when this was written: LVS (24 of 24, 25 of 25), gate-level simulation (22 of 22, 24 of 24), coverage, bench, equivalence, antenna, timing and power, with the listed `top_layer` item open, and `lapwing`'s mutants too. A mutant that survived there, in the new rule's bound, is now caught by a bench segment of commit 48fd8c4 (see Open). The last whole runs are those of commit ec0d53e, which carries the RTL of release 1.8. Each from a fresh clone with an empty build folder and one configuration a clone, they gave:
 
     SIGNOFF FAIL lapwing (not signed off): 28 passed; failed: record; open: routing; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF OPEN lapwing16 (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
@@ -82,12 +82,12 @@ The table below comes from the whole runs of commit ec0d53e: the sign-off comman
 
 ## Open
 
-- **Whole runs of release 1.9.** Both layouts were built again from the RTL of commit 0134d44 and meet their timing, power and area targets in the recording runs above, whose figures `runs/signoff.csv` now holds (commit 2eecd7d). DRC, LVS, antenna, coverage, mutants, gate-level simulation and the project's own checks have not yet run on these layouts, and no whole `make signoff` run of commit 2eecd7d has ended, so no configuration has a verdict of this release. The whole runs of commit ec0d53e (release 1.8's RTL) gave SIGNOFF FAIL on `lapwing` and `lapwing16_133` for their record check alone, and their `lapwing16` verdict read a renewed file. One whole run takes about four hours alone and close to five hours with three side by side, most of it DRC.
+- **Whole runs of release 1.9.** Both layouts were built again from the RTL of commit 0134d44 and meet their timing, power and area targets in the recording runs above, whose figures `runs/signoff.csv` now holds (commit 2eecd7d). The whole runs of commit 2eecd7d had passed every check but DRC, and `lapwing16`'s and `lapwing16_133`'s mutants, when this was written, and none had ended, so no configuration has a verdict of this release and the project's own checks (scan, BIST, reset, spares, fill, routing layers, pad nets) have not run on these layouts. The bench segment of commit 48fd8c4 changes the bench after that commit, so the release's verdicts need whole runs of a commit that holds it. The whole runs of commit ec0d53e (release 1.8's RTL) gave SIGNOFF FAIL on `lapwing` and `lapwing16_133` for their record check alone, and their `lapwing16` verdict read a renewed file. One whole run takes about four hours alone and close to five hours with three side by side, most of it DRC.
 - **Routing top layer (tool), all three configurations.** The sign-off routing check counts the 37 signal ports, whose terminals lie on the TopMetal2 bond pads, as nets above Metal5 (command 1.6d, tried again in every whole run of commit ec0d53e and in the recording runs of release 1.9). The wiring stays on Metal2 to Metal5; the project's floorplan check stands in (0 signal nets above Metal5, and it fails on a DEF with a signal wire on TopMetal1, `tests/layout`). The rows stand in `signoff/pending`.
 - **Equivalence to the RTL.** The sign-off `rtl` check passes on both netlists but notes that 289 of 32,642 compare points on `lapwing` and 287 of 36,278 on the derivative (in `u_dechirp.u_derotator_0` and `u_context_table.group_count`) rest on 20,000 random cycles rather than a proof. The final netlist's equivalence to the synthesized one (`equiv`) is proved.
 - **Markers in the kit's own cells.** Pad.fR, Pad.kR, Pad.d1R and metal1_pin_Offgrid lie inside the kit's pads, bond pads and SRAMs; none is waived (`runs/16_release_1_3.rst`).
 - **Bench time.** The bench runs took 272 s on `lapwing` (eleven runs), 450 s on `lapwing16` and 515 s on `lapwing16_133` (twelve runs each) in the whole runs of commit ec0d53e, three side by side, against the 40 s aimed at. The segments of release 1.8 added about 43 s to the core_reset run and 43 s to `lapwing`'s overload run. The sync-word segments of release 1.9 make the record_race run 30 ms of chip time long, below the core_reset run's 35 ms. This stands in `signoff/pending`.
-- **Mutants.** Survivors 4, 10 and 23 over all modules on every configuration, and in control logic 101 on `lapwing` and 106 (the same `settled` mutant) on the derivative. Four of the contexts run's catches on the derivative in release 1.7 (90, 93, 96 and 110) came from its watchdog, and the bench does not read which context a packet took. The detection mark is tested on low-numbered contexts and on context 13 only.
+- **Mutants.** Survivors 4, 10 and 23 over all modules on every configuration in release 1.8, and in control logic 101 on `lapwing` and 106 (the same `settled` mutant) on the derivative. In the `lapwing` whole run of commit 2eecd7d the changed RTL redrew the set: survivors 4, 8, 11 (release 1.8's 10) and 23, and control 101. Survivor 8 holds bit 5 of `points` at 1 in the first sync symbol's upper-edge bound, which matters only at SF7 for sync symbols 112 and 120. The bench segment under SYNC_WORD 0xEF with a +1000 ppm clock (commit 48fd8c4) fails with that mutant written into the RTL by hand ("record 29 word 0 is 08008037, expected 0800803d") and passes as committed; the mutants check has not run on that commit. Four of the contexts run's catches on the derivative in release 1.7 (90, 93, 96 and 110) came from its watchdog, and the bench does not read which context a packet took. The detection mark is tested on low-numbered contexts and on context 13 only.
 - **Tail pairs in the bench.** The four bench pairs are noise-free SF7 and SF8 points found with the model, and moving the second packet by 0.03 samples takes each of them off the fault. The model's sweeps cover noise, SF9 and SF10, and a model test fails if the pairs stop showing the fault under the old rules. The chip bench does not reach the fine-sync write of a discarded context whose job is in flight; the context table's unit bench does (`make -C tests/unit/receiver table`). Case generation counts a second record of a packet only within two samples of its header timestamp. No 16-context run loses more than one preamble at once.
 - **Discard timing.** The model frees a discarded context at the detection, the chip when its job in flight ends. A detection in between that finds no free context is dropped on the chip and not in the model; no case reaches this. A discarded context's dropped write still loads its timing, level, timestamp and symbol registers, which nothing reads before the context is taken again and its timing rewritten.
 - **Sync decisions.** Where a sync symbol lies away from the band edges, the two sync decisions leave the timing, so a sample-clock error walks uncorrected over those two symbols (at most 0.02 samples at 20 ppm, at SF9). The formats run's packet with a -1000 ppm clock, fifty times the error that the model's sweeps use, is sent under 0x12 only; a sync word away from the edges was not tried at such an error. Under 0x34 and 0x5A the model loses one packet of 200 at the top of the low-SNR range at SF7 and SF8 (-2 and -5 dB), so the every-packet limit is not reached there for those sync words; the 80% points are those of 0x12. The receiver control unit bench (`tests/unit/receiver`) drives SYNC_WORD 0x12 only, so the new rule is tested on the chip bench and in the model.
