@@ -178,7 +178,7 @@ Whole runs and a surviving mutant
 
 Whole ``make signoff`` runs of commit 2eecd7d started from fresh clones with empty build folders, one configuration a clone, three side by side. Their final DEFs are byte for byte those of the layouts above. When this record was written none had ended. Every check that had ended passed, apart from the listed routing ``top_layer`` item: on every configuration lock, design, size, structure, antenna, placement, equivalence, grid, crossings, electrical, parasitics, slack, corners, bench, constraints, exceptions, SDC, clocks, macros, coverage, RTL equivalence, gate-level simulation (22 of 22 on ``lapwing``, 24 of 24 on the derivative) and LVS (24 of 24, 25 of 25), with power on all three, IR on ``lapwing`` and ``lapwing16``, and mutants on ``lapwing``. DRC was still running on all three.
 
-The ``lapwing`` run's mutants check passed with survivors 4, 8, 11 and 23 over all modules and 101 in control logic. 4, 11 (release 1.8's 10) and 23 survived before. Survivor 8 is new, in the new rule: bit 5 of ``points`` held at 1 in ``points - (points >> 3)``, the upper-edge bound of the first sync symbol. It changes the rule only at SF7, for sync symbols 112 and 120, which no case used. A segment of four SF7 packets under SYNC_WORD 0xEF with a +1000 ppm sample clock was added (commit 48fd8c4), where the near-edge rule corrects the timing walk over the sync word. With mutant 8 written into ``fine_sync.sv`` by hand the ``lapwing`` bench fails ("record 29 word 0 is 08008037 (channel 0 SF7 length 8 status 0), expected 0800803d"), and as committed it passes 16 of 16. The mutants check itself has not run on that commit.
+The ``lapwing`` run's mutants check passed with survivors 4, 8, 11 and 23 over all modules and 101 in control logic. 4, 11 (release 1.8's 10) and 23 survived before. Survivor 8 is new, in the new rule: bit 5 of ``points`` held at 1 in ``points - (points >> 3)``, the upper-edge bound of the first sync symbol. It changes the rule only at SF7, for sync symbols 112 and 120, which no case used. A segment of four SF7 packets under SYNC_WORD 0xEF with a +1000 ppm sample clock was added (commit 48fd8c4), where the near-edge rule corrects the timing walk over the sync word. With mutant 8 written into ``fine_sync.sv`` by hand the ``lapwing`` bench fails ("record 29 word 0 is 08008037 (channel 0 SF7 length 8 status 0), expected 0800803d"), and as committed it passes 16 of 16. The ``lapwing16`` and ``lapwing16_133`` benches of commit 6900beb pass 17 of 17 each. The mutants check itself has not run on a commit that holds the segment.
 
 Not run
 -------
